@@ -1,0 +1,247 @@
+sweetgum_sched design plan
+==========================
+
+sweetgum_sched is the LPDDR2 command scheduler of the chip's one LPDDR2-600
+x32 channel. Eight requestors send requests through asynchronous FIFOs. A
+budget regulator caps the bandwidth of each requestor, an admission arbiter
+takes one request per cycle into one of eight bank queues, each bank picks a
+command from its window, and a selector sends one command per cycle over a
+DFI 1:4 interface, with a tag to the data path for every column command. A
+register ring carries the configuration. The block is one flat level in
+sky130hd with eight 256x32 SRAMs and about 38,000 placed cells, and it is
+signed off at 75 MHz at ss, 1.60 V, 100 C.
+
+What is seen at the ports and in the registers is specified in
+``interface.rst``. This document describes how the block is built.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+     - Function
+   * - Request FIFO
+     - ``request_fifo``
+     - 8
+     - 8 entries of 33 bits, Gray pointers through ``sync_2ff``, storage clock-gated on write, flush handshake between the two sides.
+   * - Admission arbiter
+     - ``admission_arbiter``
+     - 1
+     - Admits at most one request per cycle into the admission register. Keeps the bank credits, the budget reservations, the count of waiting requests per requestor and the write hold requests.
+   * - Budget regulator
+     - ``budget_regulator``
+     - 1
+     - Budget registers, period counter, the two eligibility bits per requestor and the precomputed charged budgets.
+   * - Bank queue
+     - ``bank_queue``
+     - 8
+     - Landing buffer, backlog on the SRAM, window, picker, streak limiter, bank timers and the bank's regional clock gate.
+   * - Picker
+     - ``bank_picker``
+     - 8
+     - Row-hit first, oldest first over eligible entries, with the streak limiter and the oldest-first override.
+   * - Command selector
+     - ``command_selector``
+     - 1
+     - Chooses one command per cycle among the manual command, the refresh engine and the eight bank candidates, checks the rank timers and the budget, writes the issue register.
+   * - DFI stage
+     - ``dfi_command``
+     - 1
+     - Encodes the issue register into the four phases and registers the DFI outputs.
+   * - Tag stage
+     - ``tag_output``
+     - 1
+     - Registers the tag aligned with the DFI outputs, and registers ``dp_wr_ready``.
+   * - Register ring
+     - ``ring_node``, ``config_registers``
+     - 4, 1
+     - Ring nodes on ``clk_ring``, staged registers, the apply handshake, status, and the ``clk_mc`` copies.
+   * - Wrappers
+     - ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``, ``sram_256x32``
+     -
+     - The kit's ``sdlclkp_4``, a NAND scan clock mux, synchronizers and the SRAM.
+
+Shared types, command codes and the DRAM timing values are in the package
+``sweetgum_pkg``.
+
+Pipeline
+--------
+
+A request goes through the block in these cycles. Cycle 0 is the first cycle
+in which the request is at the FIFO's synchronized output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register at the end of the cycle
+     - Logic in the cycle
+   * - 0
+     - admission register
+     - FIFO heads, eligibility, priority, header decode
+   * - 1
+     - landing buffer of the bank
+     - broadcast of the admission register to the banks
+   * - 2
+     - window entry, row-hit bit
+     - landing buffer to window (backlog empty) or to the SRAM
+   * - 3
+     - candidate register
+     - pick (the charge-and-pick loop's pick cycle)
+   * - 4
+     - issue register, budget registers
+     - select (the loop's select cycle)
+   * - 5
+     - DFI output registers, tag registers
+     - CA encoding
+   * - 6
+     - (command on the pins)
+     -
+
+A row-hit read to an idle bank is therefore on the DFI outputs in cycle 6,
+one cycle inside the 7-cycle bound, which leaves one cycle for a pipeline
+stage that placement may need.
+
+Interfaces between units
+------------------------
+
+The units exchange the following registered signals. All are on ``clk_mc``.
+
+Admission register, broadcast to every bank: ``admit_valid``,
+``admit_bank[2:0]`` and ``admit_header``. A header is 32 bits,
+``{row[13:0], column[9:0], requestor[2:0], id[3:0], write}``.
+
+Bank candidate, one per bank, valid for one cycle: ``valid``, ``kind``
+(ACT, PRE, RD or WR), ``row``, ``column``, ``requestor``, ``id``,
+``entry`` (the window slot), ``phase`` (the earliest phase that the bank's
+own timers allow, 0 to 3) and ``act_reserved`` (the request still holds its
+ACT reservation). A bank offers a candidate only when its own timers allow the
+command within the offer cycle.
+
+Issue register, broadcast to every unit: ``valid``, ``kind`` (ACT, PRE, RD,
+WR, PREab, REFab, MRW), ``from_bank`` (a bank candidate was granted),
+``bank``, ``row``, ``column``, ``requestor``, ``id``, ``phase``, ``mrw``
+(MA and OP) and ``release_act`` (the ACT reservation is released with this
+command). A bank whose candidate was offered in the previous cycle sees from
+the issue register whether it was granted.
+
+Regulator outputs: ``budget[r]`` (the registers), ``eligible_hit[r]``
+(budget covers COST_HIT) and ``eligible_miss[r]`` (budget covers COST_ACT +
+COST_HIT). The selector gives back ``charge_valid``, ``charge_requestor`` and
+``charge_is_act`` in the select cycle, and the regulator writes the charged
+budget at the same edge as the issue register.
+
+Arbiter outputs besides the admission register: ``fifo_pop[r]``,
+``requestor_drained[r]`` (no admitted request of requestor r is waiting for
+its column command) and ``hold_set`` with ``hold_bank`` (a RANK 0 read was
+admitted to an empty bank). Banks give ``bank_empty[b]`` (landing buffer,
+window and backlog all empty, registered).
+
+Selector outputs besides the issue register: ``hold_bank[b]`` (bank b picks
+oldest first while its hold is set). Writes are refused while any hold is
+set.
+
+The charge-and-pick loop
+------------------------
+
+The loop has two register stages. In the pick cycle each bank masks its
+window with the eligibility bits, picks and registers its candidate. In the
+select cycle the selector checks each candidate against the exact budget of
+its requestor (the overdraft guard: the budget register as it stands covers
+the cost), against the rank timers and the write credits, chooses one, and
+writes the issue register and the charged budget at the same edge. The charged
+budget ``budget - cost`` is precomputed for every requestor and both costs, so
+only a select follows the choice, and wide selects are written as AND-OR
+rather than mux trees. A charge therefore shapes the next pick one cycle
+after the issue, and the guard makes an overdraft impossible even when a
+candidate was picked with eligibility that is one issue old. A candidate that
+fails the guard is not sent, and its bank picks again.
+
+A bank offers a new candidate only once the decision on its last one is back,
+so it offers at most every other cycle. In the cycle after an offer the bank
+sees the issue register. When its candidate was granted it takes the new state
+at the end of that cycle, and its pick in the same cycle already uses it: a
+granted column command removes its entry (by the candidate's slot), and a
+granted ACT swaps in the row-hit bits that the bank computed for the
+candidate's row during the offer cycle. A granted PRE clears the row-hit bits.
+This is what keeps a bank from offering one request twice, or a hit after a
+PRE to the old row.
+
+A command on all banks (PREab, REFab, MRW) is in the issue register for one
+cycle. In that cycle every bank's clock gate is enabled, every bank takes the
+closed state and the command's timing, and the selector refuses every bank
+candidate, because those were picked before the command.
+
+Bank queue
+----------
+
+The landing buffer has two entries and runs on the ungated clock, so a request
+can arrive while the bank's clock is stopped. A request goes straight from the
+landing buffer into the window while the backlog is empty and no refill read
+is in flight, so window entries are always older than backlog entries.
+Otherwise it is written to the SRAM. Port 0 of the SRAM does one access per
+cycle. A refill read (backlog to window) has the port unless the landing
+buffer is full, in which case the landing write has it, so the landing buffer
+never overflows and the arbiter needs no hold signal beyond the bank credit.
+SRAM read data appears after the falling edge of the clock and is written into
+the window at the next rising edge.
+
+The window has WINDOW_DEPTH entries in flops, each with its header, a valid
+bit, a row-hit bit and the ACT-reservation bit, and an age matrix. A new
+entry's row-hit bit compares its row with the bank's next open row.
+
+The bank's clock gate is enabled while the landing buffer holds a request, the
+window or the backlog is not empty, a refill read is in flight, a bank timer
+is running, a candidate is outstanding, or the issue register holds a command
+on all banks. The enable is a small OR of registered state.
+
+Clocks, resets and scan
+-----------------------
+
+Each clock port goes through a ``clock_mux`` (``u_clock_mux_mc``,
+``u_clock_mux_fab``, ``u_clock_mux_ring``) that selects ``scan_clk`` in scan
+mode. Each domain's reset goes through a ``reset_sync``, which is bypassed in
+scan mode. Register groups with an enable are clock-gated by synthesis. The
+eight bank gates are ``clock_gate`` instances with the test enable on
+``scan_en``.
+
+FIFO flush handshake
+~~~~~~~~~~~~~~~~~~~~
+
+Each side of a request FIFO has a flush request and a flush acknowledge, both
+levels, each crossing through a ``sync_2ff``. The pointers are not reset
+asynchronously, so a reset on one side never changes a Gray pointer inside
+the other side's sampling window.
+
+#. A side whose reset asserts stops its port, raises its request and holds
+   its Gray pointer.
+#. The other side sees the request, stops its port, clears its own pointer,
+   and raises its acknowledge.
+#. The first side sees the acknowledge and clears its pointer. It drops its
+   request once its reset has ended and its pointer is clear.
+#. The other side sees the request drop and drops its acknowledge. The
+   ``clk_mc`` side keeps its acknowledge up until the requestor has no
+   admitted request waiting for its column command.
+#. Each side resumes when neither side has a request or an acknowledge up.
+
+With both resets together, each side acknowledges the other's request. Both
+pointers are zero when either side resumes, and every stage of the handshake
+waits for the other side, so no minimum reset length is needed by the
+handshake itself.
+
+Configuration apply
+~~~~~~~~~~~~~~~~~~~
+
+The ring side raises an apply request level. The ``clk_mc`` side, on seeing
+the request rise through a ``sync_2ff``, copies every staged value at one edge
+and raises its acknowledge. The ring side drops the request on seeing the
+acknowledge, and the ``clk_mc`` side drops the acknowledge on seeing the
+request drop. The staged values do not change while the request is up,
+because writes to them are ignored then. A ``clk_ring`` reset drops the
+request, which can never look like a new request. When ``rst_mc_n`` ends, the
+``clk_mc`` side takes the synchronized request level as already seen, so only
+a new request applies.
