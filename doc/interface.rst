@@ -507,6 +507,10 @@ data of a write, or puts the register's value on the data of a read. Other
 accesses pass unchanged, so a read of an unused address returns the data that
 entered with it. A new access may enter in every cycle.
 
+Accesses take effect in the order in which they enter the ring. Staged writes
+that enter before a write of 1 to APPLY are part of that apply, and staged
+writes that enter after it are ignored until STATUS.APPLY_BUSY reads 0.
+
 The configuration is written into *staged* registers on ``clk_ring`` and moved
 to the ``clk_mc`` domain, all at once, by an apply. Nothing else crosses from
 the ring to ``clk_mc``. Staged registers are not reset, so after power-up
@@ -581,11 +585,13 @@ read as zero.
 
 An apply starts with a write of 1 to APPLY. STATUS.APPLY_BUSY is then 1 until
 the ``clk_mc`` domain has taken the staged values and acknowledged. While it is
-1, writes to staged registers are ignored. At one ``clk_mc`` edge the new values
+1, writes to staged registers and further writes to APPLY are ignored. At one ``clk_mc`` edge the new values
 take effect together, the regulation period restarts with every budget at its
 new REFILL, and a manual command in MANUAL_CMD is queued. Queues, reservations
 and open rows are kept. An apply with MANUAL_CMD not 0 sends the command again,
 so software writes MANUAL_CMD to 0 before an apply that only changes settings.
+An apply replaces a manual command that has not been sent yet, and an apply
+with MANUAL_CMD of 0 cancels it.
 
 STATUS.MC_RESET is 1 from a ``clk_mc`` reset until the next apply has taken
 effect. STATUS.INIT_COMPLETE follows ``dfi_init_complete``. The status bits
@@ -629,7 +635,8 @@ Resets
 ------
 
 A reset of one domain alone does the following. No port accepts a transfer
-while the logic behind it is in reset.
+while the logic behind it is in reset, except that a requestor port learns of
+a ``clk_mc`` reset through a synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -639,7 +646,7 @@ while the logic behind it is in reset.
    * - ``rst_fab_n``
      - The requests still in the FIFOs are dropped. Requests already admitted are served as usual. ``reqN_ready`` is low from the reset until the FIFO's flush handshake with the ``clk_mc`` side has finished and requestor N has no admitted request still waiting for its column command, so a restarted requestor cannot reuse an ID or write data that an old request still refers to.
    * - ``rst_mc_n``
-     - Every request in the block is dropped without a command or a tag, the FIFOs are flushed and ``reqN_ready`` is low until the flush handshake has finished. All ``dfi_cs_n_pP`` go high and ``dfi_address_pP`` to zero at a ``clk_mc`` edge, so the PHY never sees half a command. ``dfi_init_start`` goes high. The ``clk_mc`` copies of the configuration take their defaults, so SCHED_ENABLE, REFRESH_ENABLE and CKE are 0, write credits are zero, and STATUS.MC_RESET is set. The staged registers keep their values, and an apply request pending at the reset does not take effect when the reset ends. The first command afterwards is PREab, as described above.
+     - Every request in the block is dropped without a command or a tag, and the FIFOs are flushed. ``reqN_ready`` falls within 3 ``clk_fab`` edges of the reset asserting, because the reset reaches the ``clk_fab`` side through a synchronizer, and requests taken in that time are dropped with the rest. It stays low until the flush handshake has finished. All ``dfi_cs_n_pP`` go high and ``dfi_address_pP`` to zero at a ``clk_mc`` edge, so the PHY never sees half a command. ``dfi_init_start`` goes high. The ``clk_mc`` copies of the configuration take their defaults, so SCHED_ENABLE, REFRESH_ENABLE and CKE are 0, write credits are zero, and STATUS.MC_RESET is set. The staged registers keep their values, and an apply request already seen by the ``clk_mc`` side when the reset asserts does not take effect when the reset ends. A request that rises within 2 ``clk_mc`` cycles before the reset ends may or may not take effect, and one that rises later does. The first command afterwards is PREab, as described above.
    * - ``rst_ring_n``
      - Accesses in the ring are dropped and ``ring_out_valid`` is low. The staged registers keep their values. An apply in progress either takes effect in full or not at all, and the reset itself never causes an apply. Traffic is not disturbed.
 

@@ -161,15 +161,25 @@ after the issue, and the guard makes an overdraft impossible even when a
 candidate was picked with eligibility that is one issue old. A candidate that
 fails the guard is not sent, and its bank picks again.
 
-A bank offers a new candidate only once the decision on its last one is back,
-so it offers at most every other cycle. In the cycle after an offer the bank
-sees the issue register. When its candidate was granted it takes the new state
-at the end of that cycle, and its pick in the same cycle already uses it: a
-granted column command removes its entry (by the candidate's slot), and a
-granted ACT swaps in the row-hit bits that the bank computed for the
-candidate's row during the offer cycle. A granted PRE clears the row-hit bits.
-This is what keeps a bank from offering one request twice, or a hit after a
-PRE to the old row.
+A bank picks and offers a candidate in every cycle in which it has one that its
+own timers allow. It learns whether its last candidate was granted one cycle
+after the offer, from the issue register, so the candidate it offers in that
+cycle was picked before the grant was known. The selector therefore refuses a
+bank's candidate in the cycle after a grant to the same bank, and a bank sends
+at most every other cycle. In the cycle after a grant the bank takes the new
+state at the end of the cycle, and its pick in that cycle already uses it: a
+granted column command removes its entry (by the slot in the issue register),
+and a granted ACT swaps in the row-hit bits that the bank computed for the
+candidate's row while it was offered. A granted PRE clears the row-hit bits.
+This is what keeps a bank from sending one request twice, or a hit after a PRE
+to the old row.
+
+An earlier form of this rule had a bank wait for the decision before picking
+again. Refused banks then re-offered exactly two cycles later, all banks fell
+into the same cycle parity after each refresh (when their timers are equal),
+and all-read row-hit traffic reached only about 0.53 column commands per cycle.
+Offering in every cycle, with the stale candidate refused, keeps the other
+banks' candidates available in the cycle after a grant.
 
 A command on all banks (PREab, REFab, MRW) is in the issue register for one
 cycle. In that cycle every bank's clock gate is enabled, every bank takes the
@@ -187,6 +197,11 @@ Otherwise it is written to the SRAM. Port 0 of the SRAM does one access per
 cycle. A refill read (backlog to window) has the port unless the landing
 buffer is full, in which case the landing write has it, so the landing buffer
 never overflows and the arbiter needs no hold signal beyond the bank credit.
+The arbiter admits to one bank at most every other cycle. Without that rule,
+admissions to one bank in back-to-back cycles keep the landing buffer full,
+every cycle spills to the SRAM while refill reads starve, and the backlog
+passes 256 entries within about 280 cycles. The rule costs nothing, since a
+bank sends at most every other cycle.
 SRAM read data appears after the falling edge of the clock and is written into
 the window at the next rising edge.
 

@@ -1,0 +1,121 @@
+// Bandwidth budgets of the eight requestors and the regulation period.
+// Every budget is set to its REFILL at each period boundary and at an apply, and a charge from
+// the selector is written at the same edge as the issue register. Both charged values are
+// computed ahead for every requestor, so the selector's one-hot charges only have to select one,
+// and the eligibility bits, which are exact for the budget register as it stands, likewise.
+module budget_regulator
+  import sweetgum_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             apply_pulse,
+  input  logic [15:0]      period,
+  input  logic [7:0][15:0] refill,
+  input  logic [7:0]       cost_act,
+  input  logic [7:0]       cost_hit,
+  input  logic [7:0]       charge_act,
+  input  logic [7:0]       charge_hit,
+  output logic [7:0][15:0] budget,
+  output logic [8:0]       cost_total,
+  output logic [7:0]       eligible_act,
+  output logic [7:0]       eligible_hit,
+  output logic [7:0]       eligible_miss,
+  output logic             period_end
+);
+
+  logic [15:0]     period_left;
+  logic [8:0]      two_act;
+  logic [8:0]      two_hit;
+  logic [9:0]      two_act_hit;
+  logic [9:0]      act_two_hit;
+  logic [3:0][9:0] threshold;
+  logic [7:0][2:0] eligible;
+
+  // Period counter
+  // The counter resets to zero, so the first cycle after a reset is a boundary and the budgets
+  // take the REFILL defaults of the configuration.
+  assign period_end = apply_pulse | (period_left == 16'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      period_left <= 16'd0;
+    else if (period_end)
+      period_left <= period - 16'd1;
+    else
+      period_left <= period_left - 16'd1;
+  end
+
+  // Cost sums
+  // They only change at an apply, which also refills every budget, and a refill compares with
+  // the single costs. A charge is never taken in that cycle, so a stale sum is never used.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cost_total <= 9'd0;
+      two_act <= 9'd0;
+      two_hit <= 9'd0;
+      two_act_hit <= 10'd0;
+      act_two_hit <= 10'd0;
+    end else begin
+      cost_total <= {1'b0, cost_act} + {1'b0, cost_hit};
+      two_act <= {cost_act, 1'b0};
+      two_hit <= {cost_hit, 1'b0};
+      two_act_hit <= {1'b0, cost_act, 1'b0} + {2'b00, cost_hit};
+      act_two_hit <= {2'b00, cost_act} + {1'b0, cost_hit, 1'b0};
+    end
+  end
+
+  // Compare thresholds
+  // A charged budget covers a cost exactly when the budget before the charge covers both costs.
+  // At a boundary the same compares take the REFILL value and the costs of one command.
+  assign threshold[0] = period_end ? {2'b00, cost_act} : {1'b0, two_act};
+  assign threshold[1] = period_end ? {2'b00, cost_hit} : {1'b0, two_hit};
+  assign threshold[2] = period_end ? {1'b0, {1'b0, cost_act} + {1'b0, cost_hit}} : two_act_hit;
+  assign threshold[3] = act_two_hit;
+
+  // Budgets and eligibility
+  // The eligibility bits are registers, so the overdraft guard and the banks' picks start from
+  // flops. Their next values are selected by the charge like the budget itself.
+  for (genvar requestor = 0; requestor < REQUESTORS; requestor++) begin : account
+    logic [15:0]     after_act;
+    logic [15:0]     after_hit;
+    logic [15:0]     compared;
+    logic [3:0]      covered;
+    logic [2:0]      charged_act;
+    logic [2:0]      charged_hit;
+
+    assign after_act = budget[requestor] - {8'd0, cost_act};
+    assign after_hit = budget[requestor] - {8'd0, cost_hit};
+
+    assign compared = period_end ? refill[requestor] : budget[requestor];
+
+    // The cost sums fit in 10 bits, so the upper bits only need an OR.
+    for (genvar index = 0; index < 4; index++) begin : compare
+      assign covered[index] = (|compared[15:10]) | (compared[9:0] >= threshold[index]);
+    end
+
+    // Bits from high to low: covers ACT and column command, covers a column command, covers ACT
+    assign charged_act = {covered[2], eligible_miss[requestor], covered[0]};
+    assign charged_hit = {covered[3], covered[1], eligible_miss[requestor]};
+
+    // A charge in the boundary cycle belongs to the period that ends, so the refill wins. The
+    // charged values are an AND-OR of the precomputed ones, because a select between them lets
+    // synthesis share one subtractor behind the late charge.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        budget[requestor] <= 16'd0;
+        eligible[requestor] <= 3'b000;
+      end else if (period_end) begin
+        budget[requestor] <= refill[requestor];
+        eligible[requestor] <= covered[2:0];
+      end else if (charge_act[requestor] | charge_hit[requestor]) begin
+        budget[requestor] <= ({16{charge_act[requestor]}} & after_act) | ({16{charge_hit[requestor]}} & after_hit);
+        eligible[requestor] <= ({3{charge_act[requestor]}} & charged_act) | ({3{charge_hit[requestor]}} & charged_hit);
+      end
+    end
+
+    assign eligible_act[requestor] = eligible[requestor][0];
+    assign eligible_hit[requestor] = eligible[requestor][1];
+    assign eligible_miss[requestor] = eligible[requestor][2];
+  end
+
+endmodule

@@ -1,0 +1,38 @@
+// All-bank refresh interval counter
+module refresh_engine (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic [15:0] interval,
+  input  logic        refresh_issued,
+  output logic        due
+);
+
+  logic [15:0] cycles_left;
+  logic        interval_over;
+
+  // The count is held at its start while refresh is off, so the first refresh falls due
+  // REFRESH_INTERVAL cycles after the apply that turns it on.
+  assign interval_over = cycles_left == 16'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cycles_left <= 16'd0;
+    else if (~enable | interval_over)
+      cycles_left <= interval - 16'd1;
+    else
+      cycles_left <= cycles_left - 16'd1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      due <= 1'b0;
+    else if (~enable)
+      due <= 1'b0;
+    else if (interval_over)
+      due <= 1'b1;
+    else if (refresh_issued)
+      due <= 1'b0;
+  end
+
+endmodule
