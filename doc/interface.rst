@@ -242,8 +242,8 @@ unused credits.
 
 When a read from a requestor with RANK 0 is admitted to a bank that has no
 request waiting, write column commands are held back in every bank until that
-read's column command is sent, or the regulation period ends, whichever comes
-first. While it is held, that read's bank picks oldest first. This keeps write
+read's column command is sent, the regulation period ends or an apply takes
+effect, whichever comes first. While it is held, that read's bank picks oldest first. This keeps write
 to read turnaround out of the read's way.
 
 Timing rules obeyed
@@ -274,6 +274,10 @@ All values are in nCK at 300 MHz and are fixed in the design.
      - ACT
      - 6 (tRPpb)
      -
+   * - PRE
+     - REFab, MRW
+     -
+     - 6 (tRPpb)
    * - PREab
      - ACT, REFab, MRW
      -
@@ -474,7 +478,8 @@ While CONTROL.REFRESH_ENABLE and CONTROL.CKE are 1 and ``dfi_init_complete``
 is high, a refresh falls due every REFRESH_INTERVAL cycles, counted from the
 apply that enabled it. When one is due, no further bank command is chosen. The
 block sends PREab if any bank may be open, then REFab, within 8 cycles of the
-refresh falling due, and then waits tRFCab. The default interval of 292 cycles
+refresh falling due (later only while a manual command is being sent), and
+then waits tRFCab. The default interval of 292 cycles
 is the nominal 3.9 us. Software shortens it for high temperature.
 
 Manual commands and the first command after a reset

@@ -20,6 +20,8 @@ module budget_regulator
   output logic [7:0]       eligible_act,
   output logic [7:0]       eligible_hit,
   output logic [7:0]       eligible_miss,
+  output logic [7:0][7:0]  bank_eligible_hit,
+  output logic [7:0][7:0]  bank_eligible_miss,
   output logic             period_end
 );
 
@@ -30,6 +32,8 @@ module budget_regulator
   logic [9:0]      act_two_hit;
   logic [3:0][9:0] threshold;
   logic [7:0][2:0] eligible;
+  logic [7:0][2:0] eligible_next;
+  logic [7:0]      account_load;
 
   // Period counter
   // The counter resets to zero, so the first cycle after a reset is a boundary and the budgets
@@ -100,22 +104,47 @@ module budget_regulator
     // A charge in the boundary cycle belongs to the period that ends, so the refill wins. The
     // charged values are an AND-OR of the precomputed ones, because a select between them lets
     // synthesis share one subtractor behind the late charge.
+    assign account_load[requestor] = period_end | charge_act[requestor] | charge_hit[requestor];
+    assign eligible_next[requestor] = period_end ? covered[2:0]
+                                    : ({3{charge_act[requestor]}} & charged_act) | ({3{charge_hit[requestor]}} & charged_hit);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         budget[requestor] <= 16'd0;
         eligible[requestor] <= 3'b000;
       end else if (period_end) begin
         budget[requestor] <= refill[requestor];
-        eligible[requestor] <= covered[2:0];
+        eligible[requestor] <= eligible_next[requestor];
       end else if (charge_act[requestor] | charge_hit[requestor]) begin
         budget[requestor] <= ({16{charge_act[requestor]}} & after_act) | ({16{charge_hit[requestor]}} & after_hit);
-        eligible[requestor] <= ({3{charge_act[requestor]}} & charged_act) | ({3{charge_hit[requestor]}} & charged_hit);
+        eligible[requestor] <= eligible_next[requestor];
       end
     end
 
     assign eligible_act[requestor] = eligible[requestor][0];
     assign eligible_hit[requestor] = eligible[requestor][1];
     assign eligible_miss[requestor] = eligible[requestor][2];
+  end
+
+  // Copies of the eligibility for the banks
+  // Each bank gets its own registers, placed beside its window, so that neither the selector's
+  // guard nor the banks' picks start from one flop that fans out across the die. The keep
+  // attribute stops synthesis from merging the equal registers back into one.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : bank_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_eligible_hit[bank] <= 8'd0;
+        bank_eligible_miss[bank] <= 8'd0;
+      end else begin
+        for (int requestor = 0; requestor < REQUESTORS; requestor++) begin
+          if (account_load[requestor]) begin
+            bank_eligible_hit[bank][requestor] <= eligible_next[requestor][1];
+            bank_eligible_miss[bank][requestor] <= eligible_next[requestor][2];
+          end
+        end
+      end
+    end
   end
 
 endmodule

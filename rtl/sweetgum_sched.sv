@@ -103,6 +103,8 @@ module sweetgum_sched
   logic [7:0]       eligible_act;
   logic [7:0]       eligible_hit;
   logic [7:0]       eligible_miss;
+  logic [7:0][7:0]  bank_eligible_hit;
+  logic [7:0][7:0]  bank_eligible_miss;
   logic             period_end;
   logic [7:0]       charge_act;
   logic [7:0]       charge_hit;
@@ -235,6 +237,8 @@ module sweetgum_sched
     .eligible_act    (eligible_act),
     .eligible_hit    (eligible_hit),
     .eligible_miss   (eligible_miss),
+    .bank_eligible_hit (bank_eligible_hit),
+    .bank_eligible_miss(bank_eligible_miss),
     .period_end      (period_end)
   );
 
@@ -251,8 +255,8 @@ module sweetgum_sched
       .admit_bank       (admit_bank),
       .admit_header     (admit_header),
       .issue            (issue),
-      .eligible_hit     (eligible_hit),
-      .eligible_miss    (eligible_miss),
+      .eligible_hit     (bank_eligible_hit[index]),
+      .eligible_miss    (bank_eligible_miss[index]),
       .oldest_first_hold(hold_bank[index]),
       .streak_limit     (streak_limit),
       .candidate        (candidate[index]),
