@@ -202,8 +202,12 @@ admissions to one bank in back-to-back cycles keep the landing buffer full,
 every cycle spills to the SRAM while refill reads starve, and the backlog
 passes 256 entries within about 280 cycles. The rule costs nothing, since a
 bank sends at most every other cycle.
-SRAM read data appears after the falling edge of the clock and is written into
-the window at the next rising edge.
+SRAM read data appears after the falling edge of the clock, and it is
+registered at the next rising edge before it is written into the window. The
+SRAM has only a typical view, so its arcs are timed with a late derate of 2.3
+at the slow corner, and without the staging register the row compares of the
+window write did not fit in the remaining half cycle. Refills are off the
+latency path, which uses the direct write from the landing buffer.
 
 The window has WINDOW_DEPTH entries in flops, each with its header, a valid
 bit, a row-hit bit and the ACT-reservation bit, and an age matrix. A new

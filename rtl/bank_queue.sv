@@ -114,6 +114,8 @@ module bank_queue
   logic [7:0]  backlog_write_address;
   logic [7:0]  backlog_read_address;
   logic        refill_pending;
+  logic        refill_staged;
+  header_t     refill_header;
   logic        backlog_empty;
   logic [4:0]  window_count;
   logic        window_room;
@@ -127,9 +129,9 @@ module bank_queue
 
   assign backlog_empty = backlog_count == 9'd0;
   assign window_room = window_count < 5'(WINDOW_DEPTH);
-  assign refill_room = (window_count + 5'(refill_pending)) < 5'(WINDOW_DEPTH);
+  assign refill_room = (window_count + 5'(refill_pending) + 5'(refill_staged)) < 5'(WINDOW_DEPTH);
   assign refill = !backlog_empty & refill_room & !landing_full;
-  assign direct = landing_any & backlog_empty & !refill_pending & window_room;
+  assign direct = landing_any & backlog_empty & !refill_pending & !refill_staged & window_room;
   assign spill = landing_any & !direct & !refill;
   assign landing_take = direct | spill;
 
@@ -143,11 +145,13 @@ module bank_queue
       backlog_write_address <= 8'd0;
       backlog_read_address <= 8'd0;
       refill_pending <= 1'b0;
+      refill_staged <= 1'b0;
     end else begin
       backlog_count <= backlog_count_next;
       backlog_write_address <= backlog_write_address + 8'(spill);
       backlog_read_address <= backlog_read_address + 8'(refill);
       refill_pending <= refill;
+      refill_staged <= refill_pending;
     end
   end
 
@@ -160,6 +164,15 @@ module bank_queue
     .read_data (sram_read_data)
   );
 
+  // Refill staging
+  // SRAM data comes after the falling edge, late with the derate on the macro's typical
+  // view, so it is registered before the row compares of the window write.
+  always_ff @(posedge bank_clk) begin
+    if (refill_pending) begin
+      refill_header <= header_t'(sram_read_data);
+    end
+  end
+
   // Window
   logic                               window_write;
   header_t                            window_write_header;
@@ -171,8 +184,8 @@ module bank_queue
   logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] entry_older_than;
   logic                               row_open;
 
-  assign window_write = refill_pending | direct;
-  assign window_write_header = refill_pending ? header_t'(sram_read_data) : landing_head;
+  assign window_write = refill_staged | direct;
+  assign window_write_header = refill_staged ? refill_header : landing_head;
 
   bank_window #(
     .DEPTH(WINDOW_DEPTH)
@@ -256,7 +269,7 @@ module bank_queue
   // cycle in which its decision comes back.
   logic work_next;
 
-  assign work_next = window_occupied_next | (backlog_count_next != 9'd0) | refill;
+  assign work_next = window_occupied_next | (backlog_count_next != 9'd0) | refill | refill_pending;
 
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin

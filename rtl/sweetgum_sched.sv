@@ -2,7 +2,7 @@
 module sweetgum_sched
   import sweetgum_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 12
 ) (
   input  logic        clk_mc,
   input  logic        rst_mc_n,

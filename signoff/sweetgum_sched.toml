@@ -1,13 +1,16 @@
 include = "signoff/sweetgum_sched.limits.toml"
 design = "design.json"
+patience = 4
 
 [files]
-synth = "build/sweetgum_sched/synth/synth.v"
-odb = "build/sweetgum_sched/final/final.odb"
-gds = "build/sweetgum_sched/final/final.gds"
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
+# Run-time LEF with antenna gate areas on the input pins; the kit's Liberty
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/platform/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[mode]]
 name = "func"
@@ -16,3 +19,33 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Scan ports, budgeted against scan_clk in shift and clk_mc in func
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 10.0]
+
+# The SRAM's address and mask pins carry a 0.04 ns slew limit that no kit cell meets
+[[timing.macro_pin]]
+name = ["bank*.u_bank_queue.u_backlog.macro/addr0*", "bank*.u_bank_queue.u_backlog.macro/wmask0*", "bank*.u_bank_queue.u_backlog.macro/addr1*"]
+reason = "the macro's typical view sets 0.04 ns on these pins, below any kit driver; they are held to the SDC's limit"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join chain sections of different clock roots"
+
+[[allow]]
+what = "unread_input"
+names = ["req*_data[33]", "req*_data[32]", "req*_data[31]", "req*_data[30]", "req*_data[29]", "req*_data[1]", "req*_data[0]"]
+reason = "address bits 33 to 29 select the channel in the chip's map and bits 1 to 0 are byte lanes, so the scheduler does not store them"

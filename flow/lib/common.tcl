@@ -1,0 +1,95 @@
+# Shared OpenROAD set-up for every stage after synthesis
+
+source flow/$::env(BLOCK)/setup.tcl
+set build $::env(OUT_DIR)
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+proc read_libraries {} {
+    global cell_libs sram_master
+    read_liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+    read_liberty $::env(PLATFORM_DIR)/${sram_master}_TT_1p8V_25C.lib
+}
+
+# Cells that repair must not use: low-power variants, probes and clock delay lines
+proc set_cell_rules {} {
+    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__clkdlybuf4s*}]
+}
+
+proc read_views {} {
+    global platform sram_master
+    read_lef $platform/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+    read_lef $::env(PLATFORM_DIR)/$sram_master.lef
+    read_libraries
+}
+
+# Wire parasitics and routing layers for estimates before routing
+proc set_wire_model {} {
+    global platform signal_layers clock_layers
+    source $platform/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc read_constraints {} {
+    read_sdc constraints/func.sdc
+}
+
+proc open_stage {name} {
+    global build
+    read_libraries
+    read_db $build/$name.odb
+    set_cell_rules
+    set_wire_model
+    read_constraints
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb.tmp
+    file rename -force $build/$name.odb.tmp $build/$name.odb
+}
+
+# Stop on a condition that the flow must not carry into the next stage
+proc require {condition message} {
+    if {![uplevel 1 [list expr $condition]]} {
+        error "flow stopped: $message"
+    }
+}
+
+# Clock root of a net: the clock mux it comes from, through buffers, inverters and gates
+proc clock_root {net} {
+    global root_of
+    set start $net
+    set seen 0
+    while {![info exists root_of($net)]} {
+        if {[incr seen] > 64} {
+            error "clock of [$start getName] does not reach a root mux within 64 stages"
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set ports [$net getBTerms]
+            require {[llength $ports]} "clock net [$net getName] has no driver"
+            set root_of($net) port:[[lindex $ports 0] getName]
+            break
+        }
+        set inst [$driver getInst]
+        set name [string map {\\ ""} [$inst getName]]
+        if {[regexp {^u_clock_mux_(\w+)\.} $name -> root]} {
+            set root_of($net) $root
+            break
+        }
+        set master [[$inst getMaster] getName]
+        if {[string match *sdlclkp* $master] || [string match *dlclkp* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {__(clk)?(buf|inv)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            error "clock net [$net getName] is driven by $master ([$inst getName]), which is no buffer, gate or root mux"
+        }
+    }
+    set root_of($start) $root_of($net)
+    return $root_of($net)
+}
+
+set_thread_count $::env(THREADS)
