@@ -13,20 +13,30 @@ FLOW_ENV := BLOCK=$(BLOCK) PLATFORM_DIR=$(FLOW_DIR)/platform OUT_DIR=$(FLOW_DIR)
 RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SRAM_VIEWS := $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef)
-FLOW_COMMON := flow/lib/common.tcl flow/$(BLOCK)/setup.tcl constraints/func.sdc
+SETTINGS := flow/$(BLOCK)/setup.tcl
+FLOW_COMMON := flow/lib/common.tcl constraints/func.sdc
+CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(FLOW_DIR)/platform/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+LAYOUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
-.PHONY: flow ci-flow synth floorplan place repair detail trunk reports image views \
-	check-flow check-floorplan check-floorplan-case early FORCE
+.PHONY: flow ci-flow synth floorplan place repair detail trunk cts groute route final gds reports image views \
+	check-flow check-floorplan check-floorplan-case check-clock-tree check-clock-tree-case early signoff FORCE
 .DELETE_ON_ERROR:
 
-flow: trunk reports image
+flow: final gds reports image check-clock-tree
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/global.odb
 repair: $(FLOW_DIR)/repair.odb
 detail: $(FLOW_DIR)/placed.odb
 trunk: $(FLOW_DIR)/trunk.odb
-reports: $(FLOW_DIR)/placed.report.txt
+cts: $(FLOW_DIR)/cts.odb
+groute: $(FLOW_DIR)/grt.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+reports: $(FLOW_DIR)/placed.report.txt $(FLOW_DIR)/final.report.txt
 
 # Synthesis through global placement, then the checks that CI holds it to
 ci-flow: check-flow check-floorplan check-floorplan-case early
@@ -34,10 +44,13 @@ ci-flow: check-flow check-floorplan check-floorplan-case early
 # Stage inputs by content
 # Each stage depends on a list of its inputs' hashes, and the list is rewritten only when a
 # hash changes, so an edit that leaves a file as it was, or a fresh checkout, redoes nothing.
+# The block settings are hashed up to the first section that the stage does not read, since
+# the sections follow the order of the flow.
 define inputs
 $(FLOW_DIR)/$(1).inputs: FORCE | $(3)
 	@mkdir -p $(FLOW_DIR)
 	@sha256sum $(2) > $$@.new
+	@sed '/^# $(4)$$$$/,$$$$d' $(SETTINGS) | sha256sum | sed 's/-$$$$/settings before "$(4)"/' >> $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -45,60 +58,122 @@ endef
 run = $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2).log; exit 1; }
 
 # Run-time SRAM views
-$(eval $(call inputs,platform,flow/lib/platform.tcl $(SRAM_VIEWS)))
+$(eval $(call inputs,platform,flow/lib/platform.tcl $(SRAM_VIEWS),,synthesis))
 $(FLOW_DIR)/platform.done: $(FLOW_DIR)/platform.inputs
 	tclsh flow/lib/platform.tcl $(FLOW_DIR)/platform
 	touch $@
 
 # Synthesis
-$(eval $(call inputs,synth,flow/lib/synth.tcl flow/$(BLOCK)/setup.tcl $(DESIGN_JSON) $$(RTL_FILES) $(FLOW_DIR)/platform/*.lib,$(FLOW_DIR)/platform.done))
+$(eval $(call inputs,synth,flow/lib/synth.tcl $(DESIGN_JSON) $$(RTL_FILES) $(FLOW_DIR)/platform/*.lib,$(FLOW_DIR)/platform.done,floorplan))
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
 	$(call run,$(FLOW_ENV) DESIGN_JSON=$(DESIGN_JSON) yosys -c flow/lib/synth.tcl,synth)
 	@grep -m1 -A1 "Number of cells" $(FLOW_DIR)/synth_stat.txt || sed -n '/cells$$/p' $(FLOW_DIR)/synth_stat.txt
 
 # Floorplan, power grid and scan flops
-$(eval $(call inputs,floorplan,flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/$(BLOCK)/floorplan.tcl $(FLOW_COMMON) $(FLOW_DIR)/synth.v $(FLOW_DIR)/platform/*.lef,$(FLOW_DIR)/synth.v))
+$(eval $(call inputs,floorplan,flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/$(BLOCK)/floorplan.tcl $(FLOW_COMMON) $(FLOW_DIR)/synth.v $(FLOW_DIR)/platform/*.lef,$(FLOW_DIR)/synth.v,scan))
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/floorplan.tcl,floorplan)
 
 # Global placement and scan chains
-$(eval $(call inputs,global,flow/lib/place.tcl flow/lib/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/floorplan.odb,$(FLOW_DIR)/floorplan.odb))
+$(eval $(call inputs,global,flow/lib/place.tcl flow/lib/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/floorplan.odb,$(FLOW_DIR)/floorplan.odb,placement repair))
 $(FLOW_DIR)/global.odb: $(FLOW_DIR)/global.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/place.tcl,global)
 
-# Port buffers and electrical repair
-$(eval $(call inputs,repair,flow/lib/repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/global.odb,$(FLOW_DIR)/global.odb))
+# Port buffers, electrical and setup repair
+$(eval $(call inputs,repair,flow/lib/repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/global.odb,$(FLOW_DIR)/global.odb,clk_mc trunk))
 $(FLOW_DIR)/repair.odb: $(FLOW_DIR)/repair.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/repair.tcl,repair)
 
 # Legal placement
-$(eval $(call inputs,placed,flow/lib/detail.tcl $(FLOW_COMMON) $(FLOW_DIR)/repair.odb,$(FLOW_DIR)/repair.odb))
+$(eval $(call inputs,placed,flow/lib/detail.tcl $(FLOW_COMMON) $(FLOW_DIR)/repair.odb,$(FLOW_DIR)/repair.odb,clk_mc trunk))
 $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/placed.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/detail.tcl,placed)
 
 # clk_mc trunk and its insertion delay
-$(eval $(call inputs,trunk,flow/lib/clock.tcl flow/$(BLOCK)/clock.tcl $(FLOW_COMMON) $(FLOW_DIR)/placed.odb,$(FLOW_DIR)/placed.odb))
+$(eval $(call inputs,trunk,flow/lib/clock.tcl flow/$(BLOCK)/clock.tcl $(FLOW_COMMON) $(FLOW_DIR)/placed.odb,$(FLOW_DIR)/placed.odb,clock tree))
 $(FLOW_DIR)/trunk.odb: $(FLOW_DIR)/trunk.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/clock.tcl,trunk)
 	cat $(FLOW_DIR)/trunk.report.txt
 
+# Leaf trees, padding, setup and hold repair at both corners
+$(eval $(call inputs,cts,flow/lib/cts.tcl flow/lib/clock_groups.tcl $(FLOW_COMMON) $(FLOW_DIR)/trunk.odb,$(FLOW_DIR)/trunk.odb,routing))
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
+	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/cts.tcl,cts)
+
+# Global routing and antenna repair
+$(eval $(call inputs,grt,flow/lib/global_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/cts.odb,$(FLOW_DIR)/cts.odb,))
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.inputs
+	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/global_route.tcl,grt)
+
+# Detailed routing
+$(eval $(call inputs,route,flow/lib/detail_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/grt.odb,$(FLOW_DIR)/grt.odb,))
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
+	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/detail_route.tcl,route)
+
+# Fill, supplies, final database and DEF
+$(eval $(call inputs,final,flow/lib/final.tcl $(FLOW_COMMON) $(FLOW_DIR)/route.odb,$(FLOW_DIR)/route.odb,))
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
+	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/final.tcl,final)
+
+# Layout: cell and SRAM layouts merged under the routed DEF
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/lib/stream.py
+	$(call run,$(PYTHON_EXE) flow/lib/stream.py $(FLOW_DIR)/final.def $@ \
+		--technology $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --lef $(CELL_LEFS) --gds $(LAYOUTS),stream)
+	@tail -3 $(FLOW_DIR)/stream.log
+
 # Cells, utilization and timing after placement
-$(eval $(call inputs,report,flow/lib/report.tcl $(FLOW_COMMON) $(FLOW_DIR)/placed.odb,$(FLOW_DIR)/placed.odb))
+$(eval $(call inputs,report,flow/lib/report.tcl $(FLOW_COMMON) $(FLOW_DIR)/placed.odb,$(FLOW_DIR)/placed.odb,clk_mc trunk))
 $(FLOW_DIR)/placed.report.txt: $(FLOW_DIR)/report.inputs
 	$(call run,$(FLOW_ENV) REPORT_STAGE=placed $(OPENROAD) flow/lib/report.tcl,report)
 	cat $@
 
-# Layout picture
-image: $(FLOW_DIR)/placed.png
-$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.odb flow/lib/image.py
-	$(PYTHON_EXE) flow/lib/image.py $(FLOW_DIR)/placed.def $@ $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(FLOW_DIR)/platform/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+# Timing at both corners, routing and cells after routing
+$(FLOW_DIR)/final.report.txt: $(FLOW_DIR)/final.odb flow/lib/final_report.tcl \
+	$(VIEWS_DIR)/$(BLOCK)_ss_100C_1v60.spef $(VIEWS_DIR)/$(BLOCK)_ff_n40C_1v95.spef
+	$(call run,$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/lib/final_report.tcl,final_report)
+	cat $@
 
-# Hand-off views of the latest database: netlist, abstract, pin order and constraints
-views: $(FLOW_DIR)/trunk.odb flow/lib/views.tcl
+# clk_mc insertion delay, skew per regional gate and clock slew, at ss
+check-clock-tree: $(FLOW_DIR)/final.odb scripts/clock_tree_report.tcl $(VIEWS_DIR)/$(BLOCK)_ss_100C_1v60.spef
+	$(call run,$(FLOW_ENV) CLOCK_DATABASE=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(VIEWS_DIR)/$(BLOCK)_ss_100C_1v60.spef $(OPENROAD) scripts/clock_tree_report.tcl,clock_tree)
+	@cat $(FLOW_DIR)/clock_tree.report.txt
+
+# The same report with limits tighter than the tree must fail
+check-clock-tree-case: $(FLOW_DIR)/final.odb scripts/clock_tree_report.tcl tests/cases/clock_tree_tight_limits.tcl \
+	$(VIEWS_DIR)/$(BLOCK)_ss_100C_1v60.spef
+	@if $(FLOW_ENV) CLOCK_DATABASE=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(VIEWS_DIR)/$(BLOCK)_ss_100C_1v60.spef CLOCK_LIMITS=tests/cases/clock_tree_tight_limits.tcl \
+		CLOCK_REPORT=$(FLOW_DIR)/clock_tree_case.report.txt $(OPENROAD) scripts/clock_tree_report.tcl > $(FLOW_DIR)/clock_tree_case.log 2>&1; then \
+		echo "clock_tree_report passed limits tighter than the tree"; exit 1; fi
+	@grep -c "^FAIL" $(FLOW_DIR)/clock_tree_case.report.txt | xargs echo "clock_tree_report failures with tight limits:"
+
+# Layout picture
+image: $(FLOW_DIR)/final.png
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/lib/image.py
+	$(PYTHON_EXE) flow/lib/image.py $(FLOW_DIR)/final.def $@ $(CELL_LEFS)
+
+# Hand-off views: GDS, abstract, Liberty and SPEF per corner, netlist, constraints and pin order
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+views: $(VIEWS_DIR)/$(BLOCK).gds $(VIEWS_DIR)/$(BLOCK).lef $(VIEWS_DIR)/$(BLOCK).v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib $(VIEWS_DIR)/$(BLOCK)_$(corner).spef)
+
+$(VIEWS_DIR)/$(BLOCK).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(BLOCK).lef $(VIEWS_DIR)/$(BLOCK).v: $(FLOW_DIR)/final.odb flow/lib/views.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(VIEWS_DIR)
 	$(call run,$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/lib/views.tcl,views)
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+
+$(VIEWS_DIR)/$(BLOCK)_%.spef: $(FLOW_DIR)/final.odb flow/lib/extract.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(call run,$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(OPENROAD) flow/lib/extract.tcl,extract_$*)
+
+# Liberty from an SDC without set_driving_cell, since the timing model would count the
+# driver into every arc, and one session for each corner
+$(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEWS_DIR)/$(BLOCK)_%.spef flow/lib/timing_model.tcl constraints/func.sdc
+	sed '/set_driving_cell/d' constraints/func.sdc > $(VIEWS_DIR)/func_model.sdc
+	$(call run,$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(OPENROAD) flow/lib/timing_model.tcl,timing_model_$*)
 
 # Constraint names, unconstrained endpoints, macros and supplies; shift first, since func
 # fails only endpoints that neither mode constrains
@@ -123,3 +198,12 @@ check-floorplan-case: $(FLOW_DIR)/global.odb scripts/check_floorplan.tcl tests/c
 early: $(FLOW_DIR)/global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global.odb --out $(FLOW_DIR)/early > $(FLOW_DIR)/early.log 2>&1; \
 		tail -1 $(FLOW_DIR)/early.log; tail -1 $(FLOW_DIR)/early.log | grep -q "^SIGNOFF PARTIAL "
+
+# Everything from a clean checkout, then sign-off and the project's own checks
+signoff:
+	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
+	$(MAKE) flow views check-clock-tree-case
+	signoff run $(SIGNOFF_CONFIG) --out $(FLOW_DIR)/signoff > $(FLOW_DIR)/signoff.log 2>&1; status=$$?; \
+		tail -1 $(FLOW_DIR)/signoff.log; exit $$status
+
+include checks.mk

@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# The checks that CI runs on every landing, each counted as passed or failed
+set -uo pipefail
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    tail -2 "$out/$name.log"
+  else
+    failed=$((failed + 1))
+    tail -30 "$out/$name.log"
+    echo "FAILED: $name"
+  fi
+}
+
+# Lock, design description, bench and mutants
+step function signoff run signoff/sweetgum_sched.toml --only lock,design,bench,mutants --out "$out/signoff"
+
+# Synthesis to global placement with constraint, macro and supply checks, the floorplan
+# check and its damaged case, and early sign-off on the placed database
+step flow make ci-flow
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
