@@ -93,9 +93,18 @@ module dfi_command
     end
   end
 
-  // One register drives CKE in all four phases, so the phases always agree.
+  // One register drives CKE in all four phases, so the phases always agree. It takes the
+  // configuration bit through a register of its own, because that bit clears at once when the
+  // reset asserts, while a command chosen before the reset can still go out at the next edge
+  // and must go out with CKE high.
+  logic cke_held;
+
   always_ff @(posedge clk) begin
-    dfi_cke <= outputs_enabled & cke;
+    cke_held <= cke;
+  end
+
+  always_ff @(posedge clk) begin
+    dfi_cke <= outputs_enabled & cke_held;
   end
 
   // PHY status

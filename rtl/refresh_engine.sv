@@ -10,15 +10,23 @@ module refresh_engine (
 
   logic [15:0] cycles_left;
   logic        interval_over;
+  logic        enabled_q;
 
-  // The count is held at its start while refresh is off, so the first refresh falls due
-  // REFRESH_INTERVAL cycles after the apply that turns it on.
+  // The count restarts in the first cycle with refresh on, when the interval of the apply that
+  // turned it on is in place, so the first refresh falls due REFRESH_INTERVAL cycles later.
   assign interval_over = cycles_left == 16'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
+      enabled_q <= 1'b0;
+    else
+      enabled_q <= enable;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
       cycles_left <= 16'd0;
-    else if (~enable | interval_over)
+    else if (~enable | ~enabled_q | interval_over)
       cycles_left <= interval - 16'd1;
     else
       cycles_left <= cycles_left - 16'd1;

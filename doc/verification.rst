@@ -1,0 +1,429 @@
+Verification of sweetgum_sched
+==============================
+
+The block is verified by one self-checking testbench, ``sweetgum_sched_tb``,
+written from *Interface of sweetgum_sched* alone. It drives the block only
+through its ports and judges every output in every cycle against a reference
+model of its own. The RTL is never looked into, so the same bench runs
+unchanged on the synthesized and final netlists.
+
+The bench has eleven runs, chosen with ``+test=NAME``. Each run is random
+within its pattern and repeats exactly for a given ``+seed=N`` (default 1).
+``+trace`` prints every DFI command, every request served with its latency,
+and every reset and apply, which is what we use to find the cycle of a
+failure. A run ends with ``BENCH PASS`` only when no check failed and all of
+its traffic was served. Every failed check prints ``BENCH FAIL`` with the
+cycle and the rule.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/sched_model.sv``
+     - Package ``sched_model``: address decode, request fields and expected
+       tag, CA encoding and decoding, the LPDDR2 device (bank states and every
+       timing rule), the budget account, the register map and the
+       configuration record.
+   * - ``tb/dram_protocol_checker.sv``
+     - Protocol checker on the DFI outputs, built on the device model.
+   * - ``tb/datapath_model.sv``
+     - Data path: drives ``dp_wr_ready`` and checks that every WR has a credit.
+   * - ``tb/ring_driver.sv``
+     - Ring driver on ``clk_ring`` with a shadow of the staged registers and
+       the check of every access that leaves the ring.
+   * - ``tb/sweetgum_sched_tb.sv``
+     - Clocks, resets, the eight requestor ports, the PHY model, the
+       scoreboard, the budget and latency measurements, and the runs.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk_mc`` takes its period from ``+period_ns`` (13.333 ns), ``clk_fab`` runs
+at 16 ns and ``clk_ring`` at 50 ns in every run. Their first rising edges are
+at 5.000, 7.667 and 28.334 ns, which keeps rising edges of different clocks
+apart for the first 213 us; every run ends well before that, and the watchdog
+stops a run at 200 us. The bench drives its inputs a few nanoseconds after
+the edge of their own clock and samples outputs at the edge, so no input
+changes at an edge that samples it. Resets are moved 0.2 ns or more off any
+clock edge. ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+
+At power-up all three resets are asserted from time 0 for 211 ns and released
+one after another. Checking starts before the release, once every clock has
+had several edges in reset.
+
+Reference model and checkers
+----------------------------
+
+Scoreboard
+~~~~~~~~~~
+
+Every request taken at a requestor port (a rising ``clk_fab`` edge with
+``reqN_valid`` and ``reqN_ready`` high) is recorded with the number of
+``clk_mc`` edges seen so far. At each RD or WR on the DFI outputs the bench
+takes the bank and C9 to C1 from the CA bits, the row from the bank's last
+ACT, and the requestor, ID and C0 from the tag, and looks for a waiting
+request with exactly these fields. There must be one, and the oldest that
+fits is removed, so a request can be served only once. Reads from one
+requestor may share an ID, so identical requests are told apart by age.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule (*Interface of sweetgum_sched*)
+   * - Each RD or WR matches a waiting request (bank, row, column, requestor, ID, direction)
+     - Requests, Tags
+   * - Tag phase, write, bank and C2 to C1 equal the command and its phase
+     - Tags
+   * - ``dp_tag_valid`` in exactly the cycles with a column command
+     - Ports (data path), Tags
+   * - Same requestor, bank and row: column commands in the order taken
+     - Where requests meet
+   * - Every ACT is for a row that a waiting request of that bank needs, every PRE for a bank with a request to another row
+     - Command scheduling
+   * - No ACT, PRE, RD or WR after ``rst_mc_n`` until software has applied SCHED_ENABLE again
+     - Resets, Admission and budgets
+   * - Every request served at the end of the run
+     - Requests
+
+A reset changes what the scoreboard expects. ``rst_mc_n`` drops every waiting
+request; a command launched before the reset or at the first edge after it
+still matches, and anything later fails. Requests taken after ``rst_mc_n``
+asserts and before the port closes are dropped with the rest. ``rst_fab_n`` makes every waiting request
+optional, because the bench cannot tell a request in a FIFO from an admitted
+one; once ``reqN_ready`` is seen high again, the old requests of requestor N
+are dropped, so any later column command for them fails. This is what checks
+that a port stays closed while its old requests still wait.
+
+Protocol checker
+~~~~~~~~~~~~~~~~
+
+Every phase with ``dfi_cs_n_pP`` low is decoded by the CA tables. A code is
+accepted only if it encodes back to the same 20 bits, so reserved bits must be
+low. The device model keeps the state of each bank (closed, or open with a
+row) and the time of every earlier command in memory clocks (4c + P for phase
+P of cycle c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule (*Interface of sweetgum_sched*)
+   * - CA code is one of MRW, REFab, ACT, WR, RD, PRE, PREab with reserved bits low; idle phases have ``dfi_cs_n`` high and address zero
+     - DFI encoding
+   * - At most one command per cycle
+     - Command scheduling
+   * - ACT only to a closed bank; RD, WR and PRE only to an open bank; REFab and MRW only with every bank closed
+     - Timing rules obeyed
+   * - Every rule of the timing table, same bank and any bank, with PREab counted as a PRE of every bank
+     - Timing rules obeyed
+   * - Each command is in the earliest phase that the rules allow
+     - Command scheduling
+   * - First command after a ``clk_mc`` reset (and at power-up) is PREab or the RESET MRW (MA 63)
+     - Manual commands and the first command after a reset
+   * - No command while CKE is 0 or ``dfi_init_complete`` is low, and none from the second ``clk_mc`` edge of a reset until two edges after it ends
+     - Ports (DFI command), Resets
+   * - ``dfi_cke`` equal in all four phases
+     - Ports (DFI command)
+   * - DFI command outputs change only at a ``clk_mc`` edge, also when ``rst_mc_n`` asserts
+     - Resets
+
+The device is not reset by ``rst_mc_n``, so it keeps its open rows and its
+timing history through the reset. A command already chosen may still leave
+at the first ``clk_mc`` edge after ``rst_mc_n`` asserts, so a command
+launched at that edge is judged as one before the reset, and the outputs must
+be idle from the second edge on (Resets). Such a command must still have CKE
+at 1, since no command is sent while CKE is 0.
+
+Data path model
+~~~~~~~~~~~~~~~
+
+The model gives one credit for every cycle in which it drives
+``dp_wr_ready`` high and keeps the cycle of each unused credit. A WR on the
+DFI outputs in cycle c must find an unused credit given in cycle c - 4 or
+earlier, and uses the oldest (Command scheduling). Credits are cleared by
+``rst_mc_n`` (Resets), and none is given while ``clk_mc`` is in reset or on
+the two edges that release it. It never holds more than 255 unused credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Credits
+   * - flood
+     - every cycle, up to 255 unused
+   * - exact
+     - only while fewer are unused than writes wait
+   * - trickle
+     - one at a time, 4 to 18 cycles apart, while writes wait
+   * - withhold
+     - none
+   * - random
+     - half the cycles, while no more are unused than writes wait
+
+Only the flood mode lets credits pile up. In the others a block that kept a
+credit it should have lost, or took one it was not given, sends a WR that the
+model has no credit for. A write left unserved at the end for want of a
+credit the model thinks it gave is reported as a lost credit.
+
+Ring driver
+~~~~~~~~~~~
+
+Accesses enter the ring back to back or one at a time, and idle cycles carry
+random address, data and write bits with ``ring_in_valid`` low, which the ring
+must ignore. The driver checks every cycle at every ``clk_ring`` edge
+(Register ring):
+
+* an access sampled at edge k leaves on the outputs launched at edge k + 3,
+  with its write bit and address, and ``ring_out_valid`` is low in every
+  other cycle;
+* a write leaves with its data, a read of a staged register returns the
+  staged value with unused bits zero, a read of STATUS has bits 15 to 4 zero,
+  and a read of an unused address returns the data that entered with it;
+* accesses in the ring when ``rst_ring_n`` asserts, and those sampled while
+  it is low or on the two edges that release it, are dropped.
+
+The shadow of the staged registers follows every write in the order the
+accesses enter. A staged register is compared only once the bench has
+written it since power-up. While an apply is in progress the driver does not
+know whether a staged write lands, so the register is not compared until it
+is written again. The read of STATUS in the cycle after a write of 1 to APPLY
+must show APPLY_BUSY, which we take from "STATUS.APPLY_BUSY is then 1", and a
+staged write in that cycle is ignored. Later staged writes during an apply
+may meet APPLY_BUSY low or not, so the driver stops comparing them.
+
+Configuration in effect
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench keeps the ``clk_mc`` configuration as far as the ports show it: the
+defaults after ``rst_mc_n``, and during an apply either the old or the new
+setting, until STATUS shows APPLY_BUSY low. An apply whose request reached
+the ring more than four ``clk_ring`` plus four ``clk_mc`` cycles before
+``rst_mc_n`` ended must not take effect after the reset. The request rises
+within three ``clk_ring`` cycles of the APPLY entering, and the specification
+lets one that rises within 2 ``clk_mc`` cycles of the end of the reset go
+either way, so an APPLY that entered closer to the end may take effect or not, and so may an apply that
+``rst_ring_n`` cuts. ``dfi_cke`` must match
+CONTROL.CKE of one of the settings allowed at the edge that launched it, and a
+new value of CKE shows which setting took effect.
+
+Refresh check
+~~~~~~~~~~~~~
+
+After an apply that enables refresh, REFab number k must come within 8 cycles
+after a + k REFRESH_INTERVAL, for one start cycle a inside the window in
+which the apply took effect. Each REFab narrows the window, and the check
+fails when it is empty or when a refresh is overdue (Refresh). The runs send
+no manual command while refresh is enabled, so the 8 cycles are never
+extended. A REFab is
+allowed only while REFRESH_ENABLE and CKE may be set, or for a manual REFab.
+The specification does not say whether an apply that keeps refresh enabled
+restarts the count, so after such an apply the next REFab sets the schedule
+again.
+
+Budget account
+~~~~~~~~~~~~~~
+
+In the budget run every requestor uses rows whose bits 13 to 11 are its own
+number, so the bench knows which requestor each ACT is charged to. The
+account charges COST_ACT per ACT and COST_HIT per column command (by the
+tag's requestor) to the cycle of the command. The period's start is not
+visible, so the check tries every start cycle in the window in which the apply
+took effect (widened by four cycles for the output pipeline) and passes when
+one start keeps every requestor at or below its REFILL in every period
+(Admission and budgets).
+
+Latency
+~~~~~~~
+
+Latency is measured as the specification defines it (Latency and
+throughput): N is the number of ``clk_mc`` rising edges after the
+``clk_fab`` edge that takes the request, up to and including the edge that
+launches its column command, and the latency is N - 2.
+
+PHY model
+~~~~~~~~~
+
+``dfi_init_complete`` rises 6 to 30 cycles after ``dfi_init_start`` is seen,
+or later when a run holds it low. After a ``clk_mc`` reset the model either
+keeps it high or, two edges later when the outputs must be idle, drops it and
+initializes again. The bench checks that
+``dfi_init_start`` is high during a ``clk_mc`` reset, stays high until
+``dfi_init_complete`` has been high, falls within three cycles of that, and
+does not rise again without a reset (Ports, DFI command).
+
+Requestor ports
+~~~~~~~~~~~~~~~
+
+Each port offers a request and holds it until it is taken. Writes of one
+requestor carry distinct IDs among its waiting writes, and a write ID is free
+again once its write is served or dropped (Requests). At every ``clk_fab``
+edge the bench checks that ``reqN_ready`` is known, low while ``rst_fab_n`` is
+low and on the two edges that release it, and that it changes only at a
+``clk_fab`` edge or when ``rst_fab_n`` asserts, since it comes from a
+register. After ``rst_mc_n`` every port must be seen low by the fourth
+``clk_fab`` edge, since it falls within three. After any reset every port must
+open again (Resets).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - Drives
+     - Checks and figures
+   * - ``workload``
+     - All eight requestors stream reads without a gap, each through the eight
+       banks in turn, all in one row of every bank. Budgets at their
+       defaults (not binding), refresh at 292 cycles, credits flooding. 400
+       cycles of warm-up, then 3000 measured cycles.
+     - ``FIGURE column_rate``: column commands per cycle in the measured
+       window, which must be at least 0.9 (Latency and throughput).
+       ``FIGURE workload_start_ns`` and ``workload_end_ns`` bound the window
+       for power. Refresh schedule.
+   * - ``idle``
+     - The workload's configuration, no traffic, for 3100 cycles.
+     - ``FIGURE idle_start_ns`` and ``idle_end_ns`` bound the window for the
+       idle power ratio. Only refresh commands, on schedule.
+   * - ``latency``
+     - Refresh off. Requestors 1 to 7 write to banks 1 to 7 without a gap,
+       credits flooding. Requestor 0 (RANK 0) sends twelve row-hit reads to
+       bank 0, critical and not, each once bank 0 is idle.
+     - ``FIGURE latency_cycles``: the worst latency of the twelve, each of
+       which must be at most 7. At least half the reads must follow a WR by
+       4 cycles or less, so that the write-to-read turnaround is exercised.
+   * - ``budget``
+     - PERIOD 800, REFILL 200, 40, 24, 3, 4, 100, 32 and 10 for requestors 0
+       to 7, STREAK_LIMIT 4. Requestor 6 floods bank 3 with misses, the others
+       mix reads and writes in banks of their own, requestor 3's REFILL is
+       below COST_ACT + COST_HIT. Requestor 0 sends twelve critical reads to
+       bank 3. Budgets are then lifted to drain.
+     - The budget account. Requestor 3 never served while its REFILL is 3.
+       Each critical read of requestor 0 is overtaken in bank 3 by at most
+       REFILL / (COST_ACT + COST_HIT) = 8 column commands of others, which is
+       what the reservation allows, and waits under half a period (400
+       cycles).
+   * - ``random``
+     - Random configuration (RANK, costs, PERIOD, REFILL, STREAK_LIMIT,
+       REFRESH_INTERVAL), random traffic from all requestors (35% writes, 10%
+       critical, rows common to all requestors, repeated addresses), requestor 5 building a
+       backlog in bank 2, a second apply while requests wait, credits random,
+       trickled, withheld, then exact.
+     - Scoreboard, protocol, credits, refresh schedule.
+   * - ``ring``
+     - Power-up with ``dfi_init_complete`` held low, every staged register
+       written and read back to back, unused addresses, APPLY written with
+       bit 0 clear. The initialization by manual commands: RESET MRW applied
+       before the PHY is ready, ZQ calibration (MA 10), MR1, MR2, MR3, PREab
+       and REFab; then an MRW and a REFab while rows are open. An apply held
+       by a long ``clk_mc`` reset, with staged writes meanwhile. Refresh at
+       the shortest interval, 64.
+     - Register map and ring latency on every access. STATUS bits MC_RESET,
+       INIT_COMPLETE, APPLY_BUSY and MANUAL_BUSY. No command before
+       ``dfi_init_complete``. Each MRW once, with the applied MA and OP, and
+       on the DFI outputs when MANUAL_BUSY reads low. The first command after
+       power-up is the RESET MRW. Staged writes ignored while APPLY_BUSY is
+       1, and the apply pending at the end of the reset never takes effect.
+   * - ``all_bank``
+     - Bank 3 holds row 200 open while idle across a manual REFab and across
+       a refresh from the block, then reads row 200. Back-to-back hits to
+       bank 2 from four requestors. An older miss among hits in bank 2 with
+       STREAK_LIMIT 2, three times, and again with STREAK_LIMIT 0. Six
+       trials of one hit from every requestor to bank 4 at one ``clk_fab``
+       edge with random RANK and critical bits. SCHED_ENABLE 0 with every
+       port offering. A manual PREab during random traffic.
+     - Exactly one ACT to row 200 after each refresh. At most STREAK_LIMIT
+       younger hits ahead of the older miss. Bank 4 serves the hits in the
+       admission order (critical, then RANK, then requestor number), since
+       a bank sends equal hits oldest first. Exactly eight requests taken per
+       port while nothing is admitted. Every request exactly once.
+   * - ``reset_fab``
+     - Mixed traffic with requestor 2 queueing in bank 5. Sixteen
+       ``rst_fab_n`` pulses of 48 ns, each 0.4 + 3.9 k ns after a request is
+       taken, so that the pulse falls in each cycle of the transfer between
+       the clocks.
+     - Ports closed during the reset; old requests of requestor N never
+       served once ``reqN_ready`` is back; every port opens again; requests
+       offered in the first cycle after the reset are served.
+   * - ``reset_mc``
+     - Mixed traffic. Four ``rst_mc_n`` pulses of 40 ns at random points,
+       then 22 pulses 0.3 + 14.1 k ns after an APPLY is sampled by the ring,
+       covering the whole apply handshake. After each, STATUS is polled and
+       software applies again.
+     - No command or tag for dropped requests, at most a whole command already
+       chosen at the first edge of the reset and idle outputs from the second,
+       credits cleared, MC_RESET set until the next apply, no ACT, PRE, RD or
+       WR until software applies again, first command PREab, ports close for
+       the flush and open again.
+   * - ``reset_ring``
+     - Mixed traffic without refresh. Three ``rst_ring_n`` pulses of 150 ns
+       with reads streaming through the ring, then fourteen pulses 0.3 + 23 k
+       ns after an APPLY that carries an MRW with its own OP.
+     - Traffic undisturbed (every request served, no optional requests).
+       Accesses in the ring dropped, ``ring_out_valid`` low. Staged values
+       kept. Each cut apply sends its MRW with the new OP once or not at all,
+       and the reset itself never sends another.
+   * - ``reset_all``
+     - Random configuration and traffic. Eight rounds of all three resets at
+       their minimum lengths, together in the first round and then each at a
+       random offset within 120 ns, some with an APPLY entering the ring just
+       before. Normal traffic after each.
+     - Everything above, with the effects of the resets combined.
+
+Numbers that the checks use
+---------------------------
+
+All timing values, the CA tables, the register map and its defaults, the
+minimum reset lengths, the latency bound of 7 and the rate of 0.9 are taken
+from *Interface of sweetgum_sched* and typed into the model once. The bench
+adds only these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Where and why
+   * - 8 cycles
+     - Slack of the first REFab after an apply that kept refresh enabled,
+       taken from the 8 cycles of the Refresh section.
+   * - 4 ``clk_ring`` + 4 ``clk_mc`` cycles
+     - An APPLY that entered the ring earlier than this before the end of
+       ``rst_mc_n`` must not take effect after it.
+   * - 3 cycles
+     - ``dfi_init_start`` falls after ``dfi_init_complete`` is high.
+   * - 4000 ``clk_fab`` cycles
+     - Longest wait for a port to open after a reset, against a bank
+       backlog draining.
+   * - 400 cycles
+     - Longest wait of a critical read in the budget run, half the period.
+
+What the bench does not check
+-----------------------------
+
+``dp_tag`` while ``dp_tag_valid`` is low and ``ring_out`` data while
+``ring_out_valid`` is low are not specified and not checked. ``scan_out`` is
+left to the flow's scan simulation. The choice among bank candidates by RANK
+and bank number, and the holding back of writes behind a RANK 0 read, are
+checked only through their effect on the latency run. The budget account is
+kept only in the budget run, where rows identify the requestor of each ACT.
+
+Faults seen to fail
+-------------------
+
+Each checker was seen to fail on a bad input by placing a corrupting module
+between the block and the bench, one fault at a time: a flipped tag ID bit, a
+lost tag, a flipped bank bit on a column command, every phase-0 command
+moved to phase 1, CKE inverted in phase 3, flipped or lost ring data, ready
+high in reset, ``dfi_init_start`` low, an address on an idle phase, credits
+given to the block that the data path did not give, every output two cycles
+late, a REFILL raised behind the bench's back, lost REFab, lost RD, WR and
+PRE, the first PREab lost, a repeated column command, and RANK values changed
+behind the bench's back. Each made its run fail with the expected message,
+and the unchanged ports passed.

@@ -1,0 +1,2208 @@
+// Self-checking testbench of sweetgum_sched
+//
+// Every run drives the block through its ports only and judges each output in
+// every cycle against the interface specification, with a protocol checker on
+// the DFI outputs, a scoreboard from each request to its column command and
+// tag, a data path model for write credits and a ring driver for the
+// registers. The run is chosen with +test=NAME and repeats for a given +seed=N.
+module sweetgum_sched_tb;
+  import sched_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Run selection. +trace prints every command, request served and reset.
+  string   test_name = "workload";
+  int      seed = 1;
+  bit      trace = 0;
+  real     period_mc = 13.333;
+
+  // Clocks and resets
+  localparam real PERIOD_FAB = 16.0;
+  localparam real PERIOD_RING = 50.0;
+
+  // The first edges are placed so that rising edges of clk_mc, clk_fab and
+  // clk_ring do not meet within the first 213 us of a run.
+  localparam real START_MC = 5.000;
+  localparam real START_FAB = 7.667;
+  localparam real START_RING = 28.334;
+
+  localparam real RESET_MC_NS = 40.0;
+  localparam real RESET_FAB_NS = 48.0;
+  localparam real RESET_RING_NS = 150.0;
+
+  logic clk_mc = 0;
+  logic clk_fab = 0;
+  logic clk_ring = 0;
+  logic scan_clk = 0;
+  logic rst_mc_n = 0;
+  logic rst_fab_n = 0;
+  logic rst_ring_n = 0;
+
+  // Requestor ports
+  logic        req_valid[8];
+  logic [39:0] req_data[8];
+  wire         req_ready[8];
+
+  // DFI and data path
+  wire  [19:0] dfi_address_p0;
+  wire  [19:0] dfi_address_p1;
+  wire  [19:0] dfi_address_p2;
+  wire  [19:0] dfi_address_p3;
+  wire         dfi_cs_n_p0;
+  wire         dfi_cs_n_p1;
+  wire         dfi_cs_n_p2;
+  wire         dfi_cs_n_p3;
+  wire         dfi_cke_p0;
+  wire         dfi_cke_p1;
+  wire         dfi_cke_p2;
+  wire         dfi_cke_p3;
+  wire         dfi_init_start;
+  logic        dfi_init_complete = 0;
+  wire         dp_tag_valid;
+  wire  [15:0] dp_tag;
+  wire         dp_wr_ready;
+
+  // Register ring
+  wire         ring_in_valid;
+  wire         ring_in_write;
+  wire  [11:0] ring_in_addr;
+  wire  [15:0] ring_in_data;
+  wire         ring_out_valid;
+  wire         ring_out_write;
+  wire  [11:0] ring_out_addr;
+  wire  [15:0] ring_out_data;
+
+  // Scan, held in functional mode
+  logic        scan_mode = 0;
+  logic        scan_en = 0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+
+  // Checking starts once every reset has acted
+  logic        checking = 0;
+  int          writes_waiting = 0;
+
+  sweetgum_sched dut (
+    .clk_mc            (clk_mc),
+    .rst_mc_n          (rst_mc_n),
+    .clk_fab           (clk_fab),
+    .rst_fab_n         (rst_fab_n),
+    .clk_ring          (clk_ring),
+    .rst_ring_n        (rst_ring_n),
+    .req0_valid        (req_valid[0]),
+    .req0_ready        (req_ready[0]),
+    .req0_data         (req_data[0]),
+    .req1_valid        (req_valid[1]),
+    .req1_ready        (req_ready[1]),
+    .req1_data         (req_data[1]),
+    .req2_valid        (req_valid[2]),
+    .req2_ready        (req_ready[2]),
+    .req2_data         (req_data[2]),
+    .req3_valid        (req_valid[3]),
+    .req3_ready        (req_ready[3]),
+    .req3_data         (req_data[3]),
+    .req4_valid        (req_valid[4]),
+    .req4_ready        (req_ready[4]),
+    .req4_data         (req_data[4]),
+    .req5_valid        (req_valid[5]),
+    .req5_ready        (req_ready[5]),
+    .req5_data         (req_data[5]),
+    .req6_valid        (req_valid[6]),
+    .req6_ready        (req_ready[6]),
+    .req6_data         (req_data[6]),
+    .req7_valid        (req_valid[7]),
+    .req7_ready        (req_ready[7]),
+    .req7_data         (req_data[7]),
+    .dfi_address_p0    (dfi_address_p0),
+    .dfi_address_p1    (dfi_address_p1),
+    .dfi_address_p2    (dfi_address_p2),
+    .dfi_address_p3    (dfi_address_p3),
+    .dfi_cs_n_p0       (dfi_cs_n_p0),
+    .dfi_cs_n_p1       (dfi_cs_n_p1),
+    .dfi_cs_n_p2       (dfi_cs_n_p2),
+    .dfi_cs_n_p3       (dfi_cs_n_p3),
+    .dfi_cke_p0        (dfi_cke_p0),
+    .dfi_cke_p1        (dfi_cke_p1),
+    .dfi_cke_p2        (dfi_cke_p2),
+    .dfi_cke_p3        (dfi_cke_p3),
+    .dfi_init_start    (dfi_init_start),
+    .dfi_init_complete (dfi_init_complete),
+    .dp_tag_valid      (dp_tag_valid),
+    .dp_tag            (dp_tag),
+    .dp_wr_ready       (dp_wr_ready),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_write     (ring_in_write),
+    .ring_in_addr      (ring_in_addr),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_write    (ring_out_write),
+    .ring_out_addr     (ring_out_addr),
+    .ring_out_data     (ring_out_data),
+    .scan_clk          (scan_clk),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  dram_protocol_checker u_protocol (
+    .clk_mc            (clk_mc),
+    .rst_mc_n          (rst_mc_n),
+    .enable            (checking),
+    .dfi_address_p0    (dfi_address_p0),
+    .dfi_address_p1    (dfi_address_p1),
+    .dfi_address_p2    (dfi_address_p2),
+    .dfi_address_p3    (dfi_address_p3),
+    .dfi_cs_n_p0       (dfi_cs_n_p0),
+    .dfi_cs_n_p1       (dfi_cs_n_p1),
+    .dfi_cs_n_p2       (dfi_cs_n_p2),
+    .dfi_cs_n_p3       (dfi_cs_n_p3),
+    .dfi_cke_p0        (dfi_cke_p0),
+    .dfi_cke_p1        (dfi_cke_p1),
+    .dfi_cke_p2        (dfi_cke_p2),
+    .dfi_cke_p3        (dfi_cke_p3),
+    .dfi_init_complete (dfi_init_complete)
+  );
+
+  datapath_model u_datapath (
+    .clk_mc            (clk_mc),
+    .rst_mc_n          (rst_mc_n),
+    .enable            (checking),
+    .dfi_address_p0    (dfi_address_p0),
+    .dfi_address_p1    (dfi_address_p1),
+    .dfi_address_p2    (dfi_address_p2),
+    .dfi_address_p3    (dfi_address_p3),
+    .dfi_cs_n_p0       (dfi_cs_n_p0),
+    .dfi_cs_n_p1       (dfi_cs_n_p1),
+    .dfi_cs_n_p2       (dfi_cs_n_p2),
+    .dfi_cs_n_p3       (dfi_cs_n_p3),
+    .writes_waiting    (writes_waiting),
+    .dp_wr_ready       (dp_wr_ready)
+  );
+
+  ring_driver u_ring (
+    .clk_ring          (clk_ring),
+    .rst_ring_n        (rst_ring_n),
+    .enable            (checking),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_write     (ring_in_write),
+    .ring_in_addr      (ring_in_addr),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_write    (ring_out_write),
+    .ring_out_addr     (ring_out_addr),
+    .ring_out_data     (ring_out_data)
+  );
+
+  // ---------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    real high;
+    real low;
+    void'($value$plusargs("period_ns=%f", period_mc));
+    high = $rtoi(period_mc * 500.0 + 0.5) / 1000.0;
+    low = $rtoi(period_mc * 1000.0 + 0.5) / 1000.0 - high;
+    #(START_MC);
+    forever begin
+      clk_mc = 1;
+      #(high);
+      clk_mc = 0;
+      #(low);
+    end
+  end
+
+  initial begin
+    #(START_FAB);
+    forever begin
+      clk_fab = 1;
+      #(PERIOD_FAB / 2);
+      clk_fab = 0;
+      #(PERIOD_FAB / 2);
+    end
+  end
+
+  initial begin
+    #(START_RING);
+    forever begin
+      clk_ring = 1;
+      #(PERIOD_RING / 2);
+      clk_ring = 0;
+      #(PERIOD_RING / 2);
+    end
+  end
+
+  // Edge counts and times
+  longint  mc_edges = 0;
+  realtime fab_edge_time = 0.0;
+  realtime fab_reset_time = -1.0;
+
+  always @(posedge clk_mc)
+    mc_edges++;
+
+  always @(posedge clk_fab)
+    fab_edge_time = $realtime;
+
+  always @(negedge rst_fab_n)
+    fab_reset_time = $realtime;
+
+  task automatic wait_mc(int cycles);
+    repeat (cycles) @(posedge clk_mc);
+  endtask
+
+  task automatic wait_ring(int cycles);
+    repeat (cycles) @(posedge clk_ring);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Requests and the scoreboard
+
+  typedef enum logic [1:0] {PENDING, OPTIONAL, DROPPED} request_state_t;
+
+  typedef struct packed {
+    logic [31:0]    serial;
+    logic [2:0]     requestor;
+    logic [39:0]    word;
+    logic [63:0]    take_edges;
+    request_state_t state;
+    logic [63:0]    drop_ps;
+  } request_t;
+
+  request_t    waiting[8][$];
+  int          serial_count = 0;
+  int          pending_count = 0;
+  int          taken_count = 0;
+  int          served_count = 0;
+  int          requestor_taken[8];
+  logic [15:0] write_ids_busy[8];
+
+  // Flush state of each requestor port after a reset
+  bit          mc_flush[8];
+  bit          mc_flush_low_seen[8];
+  longint      mc_flush_edges[8];
+  bit          fab_purge[8];
+  bit          requestor_ready_seen[8];
+
+  function automatic longint time_ps(realtime value);
+    return longint'(value * 1000.0 + 0.5);
+  endfunction
+
+  function automatic string request_text(request_t request);
+    return $sformatf("request %0d of requestor %0d (%s id %0d bank %0d row 0x%0h column 0x%0h)",
+                     request.serial, request.requestor, direction(write_of(request.word)),
+                     id_of(request.word), bank_of(request.word), row_of(request.word), column_of(request.word));
+  endfunction
+
+  function automatic void release_request(request_t request);
+    if (request.state == PENDING)
+      pending_count--;
+    if (write_of(request.word)) begin
+      write_ids_busy[request.requestor][id_of(request.word)] = 0;
+      writes_waiting--;
+    end
+  endfunction
+
+  function automatic void take_request(int requestor, logic [39:0] word);
+    request_t request;
+    request.serial = serial_count++;
+    request.requestor = requestor[2:0];
+    request.word = word;
+    request.take_edges = mc_edges;
+    // Taken between rst_mc_n and the port closing: dropped with the rest
+    request.state = mc_flush[requestor] && !mc_flush_low_seen[requestor] ? DROPPED : PENDING;
+    request.drop_ps = time_ps($realtime);
+    if (request.state == PENDING) begin
+      pending_count++;
+      if (write_of(word))
+        writes_waiting++;
+    end else if (write_of(word)) begin
+      write_ids_busy[requestor][id_of(word)] = 0;
+    end
+    taken_count++;
+    requestor_taken[requestor]++;
+    waiting[bank_of(word)].push_back(request);
+    if (overtake_limit >= 0 && requestor == tracked_requestor)
+      overtake_start[request.serial] = bank_columns_other[bank_of(word)];
+  endfunction
+
+  // rst_mc_n drops every request in the block. A command already chosen may
+  // still leave at the first clk_mc edge after it, so the drop counts from
+  // one period later.
+  function automatic void drop_all(realtime at);
+    for (int bank = 0; bank < 8; bank++)
+      foreach (waiting[bank][index])
+        if (waiting[bank][index].state != DROPPED) begin
+          release_request(waiting[bank][index]);
+          waiting[bank][index].state = DROPPED;
+          waiting[bank][index].drop_ps = time_ps(at);
+        end
+  endfunction
+
+  // rst_fab_n leaves each waiting request either served or dropped
+  function automatic void make_optional_fab();
+    for (int bank = 0; bank < 8; bank++)
+      foreach (waiting[bank][index])
+        if (waiting[bank][index].state == PENDING) begin
+          pending_count--;
+          waiting[bank][index].state = OPTIONAL;
+        end
+  endfunction
+
+  // Once reqN_ready is back after rst_fab_n, no old request of N may follow
+  function automatic void purge_requestor(int requestor, realtime at);
+    for (int bank = 0; bank < 8; bank++)
+      foreach (waiting[bank][index])
+        if (waiting[bank][index].state == OPTIONAL && waiting[bank][index].requestor == requestor) begin
+          release_request(waiting[bank][index]);
+          waiting[bank][index].state = DROPPED;
+          waiting[bank][index].drop_ps = time_ps(at);
+        end
+  endfunction
+
+  // Dropped requests stay only as long as a command launched before the drop
+  // can still be seen.
+  function automatic void forget_dropped(realtime launched);
+    for (int bank = 0; bank < 8; bank++)
+      for (int index = waiting[bank].size() - 1; index >= 0; index--)
+        if (waiting[bank][index].state == DROPPED && waiting[bank][index].drop_ps <= time_ps(launched))
+          waiting[bank].delete(index);
+  endfunction
+
+  function automatic bit may_match(request_t request, realtime launched);
+    return request.state != DROPPED || time_ps(launched) < request.drop_ps;
+  endfunction
+
+  function automatic bit request_for_row(int bank, logic [13:0] row, realtime launched);
+    foreach (waiting[bank][index])
+      if (may_match(waiting[bank][index], launched) && row_of(waiting[bank][index].word) == row)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit request_off_row(int bank, logic [13:0] row, realtime launched);
+    foreach (waiting[bank][index])
+      if (may_match(waiting[bank][index], launched) && row_of(waiting[bank][index].word) != row)
+        return 1;
+    return 0;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Request generators
+
+  typedef enum int {GEN_OFF, GEN_SCRIPT, GEN_STREAM, GEN_RANDOM} generator_t;
+
+  typedef struct packed {
+    logic [7:0]  bank_mask;
+    logic [7:0]  write_percent;
+    logic [7:0]  critical_percent;
+    logic [7:0]  gap_percent;
+    logic [7:0]  repeat_percent;
+    logic [13:0] row_base;
+    logic [7:0]  row_count;
+    logic        new_row_each;
+  } profile_t;
+
+  generator_t  generator[8];
+  profile_t    profile[8];
+  logic [39:0] script[8][$];
+  logic [39:0] last_word[8];
+  bit          have_last[8];
+  int          stream_position[8];
+  int          fresh_row[8];
+  bit          traffic_on = 0;
+  realtime     fab_drive_delay = 3.0;
+
+  function automatic profile_t quiet_profile();
+    profile_t result;
+    result = '0;
+    result.bank_mask = 8'hff;
+    return result;
+  endfunction
+
+  function automatic int free_write_id(int requestor);
+    int start;
+    start = $urandom_range(0, 15);
+    for (int step = 0; step < 16; step++)
+      if (!write_ids_busy[requestor][(start + step) % 16])
+        return (start + step) % 16;
+    return -1;
+  endfunction
+
+  function automatic int pick_bank(logic [7:0] mask);
+    int choices[$];
+    for (int bank = 0; bank < 8; bank++)
+      if (mask[bank])
+        choices.push_back(bank);
+    return choices[$urandom_range(0, choices.size() - 1)];
+  endfunction
+
+  function automatic bit next_request(int requestor, output logic [39:0] word);
+    profile_t settings;
+    logic [13:0] row;
+    int bank;
+    int id;
+    bit write;
+    settings = profile[requestor];
+    word = '0;
+    case (generator[requestor])
+      GEN_SCRIPT: begin
+        if (script[requestor].size() == 0)
+          return 0;
+        word = script[requestor][0];
+        if (write_of(word) && write_ids_busy[requestor][id_of(word)])
+          return 0;
+        void'(script[requestor].pop_front());
+      end
+      GEN_STREAM: begin
+        if (!traffic_on)
+          return 0;
+        bank = (requestor + stream_position[requestor]) % 8;
+        stream_position[requestor]++;
+        word = make_request(0, 4'($urandom), 0, bank[2:0], settings.row_base, 10'($urandom),
+                            5'($urandom), 2'($urandom));
+      end
+      GEN_RANDOM: begin
+        if (!traffic_on || $urandom_range(0, 99) < settings.gap_percent)
+          return 0;
+        write = $urandom_range(0, 99) < settings.write_percent;
+        if (have_last[requestor] && $urandom_range(0, 99) < settings.repeat_percent) begin
+          word = last_word[requestor];
+          word[34] = write;
+        end else begin
+          bank = pick_bank(settings.bank_mask);
+          if (settings.new_row_each)
+            row = settings.row_base + 14'(fresh_row[requestor]++ % 1024);
+          else
+            row = settings.row_base + 14'($urandom_range(0, settings.row_count > 0 ? settings.row_count - 1 : 0));
+          word = make_request($urandom_range(0, 99) < settings.critical_percent, 4'($urandom), write,
+                              bank[2:0], row, 10'($urandom), 5'($urandom), 2'($urandom));
+        end
+        if (write) begin
+          id = free_write_id(requestor);
+          if (id < 0)
+            return 0;
+          word[38:35] = id[3:0];
+        end else begin
+          word[38:35] = 4'($urandom);
+        end
+      end
+      default: return 0;
+    endcase
+    if (write_of(word))
+      write_ids_busy[requestor][id_of(word)] = 1;
+    last_word[requestor] = word;
+    have_last[requestor] = 1;
+    return 1;
+  endfunction
+
+  // One process per requestor port
+  task automatic requestor_port(int requestor);
+    logic [39:0] word;
+    forever begin
+      @(posedge clk_fab);
+      if (checking && req_valid[requestor] && req_ready[requestor] === 1'b1 && rst_fab_n === 1'b1) begin
+        take_request(requestor, req_data[requestor]);
+        #(fab_drive_delay);
+        req_valid[requestor] = 0;
+      end else begin
+        #(fab_drive_delay);
+      end
+      if (!req_valid[requestor] && next_request(requestor, word)) begin
+        req_valid[requestor] = 1;
+        req_data[requestor] = word;
+      end
+    end
+  endtask
+
+  for (genvar requestor = 0; requestor < 8; requestor++) begin : g_port
+    initial begin
+      req_valid[requestor] = 0;
+      req_data[requestor] = '0;
+      generator[requestor] = GEN_OFF;
+      profile[requestor] = quiet_profile();
+      write_ids_busy[requestor] = '0;
+      requestor_taken[requestor] = 0;
+      have_last[requestor] = 0;
+      stream_position[requestor] = 0;
+      fresh_row[requestor] = 0;
+      mc_flush[requestor] = 0;
+      mc_flush_low_seen[requestor] = 0;
+      mc_flush_edges[requestor] = 0;
+      fab_purge[requestor] = 0;
+      requestor_ready_seen[requestor] = 0;
+      requestor_port(requestor);
+    end
+  end
+
+  // Requests offered at a port or still waiting in a script
+  function automatic bit presenting();
+    foreach (req_valid[requestor])
+      if (req_valid[requestor] || script[requestor].size() > 0)
+        return 1;
+    return 0;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Requestor port checks on clk_fab
+
+  wire [7:0] ready_bus = {req_ready[7], req_ready[6], req_ready[5], req_ready[4],
+                          req_ready[3], req_ready[2], req_ready[1], req_ready[0]};
+  int fab_edges_since_release = 0;
+
+  // reqN_ready comes from a register, so it moves only at a clk_fab edge or
+  // when rst_fab_n asserts.
+  always @(ready_bus)
+    if (checking && $realtime != fab_edge_time && $realtime != fab_reset_time)
+      fail($sformatf("reqN_ready changed to %b %0.3f ns after a clk_fab edge", ready_bus, $realtime - fab_edge_time));
+
+  always @(posedge clk_fab) begin
+    bit in_reset;
+    if (!rst_fab_n)
+      fab_edges_since_release = 0;
+    else if (fab_edges_since_release < 3)
+      fab_edges_since_release++;
+    in_reset = !rst_fab_n || fab_edges_since_release <= 2;
+    if (checking)
+      for (int requestor = 0; requestor < 8; requestor++) begin
+        if ($isunknown(req_ready[requestor]))
+          fail($sformatf("req%0d_ready is unknown", requestor));
+        if (in_reset && req_ready[requestor] === 1'b1)
+          fail($sformatf("req%0d_ready is high while the clk_fab side is in reset", requestor));
+
+        // After rst_mc_n the port must close for the flush
+        if (mc_flush[requestor]) begin
+          if (req_ready[requestor] === 1'b0)
+            mc_flush_low_seen[requestor] = 1;
+          else if (mc_flush_low_seen[requestor] && !in_reset)
+            mc_flush[requestor] = 0;
+          mc_flush_edges[requestor]++;
+          if (!mc_flush_low_seen[requestor] && mc_flush_edges[requestor] == 4)
+            fail($sformatf("req%0d_ready did not fall within 3 clk_fab edges of rst_mc_n asserting", requestor));
+        end
+
+        if (!in_reset && !mc_flush[requestor] && req_ready[requestor] === 1'b1)
+          requestor_ready_seen[requestor] = 1;
+        if (fab_purge[requestor] && !in_reset && req_ready[requestor] === 1'b1) begin
+          fab_purge[requestor] = 0;
+          purge_requestor(requestor, $realtime);
+        end
+      end
+  end
+
+  // ---------------------------------------------------------------------
+  // Configuration in effect on clk_mc, as far as the ports show it
+
+  config_t config_now;
+  config_t config_other;
+  bit      config_other_valid = 0;
+  config_t config_next;
+  bit      config_next_open = 0;
+  bit      config_next_crossed_reset = 0;
+  bit      config_next_cut = 0;
+  int      applies_noted = 0;
+  int      apply_done_noted = 0;
+  realtime mc_reset_time = 0.0;
+  bit      scheduler_closed = 1;
+  longint  apply_low_cycle = 0;
+  longint  apply_high_cycle = 0;
+  bit      mc_reset_active = 0;
+
+  initial config_now = default_config();
+
+  function automatic void config_resolved(config_t settings);
+    config_now = settings;
+    config_other_valid = 0;
+    config_next_open = 0;
+  endfunction
+
+  // Values of CONTROL that the block may be using now
+  function automatic logic [7:0] control_choices();
+    logic [7:0] choices;
+    choices = '0;
+    choices[config_now.control] = 1;
+    if (config_other_valid)
+      choices[config_other.control] = 1;
+    if (config_next_open)
+      choices[config_next.control] = 1;
+    return choices;
+  endfunction
+
+  // Follows the ring driver's applies
+  always @(posedge clk_mc) begin
+    if (u_ring.applies_started != applies_noted) begin
+      applies_noted = u_ring.applies_started;
+      config_next = u_ring.apply_settings;
+      config_next_open = 1;
+      config_next_crossed_reset = mc_reset_active;
+      config_next_cut = 0;
+      apply_low_cycle = mc_edges;
+      if (trace)
+        $display("trace cycle %0d: apply %0d with CONTROL %b enters the ring", mc_edges, applies_noted, config_next.control);
+      if (config_next.control[CONTROL_SCHED_ENABLE])
+        scheduler_closed = 0;
+      control_seen_since_edge |= control_choices();
+    end
+    if (u_ring.applies_seen_done != apply_done_noted) begin
+      apply_done_noted = u_ring.applies_seen_done;
+      apply_high_cycle = mc_edges;
+      if (trace)
+        $display("trace cycle %0d: APPLY_BUSY low", mc_edges);
+      if (config_next_open) begin
+        if (config_next_crossed_reset || config_next_cut) begin
+          config_other = config_next;
+          config_other_valid = 1;
+          config_next_open = 0;
+        end else begin
+          config_resolved(config_next);
+        end
+      end
+    end
+  end
+
+  // rst_mc_n: defaults, and a pending apply may or may not survive
+  always @(negedge rst_mc_n) begin
+    mc_reset_time = $realtime;
+    mc_reset_active = 1;
+    // The first edge of the reset may still carry a command, and CKE as it was
+    control_before_reset = control_choices();
+    config_now = default_config();
+    config_other_valid = 0;
+    scheduler_closed = 1;
+    if (config_next_open)
+      config_next_crossed_reset = 1;
+    control_seen_since_edge |= control_choices();
+    if (checking) begin
+      drop_all($realtime + period_mc);
+      forget_ready();
+      for (int requestor = 0; requestor < 8; requestor++) begin
+        mc_flush[requestor] = 1;
+        mc_flush_low_seen[requestor] = 0;
+        mc_flush_edges[requestor] = 0;
+      end
+    end
+  end
+
+  // An apply whose request reached the nodes well before rst_mc_n ended is
+  // taken as already seen and never takes effect.
+  localparam real APPLY_SETTLE_NS = 4 * PERIOD_RING + 4 * 13.333;
+
+  always @(posedge rst_mc_n) begin
+    mc_reset_active = 0;
+    if (config_next_open && $realtime > u_ring.apply_entry_time + APPLY_SETTLE_NS)
+      config_next_open = 0;
+    if (config_next_open && config_next.control[CONTROL_SCHED_ENABLE])
+      scheduler_closed = 0;
+  end
+
+  // rst_ring_n lets an apply in progress take effect in full or not at all,
+  // and drops an APPLY still in the ring
+  int applies_cut_noted = 0;
+
+  always @(negedge rst_ring_n)
+    if (config_next_open)
+      config_next_cut = 1;
+
+  always @(posedge clk_ring)
+    if (u_ring.applies_cut != applies_cut_noted) begin
+      applies_cut_noted = u_ring.applies_cut;
+      config_next_cut = 1;
+    end
+
+  always @(negedge rst_fab_n)
+    if (checking) begin
+      make_optional_fab();
+      forget_ready();
+      for (int requestor = 0; requestor < 8; requestor++)
+        fab_purge[requestor] = 1;
+    end
+
+  // ---------------------------------------------------------------------
+  // PHY model
+
+  bit phy_hold_low = 0;
+  bit phy_restart_drops = 0;
+
+  // Initializes on dfi_init_start, and after a clk_mc reset either keeps
+  // dfi_init_complete high or initializes again.
+  initial begin
+    bit restart_seen;
+    restart_seen = 0;
+    forever begin
+      @(posedge clk_mc);
+      if (dfi_init_start !== 1'b1) begin
+        restart_seen = 0;
+      end else if (!restart_seen) begin
+        restart_seen = 1;
+        // Dropped only once the outputs must be idle, because a command
+        // already chosen may still leave at the first edge of a reset
+        if (dfi_init_complete && phy_restart_drops) begin
+          repeat (2) @(posedge clk_mc);
+          #2.0;
+          dfi_init_complete = 0;
+        end
+        if (!dfi_init_complete) begin
+          repeat ($urandom_range(6, 30)) @(posedge clk_mc);
+          while (phy_hold_low)
+            @(posedge clk_mc);
+          #2.0;
+          dfi_init_complete = 1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // clk_mc monitor: commands, tags, budgets, latency
+
+  typedef enum int {ACCOUNT_OFF, ACCOUNT_BY_ROW} account_mode_t;
+
+  budget_account account;
+  account_mode_t account_mode = ACCOUNT_OFF;
+
+  bit          bank_open[8];
+  logic [13:0] bank_row[8];
+  realtime     last_launch_time = 0.0;
+
+  // Counts
+  longint  column_commands = 0;
+  longint  measure_from = -1;
+  longint  measure_to = -1;
+  longint  measured_columns = 0;
+  int      command_counts[command_kind_t];
+  int      mrw_expected_ma[$];
+  int      mrw_expected_op[$];
+  int      refab_manual_expected = 0;
+  int      total_commands = 0;
+  int      refab_seen = 0;
+  int      preab_seen = 0;
+  int      mrw_seen = 0;
+  int      forbidden_requestor = -1;
+
+  // Refresh schedule: the anchor is the cycle from which refreshes count
+  bit      refresh_check = 0;
+  int      refresh_interval = 292;
+  longint  refresh_anchor_low = 0;
+  longint  refresh_anchor_high = 0;
+  int      refresh_index = 0;
+  bit      refresh_relearn = 0;
+  longint  refresh_relearn_by = 0;
+  localparam int REFRESH_SLACK = 8;
+
+  // init_start
+  int      init_complete_run = 0;
+  bit      init_start_fallen = 0;
+  int      mc_edges_since_release = 0;
+  bit      mc_in_reset_at_launch = 1;
+
+  // CONTROL values allowed for the sample at each edge
+  logic [7:0] control_seen_since_edge = '0;
+  logic [7:0] control_before_reset = '0;
+  logic [7:0] control_for_sample = '0;
+
+  initial begin
+    account = new();
+    foreach (bank_columns_other[bank])
+      bank_columns_other[bank] = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_open[bank] = 0;
+      bank_row[bank] = '0;
+    end
+  end
+
+  function automatic bit refresh_allowed(logic [7:0] control_allowed);
+    for (int value = 0; value < 8; value++)
+      if (control_allowed[value] && value[CONTROL_REFRESH_ENABLE] && value[CONTROL_CKE])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void refresh_start(longint low, longint high, int interval);
+    refresh_check = 1;
+    refresh_anchor_low = low;
+    refresh_anchor_high = high;
+    refresh_interval = interval;
+    refresh_index = 1;
+  endfunction
+
+  // A REFab falls within REFRESH_SLACK cycles after anchor + k * interval
+  function automatic void refresh_seen(longint cycle);
+    longint low;
+    longint high;
+    if (refresh_relearn) begin
+      refresh_relearn = 0;
+      refresh_start(cycle - REFRESH_SLACK, cycle, refresh_interval);
+      return;
+    end
+    if (!refresh_check)
+      return;
+    low = cycle - REFRESH_SLACK - longint'(refresh_index) * refresh_interval;
+    high = cycle - longint'(refresh_index) * refresh_interval;
+    if (low > refresh_anchor_low)
+      refresh_anchor_low = low;
+    if (high < refresh_anchor_high)
+      refresh_anchor_high = high;
+    if (refresh_anchor_low > refresh_anchor_high)
+      fail($sformatf("cycle %0d: REFab %0d is not within %0d cycles of its due time (interval %0d)",
+                     cycle, refresh_index, REFRESH_SLACK, refresh_interval));
+    refresh_index++;
+    if (refresh_anchor_low > refresh_anchor_high) begin
+      refresh_anchor_low = cycle - longint'(refresh_index - 1) * refresh_interval - REFRESH_SLACK;
+      refresh_anchor_high = cycle - longint'(refresh_index - 1) * refresh_interval;
+    end
+  endfunction
+
+  function automatic void refresh_overdue(longint cycle);
+    if (refresh_relearn && cycle > refresh_relearn_by) begin
+      fail($sformatf("cycle %0d: no REFab since the apply that kept refresh on", cycle));
+      refresh_relearn = 0;
+    end
+    if (refresh_check && cycle > refresh_anchor_high + longint'(refresh_index) * refresh_interval + REFRESH_SLACK) begin
+      fail($sformatf("cycle %0d: refresh %0d overdue (interval %0d)", cycle, refresh_index, refresh_interval));
+      refresh_check = 0;
+    end
+  endfunction
+
+  function automatic bit held_by_older(int bank, int position);
+    for (int index = 0; index < position; index++)
+      if (waiting[bank][index].state == PENDING && waiting[bank][index].requestor == waiting[bank][position].requestor
+          && row_of(waiting[bank][index].word) == row_of(waiting[bank][position].word))
+        return 1;
+    return 0;
+  endfunction
+
+  // Column command: find its request and check its tag
+  function automatic void column_command(dram_command_t command, int phase, longint cycle, realtime launched);
+    int requestor;
+    int id;
+    int bank;
+    int found;
+    int pending;
+    int optional;
+    request_t request;
+    bit write;
+
+    bank = command.bank;
+    write = command.kind == CMD_WR;
+    column_commands++;
+    if (cycle >= measure_from && cycle < measure_to)
+      measured_columns++;
+
+    if (dp_tag_valid !== 1'b1) begin
+      fail($sformatf("cycle %0d: %s without dp_tag_valid", cycle, command_text(command)));
+      return;
+    end
+    if (dp_tag[15:14] != phase[1:0] || dp_tag[13] != write || dp_tag[12:10] != bank[2:0] || dp_tag[2:1] != command.column[2:1])
+      fail($sformatf("cycle %0d: tag 0x%04h does not match %s in phase %0d", cycle, dp_tag, command_text(command), phase));
+    requestor = dp_tag[9:7];
+    id = dp_tag[6:3];
+    if (!bank_open[bank])
+      return;
+
+    // Identical requests are told apart by taking the oldest one that must be
+    // served, unless older requests of its requestor and row still wait, in
+    // which case one that a reset may have dropped is taken instead.
+    pending = -1;
+    optional = -1;
+    foreach (waiting[bank][index]) begin
+      request = waiting[bank][index];
+      if (may_match(request, launched) && request.requestor == requestor && id_of(request.word) == id
+          && write_of(request.word) == write && row_of(request.word) == bank_row[bank]
+          && column_of(request.word) == {command.column[9:1], dp_tag[0]}) begin
+        if (request.state == PENDING && pending < 0)
+          pending = index;
+        else if (request.state != PENDING && optional < 0)
+          optional = index;
+      end
+    end
+    found = pending >= 0 && (optional < 0 || !held_by_older(bank, pending)) ? pending : optional;
+    if (found < 0) begin
+      fail($sformatf("cycle %0d: %s row 0x%0h with tag requestor %0d id %0d column 0x%0h matches no waiting request",
+                     cycle, command_text(command), bank_row[bank], requestor, id, {command.column[9:1], dp_tag[0]}));
+      return;
+    end
+    request = waiting[bank][found];
+
+    // Same requestor, bank and row: in the order taken
+    if (request.state == PENDING && held_by_older(bank, found))
+      for (int index = 0; index < found; index++)
+        if (waiting[bank][index].state == PENDING && waiting[bank][index].requestor == requestor
+            && row_of(waiting[bank][index].word) == row_of(request.word))
+          fail($sformatf("cycle %0d: %s sent ahead of the older %s", cycle, request_text(request), request_text(waiting[bank][index])));
+
+    if (requestor == forbidden_requestor)
+      fail($sformatf("cycle %0d: requestor %0d, whose REFILL is below COST_ACT + COST_HIT, was served", cycle, requestor));
+
+    // A dropped request gave back its ID and write when it was dropped
+    waiting[bank].delete(found);
+    if (request.state != DROPPED)
+      release_request(request);
+    served_count++;
+    on_serve(request, cycle, int'(cycle - longint'(request.take_edges)) - 2);
+    if (account_mode != ACCOUNT_OFF)
+      account.charge(requestor, cycle, config_now.cost_hit);
+  endfunction
+
+  always @(posedge clk_mc) begin
+    logic [19:0]   address[4];
+    logic          select_n[4];
+    dram_command_t command;
+    longint        cycle;
+    realtime       launched;
+    int            columns;
+    logic [7:0]    control_allowed;
+
+    cycle = mc_edges - 1;
+    if (trace && cycle % 500 == 0)
+      $display("trace cycle %0d: %0d taken, %0d served, %0d waiting, ready %b", cycle, taken_count, served_count,
+               pending_count, ready_bus);
+    launched = last_launch_time;
+    last_launch_time = $realtime;
+    address = '{dfi_address_p0, dfi_address_p1, dfi_address_p2, dfi_address_p3};
+    select_n = '{dfi_cs_n_p0, dfi_cs_n_p1, dfi_cs_n_p2, dfi_cs_n_p3};
+
+    // CONTROL at the launching edge, or changed by an event since then
+    control_allowed = control_for_sample | control_seen_since_edge | control_choices();
+    control_for_sample = control_choices();
+    if (mc_reset_time >= launched)
+      control_for_sample |= control_before_reset;
+    control_seen_since_edge = '0;
+
+    if (checking) begin
+      // Tags and commands
+      if ($isunknown(dp_tag_valid))
+        fail($sformatf("cycle %0d: dp_tag_valid is unknown", cycle));
+      columns = 0;
+      for (int phase = 0; phase < 4; phase++) begin
+        if (select_n[phase] !== 1'b0)
+          continue;
+        command = decode_command(address[phase]);
+        command_counts[command.kind]++;
+        total_commands++;
+        if (trace)
+          $display("trace cycle %0d phase %0d: %s", cycle, phase, command_text(command));
+        case (command.kind)
+          CMD_ACT: begin
+            if (scheduler_closed && launched > mc_reset_time + period_mc)
+              fail($sformatf("cycle %0d: ACT while the scheduler has not been enabled since rst_mc_n", cycle));
+            if (!request_for_row(command.bank, command.row, launched))
+              fail($sformatf("cycle %0d: %s with no request waiting for that row", cycle, command_text(command)));
+            bank_open[command.bank] = 1;
+            bank_row[command.bank] = command.row;
+            if (account_mode == ACCOUNT_BY_ROW)
+              account.charge(command.row[13:11], cycle, config_now.cost_act);
+            on_act(command, cycle);
+          end
+          CMD_PRE: begin
+            if (scheduler_closed && launched > mc_reset_time + period_mc)
+              fail($sformatf("cycle %0d: PRE while the scheduler has not been enabled since rst_mc_n", cycle));
+            if (!request_off_row(command.bank, bank_row[command.bank], launched))
+              fail($sformatf("cycle %0d: PRE bank %0d with no request waiting for another row", cycle, command.bank));
+            bank_open[command.bank] = 0;
+          end
+          CMD_RD, CMD_WR: begin
+            columns++;
+            if (scheduler_closed && launched > mc_reset_time + period_mc)
+              fail($sformatf("cycle %0d: %s while the scheduler has not been enabled since rst_mc_n", cycle, kind_name(command.kind)));
+            column_command(command, phase, cycle, launched);
+            if (command.kind == CMD_WR)
+              last_write_cycle = cycle;
+          end
+          CMD_PREAB: begin
+            preab_seen++;
+            foreach (bank_open[bank])
+              bank_open[bank] = 0;
+          end
+          CMD_REFAB: begin
+            refab_seen++;
+            if (refab_manual_expected > 0)
+              refab_manual_expected--;
+            else if (!refresh_allowed(control_allowed) && launched > mc_reset_time + period_mc)
+              fail($sformatf("cycle %0d: REFab with refresh disabled and no manual REFab applied", cycle));
+            refresh_seen(cycle);
+          end
+          CMD_MRW: begin
+            mrw_seen++;
+            if (command.ma == MA_RESET)
+              foreach (bank_open[bank])
+                bank_open[bank] = 0;
+            if (mrw_expected_ma.size() > 0 && mrw_expected_ma[0] == command.ma && mrw_expected_op[0] == command.op) begin
+              void'(mrw_expected_ma.pop_front());
+              void'(mrw_expected_op.pop_front());
+            end else begin
+              fail($sformatf("cycle %0d: %s that software did not apply", cycle, command_text(command)));
+            end
+          end
+          default: ;
+        endcase
+      end
+      if (dp_tag_valid === 1'b1 && columns == 0)
+        fail($sformatf("cycle %0d: dp_tag_valid without a column command", cycle));
+      refresh_overdue(cycle);
+
+      // CKE as applied
+      if (dfi_cke_p0 !== 1'b0 && dfi_cke_p0 !== 1'b1)
+        fail($sformatf("cycle %0d: dfi_cke is unknown", cycle));
+      else begin
+        bit allowed;
+        allowed = 0;
+        for (int value = 0; value < 8; value++)
+          if (control_allowed[value] && value[CONTROL_CKE] == dfi_cke_p0)
+            allowed = 1;
+        if (!allowed)
+          fail($sformatf("cycle %0d: dfi_cke is %b, not CONTROL.CKE as applied", cycle, dfi_cke_p0));
+        else if (config_now.control[CONTROL_CKE] != dfi_cke_p0 && !mc_in_reset_at_launch && mc_reset_time < launched) begin
+          // A new CKE shows which of the possible settings took effect
+          if (config_next_open && config_next.control[CONTROL_CKE] == dfi_cke_p0)
+            config_resolved(config_next);
+          else if (config_other_valid && config_other.control[CONTROL_CKE] == dfi_cke_p0)
+            config_resolved(config_other);
+        end
+      end
+
+      // dfi_init_start: high from a reset until dfi_init_complete is seen
+      if (dfi_init_start !== 1'b0 && dfi_init_start !== 1'b1)
+        fail($sformatf("cycle %0d: dfi_init_start is unknown", cycle));
+      else if (mc_in_reset_at_launch || mc_reset_time > launched) begin
+        if (mc_in_reset_at_launch && dfi_init_start !== 1'b1)
+          fail($sformatf("cycle %0d: dfi_init_start is low during a clk_mc reset", cycle));
+      end else if (dfi_init_start === 1'b1) begin
+        if (init_start_fallen)
+          fail($sformatf("cycle %0d: dfi_init_start rose again without a clk_mc reset", cycle));
+        else if (init_complete_run >= 3)
+          fail($sformatf("cycle %0d: dfi_init_start still high %0d cycles after dfi_init_complete", cycle, init_complete_run));
+      end else begin
+        if (!init_start_fallen && init_complete_run == 0)
+          fail($sformatf("cycle %0d: dfi_init_start fell before dfi_init_complete was high", cycle));
+        init_start_fallen = 1;
+      end
+
+      forget_dropped(launched);
+    end
+
+    // Reset and dfi_init_complete as the block sees them at this edge
+    if (!rst_mc_n)
+      mc_edges_since_release = 0;
+    else if (mc_edges_since_release < 3)
+      mc_edges_since_release++;
+    mc_in_reset_at_launch = !rst_mc_n || mc_edges_since_release <= 2;
+    if (mc_in_reset_at_launch) begin
+      init_complete_run = 0;
+      init_start_fallen = 0;
+    end else if (dfi_init_complete) begin
+      init_complete_run++;
+    end else begin
+      init_complete_run = 0;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Hooks that runs use to follow particular requests
+
+  bit      track_latency = 0;
+  int      tracked_requestor = -1;
+  int      tracked_bank = -1;
+  int      tracked_worst = 0;
+  int      tracked_count = 0;
+  int      tracked_limit = 7;
+  string   tracked_name = "latency";
+  int      tracked_after_write = 0;
+  int      overtake_limit = -1;
+  int      overtake_worst = 0;
+  int      bank_columns_other[8];
+  int      overtake_start[int];
+  longint  last_write_cycle = -100;
+
+  int      streak_miss_serial = -1;
+  int      streak_younger_hits = 0;
+  int      streak_bank = -1;
+  logic [13:0] streak_hit_row = '0;
+
+  bit      order_watch = 0;
+  int      order_bank = -1;
+  int      order_seen[$];
+
+  logic [13:0] act_watch_row = '0;
+  int      act_watch_bank = -1;
+  int      act_watch_count = 0;
+
+  function automatic void on_serve(request_t request, longint cycle, int latency);
+    if (request.requestor != tracked_requestor)
+      bank_columns_other[bank_of(request.word)]++;
+    if (track_latency && request.requestor == tracked_requestor && !write_of(request.word)
+        && (tracked_bank < 0 || bank_of(request.word) == tracked_bank)) begin
+      tracked_count++;
+      if (overtake_limit >= 0 && overtake_start.exists(request.serial)) begin
+        int overtaken;
+        overtaken = bank_columns_other[bank_of(request.word)] - overtake_start[request.serial];
+        if (overtaken > overtake_worst)
+          overtake_worst = overtaken;
+        if (overtaken > overtake_limit)
+          fail($sformatf("cycle %0d: %0d column commands of other requestors went ahead of %s in its bank, over %0d",
+                         cycle, overtaken, request_text(request), overtake_limit));
+      end
+      if (cycle - last_write_cycle <= 4)
+        tracked_after_write++;
+      if (latency > tracked_worst)
+        tracked_worst = latency;
+      if (latency > tracked_limit)
+        fail($sformatf("cycle %0d: %s had a %s of %0d cycles, over %0d", cycle, request_text(request),
+                       tracked_name, latency, tracked_limit));
+    end
+    if (trace)
+      $display("trace cycle %0d: served %s, latency %0d", cycle, request_text(request), latency);
+    if (order_watch && bank_of(request.word) == order_bank)
+      order_seen.push_back(request.requestor);
+    if (streak_miss_serial >= 0 && bank_of(request.word) == streak_bank) begin
+      if (request.serial == streak_miss_serial)
+        streak_miss_serial = -1;
+      else if (request.serial > streak_miss_serial && row_of(request.word) == streak_hit_row)
+        streak_younger_hits++;
+    end
+  endfunction
+
+  function automatic void on_act(dram_command_t command, longint cycle);
+    if (command.bank == act_watch_bank && command.row == act_watch_row)
+      act_watch_count++;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Common steps of the runs
+
+  task automatic power_up();
+    rst_mc_n = 0;
+    rst_fab_n = 0;
+    rst_ring_n = 0;
+    #(RESET_RING_NS + 61.3);
+    checking = 1;
+    rst_ring_n = 1;
+    #(7.1);
+    rst_fab_n = 1;
+    #(5.3);
+    rst_mc_n = 1;
+    wait_ring(4);
+  endtask
+
+  // The wait lets the clk_mc side note the apply before a run reads its window
+  task automatic configure(config_t settings);
+    u_ring.configure(settings);
+    wait_mc(2);
+  endtask
+
+  task automatic start_running(config_t settings);
+    settings.manual_cmd = MANUAL_NONE;
+    configure(settings);
+  endtask
+
+  // Reads every staged register back to back; the ring driver compares each
+  task automatic read_staged_back();
+    logic [11:0] addresses[$];
+    logic [31:0] serials[$];
+    logic [15:0] value;
+    bit dropped;
+    staged_addresses(addresses);
+    foreach (addresses[index])
+      serials.push_back(u_ring.post(0, addresses[index], 16'($urandom)));
+    foreach (serials[index])
+      u_ring.wait_result(serials[index], value, dropped);
+  endtask
+
+  task automatic expect_status_bit(int bit_index, logic value, string what);
+    logic [15:0] status;
+    u_ring.read_status(status);
+    if (status[bit_index] !== value)
+      fail($sformatf("STATUS.%s is %b, expected %b", what, status[bit_index], value));
+  endtask
+
+  task automatic drain(int limit);
+    int cycles;
+    traffic_on = 0;
+    cycles = 0;
+    while ((pending_count > 0 || presenting()) && cycles < limit) begin
+      @(posedge clk_mc);
+      cycles++;
+    end
+    if (pending_count > 0 || presenting()) begin
+      int shown;
+      shown = 0;
+      fail($sformatf("%0d requests not served %0d cycles after traffic stopped", pending_count, limit));
+      if (presenting())
+        fail("requests still offered at the ports when traffic stopped");
+      for (int bank = 0; bank < 8; bank++)
+        foreach (waiting[bank][index])
+          if (waiting[bank][index].state == PENDING && shown < 6) begin
+            fail($sformatf("not served: %s", request_text(waiting[bank][index])));
+            shown++;
+          end
+
+      // Tells a write stuck for want of credits from one stuck in the block
+      if (writes_waiting > 0 && u_datapath.mode != CREDIT_FLOOD) begin
+        int stuck;
+        stuck = pending_count;
+        $display("%0d writes waiting with %0d unused credits; giving credits freely", writes_waiting, u_datapath.credits.size());
+        u_datapath.mode = CREDIT_FLOOD;
+        wait_mc(500);
+        if (pending_count < stuck)
+          fail($sformatf("%0d requests went out once credits were given freely, so the block had lost write credits",
+                         stuck - pending_count));
+      end
+    end
+    wait_mc(20);
+  endtask
+
+  // Every port must open again after a reset, though a full FIFO may close
+  // it again afterwards.
+  function automatic void forget_ready();
+    for (int requestor = 0; requestor < 8; requestor++)
+      requestor_ready_seen[requestor] = 0;
+  endfunction
+
+  task automatic wait_ready_all(int limit);
+    int edges;
+    bit all_seen;
+    edges = 0;
+    do begin
+      @(posedge clk_fab);
+      edges++;
+      all_seen = 1;
+      for (int requestor = 0; requestor < 8; requestor++)
+        if (!requestor_ready_seen[requestor])
+          all_seen = 0;
+    end while (!all_seen && edges < limit);
+    if (!all_seen)
+      for (int requestor = 0; requestor < 8; requestor++)
+        if (!requestor_ready_seen[requestor])
+          fail($sformatf("req%0d_ready not back %0d clk_fab cycles after a reset, with %0d of its requests waiting",
+                         requestor, limit, waiting_of(requestor)));
+  endtask
+
+  function automatic int waiting_of(int requestor);
+    int total;
+    total = 0;
+    for (int bank = 0; bank < 8; bank++)
+      foreach (waiting[bank][index])
+        if (waiting[bank][index].state != DROPPED && waiting[bank][index].requestor == requestor)
+          total++;
+    return total;
+  endfunction
+
+  task automatic wait_manual_done();
+    logic [15:0] status;
+    int polls;
+    wait_ring(4);
+    polls = 0;
+    do begin
+      u_ring.read_status(status);
+      polls++;
+    end while (status[STATUS_MANUAL_BUSY] !== 1'b0 && polls < 100);
+    if (status[STATUS_MANUAL_BUSY] !== 1'b0)
+      fail("STATUS.MANUAL_BUSY still set after 100 polls");
+  endtask
+
+  task automatic manual_command(int kind, logic [7:0] ma, logic [7:0] op, config_t settings);
+    settings.manual_cmd = kind[1:0];
+    settings.manual_mrw = {op, ma};
+    if (kind == MANUAL_MRW) begin
+      mrw_expected_ma.push_back(ma);
+      mrw_expected_op.push_back(op);
+    end
+    if (kind == MANUAL_REFAB)
+      refab_manual_expected++;
+    configure(settings);
+    wait_manual_done();
+    if (kind == MANUAL_MRW && mrw_expected_ma.size() != 0)
+      fail($sformatf("MRW MA %0d OP 0x%02h not on the DFI outputs when STATUS.MANUAL_BUSY was low", ma, op));
+    if (kind == MANUAL_REFAB && refab_manual_expected != 0)
+      fail("manual REFab not on the DFI outputs when STATUS.MANUAL_BUSY was low");
+  endtask
+
+  // Resets are moved off the clock edges so that their order is never a tie
+  function automatic realtime away_from_edges(realtime at);
+    realtime moved;
+    moved = at;
+    for (int step = 0; step < 20; step++) begin
+      realtime mc_phase;
+      realtime fab_phase;
+      realtime ring_phase;
+      mc_phase = (moved - START_MC) - $floor((moved - START_MC) / period_mc) * period_mc;
+      fab_phase = (moved - START_FAB) - $floor((moved - START_FAB) / PERIOD_FAB) * PERIOD_FAB;
+      ring_phase = (moved - START_RING) - $floor((moved - START_RING) / PERIOD_RING) * PERIOD_RING;
+      if (mc_phase > 0.2 && mc_phase < period_mc - 0.2 && fab_phase > 0.2 && fab_phase < PERIOD_FAB - 0.2
+          && ring_phase > 0.2 && ring_phase < PERIOD_RING - 0.2)
+        return moved;
+      moved += 0.31;
+    end
+    return moved;
+  endfunction
+
+  function automatic string reset_name(int which);
+    case (which)
+      0: return "rst_mc_n";
+      1: return "rst_fab_n";
+      default: return "rst_ring_n";
+    endcase
+  endfunction
+
+  task automatic pulse_at(int which, realtime at, realtime length);
+    realtime start;
+    start = away_from_edges(at);
+    if (start > $realtime)
+      #(start - $realtime);
+    if (trace)
+      $display("trace cycle %0d: %s asserted at %0.3f ns", mc_edges, reset_name(which), $realtime);
+    case (which)
+      0: rst_mc_n = 0;
+      1: rst_fab_n = 0;
+      default: rst_ring_n = 0;
+    endcase
+    #(length);
+    case (which)
+      0: rst_mc_n = 1;
+      1: rst_fab_n = 1;
+      default: rst_ring_n = 1;
+    endcase
+  endtask
+
+  function automatic void set_all(generator_t kind, profile_t settings);
+    for (int requestor = 0; requestor < 8; requestor++) begin
+      generator[requestor] = kind;
+      profile[requestor] = settings;
+    end
+  endfunction
+
+  // About 0.4 requests per cycle over all requestors, so that the banks
+  // keep up on average while hits, misses and queues mix.
+  function automatic profile_t random_profile();
+    profile_t result;
+    result = quiet_profile();
+    result.write_percent = 35;
+    result.critical_percent = 10;
+    result.gap_percent = 94;
+    result.repeat_percent = 15;
+    result.row_base = 14'h0100;
+    result.row_count = 3;
+    return result;
+  endfunction
+
+  // Mixed traffic for the reset runs, with requestor 2 queueing in bank 5
+  // so that its port must wait for old requests after rst_fab_n.
+  task automatic reset_traffic();
+    profile_t settings;
+    set_all(GEN_RANDOM, random_profile());
+    settings = random_profile();
+    settings.bank_mask = 8'h20;
+    settings.gap_percent = 70;
+    settings.write_percent = 20;
+    settings.row_count = 1;
+    profile[2] = settings;
+    traffic_on = 1;
+  endtask
+
+  // Polls APPLY_BUSY after rst_mc_n, checks MC_RESET and applies again
+  task automatic mc_reset_recover();
+    logic [15:0] status;
+    u_ring.wait_apply_done(status);
+    wait_mc(3);
+    wait_ring(4);
+    if (!config_other_valid && !config_next_open && config_now == default_config())
+      expect_status_bit(STATUS_MC_RESET, 1, "MC_RESET");
+    start_running(u_ring.staged);
+    wait_ring(4);
+    expect_status_bit(STATUS_MC_RESET, 0, "MC_RESET");
+  endtask
+
+  task automatic post_apply();
+    int previous;
+    previous = u_ring.applies_started;
+    void'(u_ring.post(1, REG_APPLY, 16'h0001));
+    while (u_ring.applies_started == previous)
+      @(posedge clk_ring);
+    @(posedge clk_ring);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Runs
+
+  localparam logic [13:0] WORKLOAD_ROW = 14'h0a5c;
+  localparam int WARM_UP = 400;
+  localparam int MEASURED = 3000;
+
+  // All-row-hit reads over eight banks, budgets not binding
+  task automatic run_workload();
+    profile_t settings;
+    real rate;
+    power_up();
+    start_running(running_config());
+    refresh_start(apply_low_cycle, apply_high_cycle, 292);
+
+    settings = quiet_profile();
+    settings.row_base = WORKLOAD_ROW;
+    set_all(GEN_STREAM, settings);
+    u_datapath.mode = CREDIT_FLOOD;
+    traffic_on = 1;
+
+    wait_mc(WARM_UP);
+    measure_from = mc_edges;
+    measure_to = measure_from + MEASURED;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    wait_mc(MEASURED + 1);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    rate = real'(measured_columns) / MEASURED;
+    $display("FIGURE column_rate %0.3f", rate);
+    if (rate < 0.9)
+      fail($sformatf("%0d column commands in %0d cycles of all-row-hit reads, a rate of %0.3f, under 0.9",
+                     measured_columns, MEASURED, rate));
+    drain(4000);
+  endtask
+
+  // The workload's configuration with no traffic
+  task automatic run_idle();
+    power_up();
+    start_running(running_config());
+    refresh_start(apply_low_cycle, apply_high_cycle, 292);
+    wait_mc(100);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    wait_mc(MEASURED);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (refab_seen < MEASURED / 292)
+      fail($sformatf("%0d REFab in %0d idle cycles at an interval of 292", refab_seen, MEASURED + 100));
+    if (command_counts[CMD_ACT] + command_counts[CMD_RD] + command_counts[CMD_WR] + command_counts[CMD_PRE] != 0)
+      fail("bank commands with no traffic");
+  endtask
+
+  // A RANK 0 row-hit read to an idle bank while banks 1 to 7 write
+  localparam logic [13:0] LATENCY_ROW = 14'h0321;
+  localparam int LATENCY_TRIALS = 12;
+
+  task automatic run_latency();
+    config_t settings;
+    profile_t writes;
+    power_up();
+
+    // Refresh off, since the bound does not hold during a refresh
+    settings = running_config();
+    settings.control = 3'b101;
+    start_running(settings);
+
+    // Open the row of bank 0
+    generator[0] = GEN_SCRIPT;
+    script[0].push_back(make_request(0, 4'd1, 0, 3'd0, LATENCY_ROW, 10'h010));
+    drain(400);
+
+    writes = quiet_profile();
+    writes.row_base = LATENCY_ROW;
+    writes.write_percent = 100;
+    for (int requestor = 1; requestor < 8; requestor++) begin
+      writes.bank_mask = 8'(1 << requestor);
+      generator[requestor] = GEN_RANDOM;
+      profile[requestor] = writes;
+    end
+    u_datapath.mode = CREDIT_FLOOD;
+    traffic_on = 1;
+    wait_mc(150);
+
+    track_latency = 1;
+    tracked_requestor = 0;
+    tracked_bank = 0;
+    tracked_limit = 7;
+    for (int trial = 0; trial < LATENCY_TRIALS; trial++) begin
+      int previous;
+      previous = tracked_count;
+      script[0].push_back(make_request(trial % 2, 4'(trial), 0, 3'd0, LATENCY_ROW, 10'($urandom)));
+      while (tracked_count == previous)
+        @(posedge clk_mc);
+      wait_mc($urandom_range(8, 30));
+    end
+    $display("FIGURE latency_cycles %0d", tracked_worst);
+    if (tracked_after_write < LATENCY_TRIALS / 2)
+      fail($sformatf("only %0d of %0d reads followed a write within 4 cycles", tracked_after_write, LATENCY_TRIALS));
+    track_latency = 0;
+    drain(3000);
+  endtask
+
+  // Binding budgets. Each requestor uses rows of its own, so the top bits of
+  // an ACT's row name the requestor that it is charged to.
+  localparam int BUDGET_PERIOD = 800;
+  localparam int CRITICAL_BOUND = BUDGET_PERIOD / 2;
+
+  function automatic logic [13:0] own_row(int requestor, int offset);
+    return {requestor[2:0], 11'(offset)};
+  endfunction
+
+  task automatic run_budget();
+    config_t settings;
+    profile_t traffic;
+    string verdict;
+    power_up();
+    settings = running_config();
+    settings.period = BUDGET_PERIOD;
+    settings.refill[0] = 200;
+    settings.refill[1] = 40;
+    settings.refill[2] = 24;
+    settings.refill[3] = 3;
+    settings.refill[4] = 4;
+    settings.refill[5] = 100;
+    settings.refill[6] = 32;
+    settings.refill[7] = 10;
+    settings.streak_limit = 4;
+    start_running(settings);
+    account.start(settings, apply_low_cycle, apply_high_cycle, mc_edges);
+    account_mode = ACCOUNT_BY_ROW;
+    forbidden_requestor = 3;
+
+    // Requestor 6 floods bank 3 with misses, requestor 3 is never admitted
+    traffic = quiet_profile();
+    for (int requestor = 1; requestor < 8; requestor++) begin
+      traffic.bank_mask = 8'(1 << requestor);
+      traffic.row_base = own_row(requestor, 0);
+      traffic.row_count = 2;
+      traffic.write_percent = 30;
+      traffic.gap_percent = 10;
+      traffic.new_row_each = 0;
+      if (requestor == 3)
+        traffic.bank_mask = 8'h40;
+      if (requestor == 6) begin
+        traffic.bank_mask = 8'h08;
+        traffic.new_row_each = 1;
+        traffic.write_percent = 0;
+        traffic.gap_percent = 0;
+      end
+      generator[requestor] = GEN_RANDOM;
+      profile[requestor] = traffic;
+    end
+    generator[0] = GEN_SCRIPT;
+    u_datapath.mode = CREDIT_RANDOM;
+    traffic_on = 1;
+
+    // Critical reads of requestor 0 into bank 3
+    track_latency = 1;
+    tracked_requestor = 0;
+    tracked_bank = 3;
+    tracked_limit = CRITICAL_BOUND;
+    tracked_name = "wait";
+    overtake_limit = settings.refill[6] / (settings.cost_act + settings.cost_hit);
+    for (int trial = 0; trial < 12; trial++) begin
+      wait_mc($urandom_range(150, 300));
+      script[0].push_back(make_request(1, 4'(trial), 0, 3'd3, own_row(0, 5), 10'($urandom)));
+      if (trial % 3 == 0)
+        script[0].push_back(make_request(0, 4'(trial), trial % 2, 3'd0, own_row(0, 9), 10'($urandom)));
+    end
+    wait_mc(300);
+    if (tracked_count < 12)
+      fail($sformatf("only %0d of 12 critical reads to bank 3 were served", tracked_count));
+    $display("budget: worst wait of a critical read in bank 3 %0d cycles, behind %0d commands of others",
+             tracked_worst, overtake_worst);
+    overtake_limit = -1;
+
+    // The account ends where the apply that lifts the budgets starts
+    traffic_on = 0;
+    account.stop();
+    verdict = account.check();
+    if (verdict != "")
+      fail(verdict);
+    for (int requestor = 0; requestor < 8; requestor++)
+      $display("budget: requestor %0d charged %0d", requestor, account.total[requestor]);
+    account_mode = ACCOUNT_OFF;
+    forbidden_requestor = -1;
+    track_latency = 0;
+    start_running(running_config());
+    u_datapath.mode = CREDIT_EXACT;
+    drain(6000);
+  endtask
+
+  function automatic config_t random_config();
+    config_t settings;
+    settings = running_config();
+    settings.period = 16'($urandom_range(64, 2000));
+    settings.cost_act = 8'($urandom_range(1, 6));
+    settings.cost_hit = 8'($urandom_range(1, 3));
+    settings.streak_limit = 4'($urandom_range(0, 15));
+    settings.refresh_interval = 16'($urandom_range(64, 400));
+    for (int requestor = 0; requestor < 8; requestor++) begin
+      settings.rank[requestor] = 3'($urandom);
+      settings.refill[requestor] = $urandom_range(0, 3) == 0 ? 16'hffff : 16'($urandom_range(300, 3000));
+    end
+    return settings;
+  endfunction
+
+  task automatic run_random();
+    config_t settings;
+    profile_t traffic;
+    int old_interval;
+    power_up();
+    settings = random_config();
+    start_running(settings);
+    refresh_start(apply_low_cycle, apply_high_cycle, settings.refresh_interval);
+    set_all(GEN_RANDOM, random_profile());
+
+    // Requestor 5 builds a backlog in bank 2 beyond the window, and
+    // requestor 6 repeats addresses
+    traffic = random_profile();
+    traffic.bank_mask = 8'h04;
+    traffic.gap_percent = 30;
+    traffic.row_count = 1;
+    profile[5] = traffic;
+    profile[6].repeat_percent = 60;
+    traffic_on = 1;
+
+    for (int phase = 0; phase < 4; phase++) begin
+      case (phase)
+        0: u_datapath.mode = CREDIT_RANDOM;
+        1: u_datapath.mode = CREDIT_TRICKLE;
+        2: u_datapath.mode = CREDIT_WITHHOLD;
+        default: u_datapath.mode = CREDIT_EXACT;
+      endcase
+      wait_mc(900);
+      if (phase == 0)
+        profile[5] = random_profile();
+      if (phase == 1) begin
+        // An apply while requests wait. Whether the refresh count restarts
+        // is left open, so the next REFab sets the schedule again.
+        old_interval = settings.refresh_interval;
+        refresh_check = 0;
+        settings = random_config();
+        start_running(settings);
+        refresh_interval = settings.refresh_interval;
+        refresh_relearn = 1;
+        refresh_relearn_by = apply_high_cycle + REFRESH_SLACK + 2
+                             + (old_interval > refresh_interval ? old_interval : refresh_interval);
+      end
+    end
+
+    // Budgets lifted for the drain
+    refresh_check = 0;
+    refresh_relearn = 0;
+    start_running(running_config());
+    u_datapath.mode = CREDIT_FLOOD;
+    drain(8000);
+  endtask
+
+  // Register ring, initialization by manual commands, and the apply rules
+  task automatic run_ring();
+    config_t settings;
+    logic [11:0] addresses[$];
+    logic [15:0] value;
+    logic [31:0] serials[$];
+    bit dropped;
+    int commands_before;
+
+    phy_hold_low = 1;
+    power_up();
+
+    // Status after power-up
+    wait_ring(4);
+    expect_status_bit(STATUS_MC_RESET, 1, "MC_RESET");
+    expect_status_bit(STATUS_INIT_COMPLETE, 0, "INIT_COMPLETE");
+    expect_status_bit(STATUS_APPLY_BUSY, 0, "APPLY_BUSY");
+    expect_status_bit(STATUS_MANUAL_BUSY, 0, "MANUAL_BUSY");
+
+    // Every staged register, unused bits set on the first pass, back to back
+    staged_addresses(addresses);
+    foreach (addresses[index])
+      serials.push_back(u_ring.post(1, addresses[index], 16'($urandom) | ~register_mask(addresses[index])));
+    foreach (addresses[index])
+      serials.push_back(u_ring.post(0, addresses[index], 16'($urandom)));
+    foreach (addresses[index])
+      serials.push_back(u_ring.post(1, addresses[index], 16'($urandom)));
+    foreach (addresses[index])
+      serials.push_back(u_ring.post(0, addresses[index], 16'($urandom)));
+
+    // Unused addresses return what entered
+    foreach (addresses[index]) begin
+      serials.push_back(u_ring.post(0, 12'h007 + 12'(index * 37), 16'($urandom)));
+      serials.push_back(u_ring.post(1, 12'h040 + 12'(index * 53), 16'($urandom)));
+    end
+    serials.push_back(u_ring.post(0, 12'hfff, 16'hbeef));
+    serials.push_back(u_ring.post(0, 12'h018, 16'h1234));
+    serials.push_back(u_ring.post(0, 12'h028, 16'h5678));
+    serials.push_back(u_ring.post(0, 12'h032, 16'h9abc));
+
+    // APPLY written with bit 0 clear starts nothing
+    serials.push_back(u_ring.post(1, REG_APPLY, 16'hfffe));
+    serials.push_back(u_ring.post(0, REG_APPLY, 16'hffff));
+    foreach (serials[index])
+      u_ring.wait_result(serials[index], value, dropped);
+    if (value[STATUS_APPLY_BUSY] !== 1'b0)
+      fail("a write of 0 to APPLY started an apply");
+
+    // RESET MRW applied while the PHY is not ready, so nothing may go out
+    settings = default_config();
+    settings.control = 3'b100;
+    settings.manual_cmd = MANUAL_MRW;
+    settings.manual_mrw = {8'h00, 8'(MA_RESET)};
+    mrw_expected_ma.push_back(MA_RESET);
+    mrw_expected_op.push_back(0);
+    configure(settings);
+    wait_ring(8);
+    expect_status_bit(STATUS_MANUAL_BUSY, 1, "MANUAL_BUSY");
+    expect_status_bit(STATUS_MC_RESET, 0, "MC_RESET");
+    if (total_commands != 0)
+      fail("a command was sent while dfi_init_complete was low");
+    phy_hold_low = 0;
+    wait_manual_done();
+    if (mrw_expected_ma.size() != 0)
+      fail("RESET MRW not sent after dfi_init_complete rose");
+    expect_status_bit(STATUS_INIT_COMPLETE, 1, "INIT_COMPLETE");
+
+    // ZQ calibration and mode registers, then the manual PREab and REFab
+    settings.manual_cmd = MANUAL_NONE;
+    wait_ring(20);
+    manual_command(MANUAL_MRW, 8'd10, 8'hff, settings);
+    manual_command(MANUAL_MRW, 8'd1, 8'h43, settings);
+    manual_command(MANUAL_MRW, 8'd2, 8'h04, settings);
+    manual_command(MANUAL_MRW, 8'd3, 8'h02, settings);
+    commands_before = preab_seen;
+    manual_command(MANUAL_PREAB, 8'd0, 8'd0, settings);
+    if (preab_seen == commands_before)
+      fail("manual PREab not on the DFI outputs when STATUS.MANUAL_BUSY was low");
+    manual_command(MANUAL_REFAB, 8'd0, 8'd0, settings);
+    manual_command(MANUAL_REFAB, 8'd0, 8'd0, settings);
+
+    // A staged write in the cycle after APPLY is ignored
+    begin
+      logic [31:0] apply_serial;
+      logic [31:0] write_serial;
+      u_ring.write_register(REG_MANUAL_CMD, MANUAL_NONE);
+      apply_serial = u_ring.post(1, REG_APPLY, 16'h0001);
+      write_serial = u_ring.post(1, REG_STREAK_LIMIT, {12'h0, ~settings.streak_limit});
+      u_ring.wait_result(write_serial, value, dropped);
+      u_ring.wait_apply_done(value);
+      read_staged_back();
+    end
+
+    // Running, with an MRW and a REFab while rows are open
+    settings = running_config();
+    settings.control = 3'b101;
+    start_running(settings);
+    set_all(GEN_RANDOM, random_profile());
+    traffic_on = 1;
+    wait_mc(200);
+    manual_command(MANUAL_MRW, 8'd3, 8'h01, settings);
+    manual_command(MANUAL_REFAB, 8'd0, 8'd0, settings);
+    start_running(settings);
+    wait_mc(100);
+    drain(3000);
+
+    // An apply that cannot finish while clk_mc is held in reset: staged
+    // writes are ignored, and it does not take effect when the reset ends.
+    // The PHY initializes again meanwhile, which STATUS must follow.
+    commands_before = total_commands;
+    phy_restart_drops = 1;
+    phy_hold_low = 1;
+    rst_mc_n = 0;
+    wait_ring(2);
+    u_ring.write_register(REG_APPLY, 16'h0001);
+    wait_ring(2);
+    u_ring.read_status(value);
+    if (value[STATUS_APPLY_BUSY] !== 1'b1) begin
+      fail("STATUS.APPLY_BUSY low while clk_mc is held in reset");
+    end else begin
+      u_ring.apply_state = APPLY_BUSY;
+      u_ring.write_register(REG_CONTROL, 16'h0007);
+      u_ring.write_register(REG_STREAK_LIMIT, 16'h0003);
+      u_ring.write_register(REG_PERIOD, 16'h0100);
+    end
+    read_staged_back();
+    expect_status_bit(STATUS_INIT_COMPLETE, 0, "INIT_COMPLETE");
+    wait_ring(4);
+    rst_mc_n = 1;
+    u_ring.wait_apply_done(value);
+    wait_ring(6);
+    expect_status_bit(STATUS_MC_RESET, 1, "MC_RESET");
+    phy_hold_low = 0;
+    phy_restart_drops = 0;
+    wait_mc(60);
+    wait_ring(4);
+    expect_status_bit(STATUS_INIT_COMPLETE, 1, "INIT_COMPLETE");
+    if (total_commands != commands_before)
+      fail("a command was sent after rst_mc_n before software applied again");
+    start_running(settings);
+    wait_ring(6);
+    expect_status_bit(STATUS_MC_RESET, 0, "MC_RESET");
+
+    // Refresh from the block at the shortest interval
+    settings = running_config();
+    settings.refresh_interval = 64;
+    start_running(settings);
+    refresh_start(apply_low_cycle, apply_high_cycle, 64);
+    traffic_on = 1;
+    wait_mc(400);
+    drain(3000);
+  endtask
+
+  // Commands on all banks, and bank pipelines
+  localparam logic [13:0] IDLE_ROW = 14'd200;
+
+  task automatic read_and_wait(int requestor, int bank, logic [13:0] row, int count);
+    generator[requestor] = GEN_SCRIPT;
+    for (int index = 0; index < count; index++)
+      script[requestor].push_back(make_request(0, 4'(index), 0, bank[2:0], row, 10'(index * 8 + 3)));
+    drain(600);
+  endtask
+
+  task automatic admission_trial(ref config_t settings, input int trial);
+    bit critical[8];
+    int expected[$];
+    for (int requestor = 0; requestor < 8; requestor++) begin
+      settings.rank[requestor] = trial == 0 ? 3'd0 : 3'($urandom_range(0, 7));
+      critical[requestor] = trial > 2 && $urandom_range(0, 2) == 0;
+    end
+    start_running(settings);
+    read_and_wait(0, 4, 14'd30, 1);
+
+    // Expected: critical first, then lower RANK, then lower requestor number
+    for (int requestor = 0; requestor < 8; requestor++)
+      expected.push_back(requestor);
+    expected.sort() with (((critical[item] ? 0 : 8) + settings.rank[item]) * 8 + item);
+
+    order_seen.delete();
+    order_bank = 4;
+    order_watch = 1;
+    @(posedge clk_fab);
+    #5.0;
+    for (int requestor = 0; requestor < 8; requestor++) begin
+      generator[requestor] = GEN_SCRIPT;
+      script[requestor].push_back(make_request(critical[requestor], 4'(trial), 0, 3'd4, 14'd30, 10'(requestor * 8)));
+    end
+    drain(600);
+    order_watch = 0;
+    if (order_seen != expected)
+      fail($sformatf("column commands of bank 4 in requestor order %p, expected admission order %p (RANK 7 to 0: %h, critical %p)",
+                     order_seen, expected, settings.rank, critical));
+  endtask
+
+  task automatic fifo_depth_check();
+    int taken[8];
+    profile_t traffic;
+    traffic = random_profile();
+    traffic.gap_percent = 0;
+    traffic.write_percent = 0;
+    set_all(GEN_RANDOM, traffic);
+    foreach (taken[requestor])
+      taken[requestor] = requestor_taken[requestor];
+    traffic_on = 1;
+    wait_mc(150);
+    traffic_on = 0;
+    foreach (taken[requestor])
+      if (requestor_taken[requestor] - taken[requestor] != 8)
+        fail($sformatf("requestor %0d: %0d requests taken with SCHED_ENABLE 0, where its FIFO holds 8",
+                       requestor, requestor_taken[requestor] - taken[requestor]));
+  endtask
+
+  task automatic run_all_bank();
+    config_t settings;
+    int acts;
+    int refreshes;
+    power_up();
+    settings = running_config();
+    settings.control = 3'b101;
+    settings.streak_limit = 2;
+    start_running(settings);
+
+    // An idle bank keeps row 200 open across a manual REFab
+    read_and_wait(1, 3, IDLE_ROW, 3);
+    wait_mc(80);
+    act_watch_bank = 3;
+    act_watch_row = IDLE_ROW;
+    act_watch_count = 0;
+    manual_command(MANUAL_REFAB, 8'd0, 8'd0, settings);
+    read_and_wait(1, 3, IDLE_ROW, 2);
+    if (act_watch_count != 1)
+      fail($sformatf("%0d ACT to bank 3 row 200 after the refresh, expected 1", act_watch_count));
+
+    // ... and across a refresh from the block
+    settings.control = 3'b111;
+    settings.refresh_interval = 64;
+    start_running(settings);
+    refresh_start(apply_low_cycle, apply_high_cycle, 64);
+    wait_mc(40);
+    read_and_wait(1, 3, IDLE_ROW, 2);
+    acts = act_watch_count;
+    refreshes = refab_seen;
+    wait_mc(30);
+    for (int cycles = 0; cycles < 400 && refab_seen == refreshes; cycles++)
+      @(posedge clk_mc);
+    wait_mc(30);
+    read_and_wait(1, 3, IDLE_ROW, 2);
+    if (refab_seen == refreshes)
+      fail("no REFab within 400 cycles at a REFRESH_INTERVAL of 64");
+    else if (act_watch_count != acts + 1)
+      fail("a read after a refresh of an idle bank was sent without an ACT");
+    refresh_check = 0;
+    settings.control = 3'b101;
+    start_running(settings);
+
+    // Back-to-back hits to one bank from several requestors
+    for (int requestor = 2; requestor < 6; requestor++) begin
+      generator[requestor] = GEN_SCRIPT;
+      for (int index = 0; index < 12; index++)
+        script[requestor].push_back(make_request(0, 4'(index), requestor == 5, 3'd2, 14'd7,
+                                                 10'((index % 3) * 16 + requestor)));
+    end
+    u_datapath.mode = CREDIT_FLOOD;
+    drain(1500);
+
+    // An older miss among hits: at most STREAK_LIMIT younger hits go first,
+    // and the PRE leaves no hit on the old row behind.
+    for (int trial = 0; trial < 3; trial++) begin
+      generator[2] = GEN_SCRIPT;
+      for (int index = 0; index < 3; index++)
+        script[2].push_back(make_request(0, 4'(index), 0, 3'd2, 14'd7, 10'(index)));
+      streak_bank = 2;
+      streak_hit_row = 14'd7;
+      streak_younger_hits = 0;
+      streak_miss_serial = serial_count + 3;
+      script[2].push_back(make_request(0, 4'd3, 0, 3'd2, 14'd9 + 14'(trial), 10'd64));
+      for (int index = 0; index < 14; index++)
+        script[2].push_back(make_request(0, 4'(index), 0, 3'd2, 14'd7, 10'(128 + index)));
+      drain(1500);
+      if (streak_miss_serial >= 0)
+        fail("the older miss in bank 2 was not served");
+      else if (streak_younger_hits > 2)
+        fail($sformatf("%0d younger hits went ahead of an older miss with STREAK_LIMIT 2", streak_younger_hits));
+      streak_miss_serial = -1;
+      read_and_wait(2, 2, 14'd7, 1);
+    end
+
+    // Streak limit off: the same pattern is still served in full
+    settings.streak_limit = 0;
+    start_running(settings);
+    generator[2] = GEN_SCRIPT;
+    script[2].push_back(make_request(0, 4'd3, 0, 3'd2, 14'd12, 10'd64));
+    for (int index = 0; index < 20; index++)
+      script[2].push_back(make_request(0, 4'(index), 0, 3'd2, 14'd7, 10'(index)));
+    drain(2000);
+
+    // Admission: one hit from every requestor to bank 4, all taken at one
+    // clk_fab edge. The bank sends hits oldest first, so its column commands
+    // show the admission order.
+    for (int trial = 0; trial < 6; trial++)
+      admission_trial(settings, trial);
+
+    // Each FIFO holds eight requests while nothing is admitted
+    settings.control = 3'b100;
+    start_running(settings);
+    fifo_depth_check();
+    settings.control = 3'b101;
+    start_running(settings);
+    drain(3000);
+
+    // Every bank at once, with a manual PREab in the middle
+    set_all(GEN_RANDOM, random_profile());
+    traffic_on = 1;
+    wait_mc(200);
+    manual_command(MANUAL_PREAB, 8'd0, 8'd0, settings);
+    wait_mc(200);
+    drain(3000);
+  endtask
+
+  // rst_fab_n alone, swept across the transfer of a request between clocks
+  task automatic run_reset_fab();
+    power_up();
+    start_running(running_config());
+    reset_traffic();
+    u_datapath.mode = CREDIT_RANDOM;
+    wait_mc(300);
+    for (int trial = 0; trial < 16; trial++) begin
+      int requestor;
+      int previous;
+      requestor = trial % 8;
+      previous = requestor_taken[requestor];
+      while (requestor_taken[requestor] == previous)
+        @(posedge clk_fab);
+      pulse_at(1, $realtime + 0.4 + trial * 3.9, RESET_FAB_NS);
+      wait_ready_all(4000);
+      wait_mc($urandom_range(60, 150));
+    end
+    u_datapath.mode = CREDIT_EXACT;
+    drain(6000);
+  endtask
+
+  // rst_mc_n alone in mid-traffic and across the apply handshake
+  task automatic run_reset_mc();
+    power_up();
+    start_running(running_config());
+    reset_traffic();
+    u_datapath.mode = CREDIT_FLOOD;
+
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_mc($urandom_range(150, 300));
+      phy_restart_drops = trial % 2;
+      pulse_at(0, $realtime + $urandom_range(0, 13000) / 1000.0, RESET_MC_NS);
+      mc_reset_recover();
+      wait_ready_all(4000);
+    end
+
+    // Each step moves the reset about one clk_mc cycle later in the handshake
+    phy_restart_drops = 0;
+    for (int trial = 0; trial < 22; trial++) begin
+      wait_mc($urandom_range(40, 90));
+      post_apply();
+      pulse_at(0, $realtime + 0.3 + trial * 14.1, RESET_MC_NS);
+      mc_reset_recover();
+      wait_ready_all(4000);
+    end
+    u_datapath.mode = CREDIT_EXACT;
+    wait_mc(200);
+    drain(6000);
+  endtask
+
+  // rst_ring_n alone in mid-traffic and across an apply carrying an MRW
+  task automatic run_reset_ring();
+    config_t settings;
+    config_t carrying;
+    logic [15:0] status;
+    int mrw_before;
+    power_up();
+    settings = running_config();
+    settings.control = 3'b101;
+    start_running(settings);
+    reset_traffic();
+    u_datapath.mode = CREDIT_RANDOM;
+    wait_mc(200);
+
+    // Reads stream through the ring around each reset
+    for (int trial = 0; trial < 3; trial++) begin
+      for (int index = 0; index < 12; index++)
+        void'(u_ring.post(0, REG_RANK + 12'(index % 8), 16'($urandom)));
+      wait_ring(2 + trial);
+      pulse_at(2, $realtime + 3.1 * trial, RESET_RING_NS);
+      wait_ring(12);
+      read_staged_back();
+    end
+
+    // The apply takes effect in full or not at all, and the reset itself
+    // never applies.
+    for (int trial = 0; trial < 14; trial++) begin
+      carrying = settings;
+      carrying.manual_cmd = MANUAL_MRW;
+      carrying.manual_mrw = {8'(trial * 17 + 1), 8'h11};
+      u_ring.write_config(carrying);
+      mrw_expected_ma.push_back(8'h11);
+      mrw_expected_op.push_back(trial * 17 + 1);
+      mrw_before = mrw_seen;
+      post_apply();
+      pulse_at(2, $realtime + 0.3 + trial * 23.0, RESET_RING_NS);
+      wait_ring(3);
+      u_ring.wait_apply_done(status);
+      wait_mc(60);
+      read_staged_back();
+      if (mrw_expected_ma.size() > 0) begin
+        void'(mrw_expected_ma.pop_front());
+        void'(mrw_expected_op.pop_front());
+      end
+      wait_mc(40);
+      if (mrw_seen - mrw_before > 1)
+        fail($sformatf("%0d MRW from one apply cut by rst_ring_n", mrw_seen - mrw_before));
+    end
+    start_running(settings);
+    u_datapath.mode = CREDIT_EXACT;
+    drain(6000);
+  endtask
+
+  // Asserts the three resets at their own offsets, each for its minimum length
+  task automatic overlapping_resets(realtime start, realtime offset[3]);
+    realtime at[6];
+    realtime length[3];
+    bit      done[6];
+    length = '{RESET_MC_NS, RESET_FAB_NS, RESET_RING_NS};
+    for (int which = 0; which < 3; which++) begin
+      at[2 * which] = away_from_edges(start + offset[which]);
+      at[2 * which + 1] = at[2 * which] + length[which];
+    end
+    done = '{default: 0};
+    for (int step = 0; step < 6; step++) begin
+      int next;
+      next = -1;
+      for (int event_index = 0; event_index < 6; event_index++)
+        if (!done[event_index] && (next < 0 || at[event_index] < at[next]))
+          next = event_index;
+      done[next] = 1;
+      if (at[next] > $realtime)
+        #(at[next] - $realtime);
+      if (trace)
+        $display("trace cycle %0d: %s %s at %0.3f ns", mc_edges, reset_name(next / 2),
+                 next % 2 ? string'("released") : string'("asserted"), $realtime);
+      case (next)
+        0: rst_mc_n = 0;
+        1: rst_mc_n = 1;
+        2: rst_fab_n = 0;
+        3: rst_fab_n = 1;
+        4: rst_ring_n = 0;
+        default: rst_ring_n = 1;
+      endcase
+    end
+  endtask
+
+  // Every reset, together and overlapping, from random states
+  task automatic run_reset_all();
+    power_up();
+    start_running(random_config());
+    reset_traffic();
+    u_datapath.mode = CREDIT_RANDOM;
+    for (int trial = 0; trial < 8; trial++) begin
+      realtime start;
+      realtime offset[3];
+      wait_mc($urandom_range(100, 400));
+      if (trial % 3 == 1)
+        void'(u_ring.post(1, REG_APPLY, 16'h0001));
+      start = $realtime + 1.0;
+      foreach (offset[which])
+        offset[which] = trial == 0 ? 0.0 : $urandom_range(0, 120000) / 1000.0;
+      overlapping_resets(start, offset);
+      wait_ring(3);
+      mc_reset_recover();
+      wait_ready_all(4000);
+    end
+    start_running(running_config());
+    u_datapath.mode = CREDIT_EXACT;
+    wait_mc(300);
+    drain(6000);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Top
+
+  localparam real WATCHDOG_NS = 200000.0;
+
+  function automatic void conclude();
+    $display("run %s: %0d requests taken, %0d served, %0d column commands, %0d ACT, %0d PRE, %0d PREab, %0d REFab, %0d MRW, %0d ring accesses checked",
+             test_name, taken_count, served_count, column_commands, command_counts[CMD_ACT], command_counts[CMD_PRE],
+             preab_seen, refab_seen, mrw_seen, u_ring.accesses_checked);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failed checks in run %s", error_count, test_name);
+    $finish;
+  endfunction
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: run %s did not finish in %0.0f ns", test_name, WATCHDOG_NS));
+    conclude();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    case (test_name)
+      "workload":   run_workload();
+      "idle":       run_idle();
+      "latency":    run_latency();
+      "budget":     run_budget();
+      "random":     run_random();
+      "ring":       run_ring();
+      "all_bank":   run_all_bank();
+      "reset_fab":  run_reset_fab();
+      "reset_mc":   run_reset_mc();
+      "reset_ring": run_reset_ring();
+      "reset_all":  run_reset_all();
+      default:      fail($sformatf("no run named %s", test_name));
+    endcase
+    wait_mc(4);
+    conclude();
+  end
+
+endmodule
