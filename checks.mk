@@ -4,7 +4,7 @@ CHECKS_DIR ?= build/checks
 NETLIST ?= $(VIEWS_DIR)/$(BLOCK).v
 CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 
-.PHONY: ci bench model own-checks reset-x reset-x-case scan-shift scan-shift-case
+.PHONY: ci bench model own-checks reset-x reset-x-case scan-shift scan-shift-case idle-power idle-power-case
 
 # What CI runs: lock, design, bench and mutants in signoff, then the flow to global placement
 ci:
@@ -36,3 +36,12 @@ scan-shift-case: $(NETLIST) $(CHAINS)
 	sed -f tests/cases/scan_chain_wrong_length.sed $(CHAINS) > $(CHECKS_DIR)/scan_shift_case/chains.txt
 	@if bash scripts/scan_shift.sh $(NETLIST) $(CHECKS_DIR)/scan_shift_case/chains.txt $(CHECKS_DIR)/scan_shift_case; then \
 		echo "scan_shift passed a wrong chain length"; exit 1; fi
+
+# Idle power ratio on the final layout, from signoff's power check of two runs
+idle-power:
+	bash scripts/idle_power.sh $(CHECKS_DIR)/idle_power
+
+# With the workload in place of the idle run the ratio is about 100%, which must fail
+idle-power-case:
+	@if IDLE_RUN=workload bash scripts/idle_power.sh $(CHECKS_DIR)/idle_power_case; then \
+		echo "idle_power passed the workload as an idle run"; exit 1; fi

@@ -2,6 +2,17 @@ include = "signoff/sweetgum_sched.limits.toml"
 design = "design.json"
 patience = 4
 
+# The power check's run; the idle power script sets them to the idle run
+[vars]
+power_run = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
