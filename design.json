@@ -78,6 +78,7 @@
       "+test=latency",
       "+test=budget",
       "+test=random",
+      "+test=reservation",
       "+test=ring",
       "+test=all_bank",
       "+test=reset_fab",

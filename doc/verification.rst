@@ -7,11 +7,11 @@ through its ports and judges every output in every cycle against a reference
 model of its own. The RTL is never looked into, so the same bench runs
 unchanged on the synthesized and final netlists.
 
-The bench has eleven runs, chosen with ``+test=NAME``. Each run is random
+The bench has twelve runs, chosen with ``+test=NAME``. Each run is random
 within its pattern and repeats exactly for a given ``+seed=N`` (default 1).
 ``+trace`` prints every DFI command, every request served with its latency,
-and every reset and apply, which is what we use to find the cycle of a
-failure. A run ends with ``BENCH PASS`` only when no check failed and all of
+every change of the ``reqN_ready`` ports, and every reset and apply, which is
+what we use to find the cycle of a failure. A run ends with ``BENCH PASS`` only when no check failed and all of
 its traffic was served. Every failed check prints ``BENCH FAIL`` with the
 cycle and the rule.
 
@@ -89,6 +89,8 @@ requestor may share an ID, so identical requests are told apart by age.
      - Resets, Admission and budgets
    * - Every request served at the end of the run
      - Requests
+   * - Order of the column commands in each bank, where every request waited before the first command
+     - Command scheduling
 
 A reset changes what the scoreboard expects. ``rst_mc_n`` drops every waiting
 request; a command launched before the reset or at the first edge after it
@@ -139,6 +141,23 @@ launched at that edge is judged as one before the reset, and the outputs must
 be idle from the second edge on (Resets). Such a command must still have CKE
 at 1, since no command is sent while CKE is 0.
 
+Bank order
+~~~~~~~~~~
+
+Where a run needs the order in which a bank serves its requests, it fills
+the banks while no command can be sent and then compares the column commands
+of each bank with the order that *Command scheduling* gives. To stop commands
+the PHY model drives ``dfi_init_complete`` low, which it does only while no
+request waits, because the block samples the input a cycle late. Admission
+goes on meanwhile, and each step of the pattern offers one request per bank
+from eight different requestors and waits until all are admitted, so the age
+order in each bank is the order of the steps. Budgets do not bind, so with
+every request already waiting the order is fixed: hits before misses, oldest
+first among equals, and after STREAK_LIMIT hits have passed an older miss the
+oldest request first until that miss has had its column command. A RANK 0
+read admitted to an idle bank holds that bank to oldest first until its own
+column command.
+
 Data path model
 ~~~~~~~~~~~~~~~
 
@@ -167,7 +186,10 @@ the two edges that release it. It never holds more than 255 unused credits.
 
 Only the flood mode lets credits pile up. In the others a block that kept a
 credit it should have lost, or took one it was not given, sends a WR that the
-model has no credit for. A write left unserved at the end for want of a
+model has no credit for. One step of the ``reset_mc`` run drives
+``dp_wr_ready`` high throughout a ``rst_mc_n`` pulse and on the two edges that
+release it, and counts none of those credits, so a write afterwards must wait
+for a credit given later. A write left unserved at the end for want of a
 credit the model thinks it gave is reported as a lost credit.
 
 Ring driver
@@ -235,7 +257,9 @@ tag's requestor) to the cycle of the command. The period's start is not
 visible, so the check tries every start cycle in the window in which the apply
 took effect (widened by four cycles for the output pipeline) and passes when
 one start keeps every requestor at or below its REFILL in every period
-(Admission and budgets).
+(Admission and budgets). The ``reservation`` run keeps the same account with
+the same rows, and starts it again just before each apply that changes REFILL
+or PERIOD, so that it also holds the commands sent at the apply's edge.
 
 Latency
 ~~~~~~~
@@ -245,11 +269,24 @@ throughput): N is the number of ``clk_mc`` rising edges after the
 ``clk_fab`` edge that takes the request, up to and including the edge that
 launches its column command, and the latency is N - 2.
 
+The bound covers a requestor "with budget left", which we read as the
+admission rule: its budget less its reservations covers COST_ACT +
+COST_HIT. The ``reservation`` run works the budget out for each probe read.
+Each round gives one requestor RANK 0 and, in a new period, a REFILL of
+3 COST_ACT + 11 COST_HIT. Two writes wait for credits after their ACTs
+(charged 2 COST_ACT, still reserving 2 COST_HIT), and eight hits are served
+(8 COST_HIT). Budget less reservations is then exactly COST_ACT + COST_HIT,
+so the probe, a hit to an idle bank, must be admitted at once and meet the
+bound of 7. After the probe only COST_ACT is left over the reservations, so
+eight more hits must wait for the next period, which the account checks.
+With COST_ACT 3 and COST_HIT 1 the REFILL is 20, and with 5 and 3 it is 48.
+
 PHY model
 ~~~~~~~~~
 
 ``dfi_init_complete`` rises 6 to 30 cycles after ``dfi_init_start`` is seen,
-or later when a run holds it low. After a ``clk_mc`` reset the model either
+or later when a run holds it low. Runs that need full windows also drop it
+while the block is idle, as described under `Bank order`_. After a ``clk_mc`` reset the model either
 keeps it high or, two edges later when the outputs must be idle, drops it and
 initializes again. The bench checks that
 ``dfi_init_start`` is high during a ``clk_mc`` reset, stays high until
@@ -310,6 +347,18 @@ Runs
        REFILL / (COST_ACT + COST_HIT) = 8 column commands of others, which is
        what the reservation allows, and waits under half a period (400
        cycles).
+   * - ``reservation``
+     - Refresh off, credits withheld while writes must wait. One round per
+       requestor, with RANK 0 for that requestor and COST_ACT and COST_HIT
+       of 3 and 1 (5 and 3 for requestors 1, 3 and 5). Rows are opened with
+       budgets lifted, then REFILL is set as derived under `Latency`_: two
+       writes, eight hits in four banks, the probe read, eight more hits.
+       Then an apply sets REFILL to COST_ACT + COST_HIT, PERIOD to 64 and a
+       manual PREab, which closes the rows of the two waiting writes.
+       Budgets are lifted to drain.
+     - The probe read within 7 cycles. The budget account over both
+       applies, which fails if the late hits go out in the first period or
+       if both writes have their second ACT in one period of the second.
    * - ``random``
      - Random configuration (RANK, costs, PERIOD, REFILL, STREAK_LIMIT,
        REFRESH_INTERVAL), random traffic from all requestors (35% writes, 10%
@@ -338,30 +387,46 @@ Runs
        STREAK_LIMIT 2, three times, and again with STREAK_LIMIT 0. Six
        trials of one hit from every requestor to bank 4 at one ``clk_fab``
        edge with random RANK and critical bits. SCHED_ENABLE 0 with every
-       port offering. A manual PREab during random traffic.
+       port offering. A manual PREab during random traffic. Then full
+       windows in every bank (`Bank order`_): eleven older hits, a miss and
+       6 younger hits with STREAK_LIMIT 2, and 17 younger hits with
+       STREAK_LIMIT 15; at STREAK_LIMIT 15 a miss whose requestor gets a
+       REFILL of 0 behind 20 hits, then 4 more hits and the REFILL back; a
+       read to each idle bank followed by 3 hits, from a RANK 0 requestor
+       in the even banks and a RANK 1 to 4 requestor in the odd ones.
      - Exactly one ACT to row 200 after each refresh. At most STREAK_LIMIT
        younger hits ahead of the older miss. Bank 4 serves the hits in the
        admission order (critical, then RANK, then requestor number), since
        a bank sends equal hits oldest first. Exactly eight requests taken per
-       port while nothing is admitted. Every request exactly once.
+       port while nothing is admitted. Every request exactly once. With full
+       windows, the exact order in every bank: exactly STREAK_LIMIT younger
+       hits ahead of the miss, the miss first once it has budget again after
+       20 hits passed it, and the read first in the even banks and last in
+       the odd ones.
    * - ``reset_fab``
-     - Mixed traffic with requestor 2 queueing in bank 5. Sixteen
+     - Twice, 40 and then 41 reads from every requestor admitted to its own
+       bank while commands are stopped, a ``rst_fab_n`` pulse, and commands
+       resumed. Then mixed traffic with requestor 2 queueing in bank 5. Sixteen
        ``rst_fab_n`` pulses of 48 ns, each 0.4 + 3.9 k ns after a request is
        taken, so that the pulse falls in each cycle of the transfer between
        the clocks.
-     - Ports closed during the reset; old requests of requestor N never
-       served once ``reqN_ready`` is back; every port opens again; requests
-       offered in the first cycle after the reset are served.
+     - Ports closed during the reset and while more than 32 admitted
+       requests of the port drain; old requests of requestor N never served
+       once ``reqN_ready`` is back; every port opens again; requests offered
+       in the first cycle after the reset are served.
    * - ``reset_mc``
      - Mixed traffic. Four ``rst_mc_n`` pulses of 40 ns at random points,
        then 22 pulses 0.3 + 14.1 k ns after an APPLY is sampled by the ring,
        covering the whole apply handshake. After each, STATUS is polled and
-       software applies again.
+       software applies again. Last, a pulse with ``dp_wr_ready`` high
+       during the reset and its two release edges, credits withheld after
+       it, and one write.
      - No command or tag for dropped requests, at most a whole command already
        chosen at the first edge of the reset and idle outputs from the second,
        credits cleared, MC_RESET set until the next apply, no ACT, PRE, RD or
        WR until software applies again, first command PREab, ports close for
-       the flush and open again.
+       the flush and open again. No WR for the last write, since no credit
+       was counted.
    * - ``reset_ring``
      - Mixed traffic without refresh. Three ``rst_ring_n`` pulses of 150 ns
        with reads streaming through the ring, then fourteen pulses 0.3 + 23 k
@@ -403,6 +468,9 @@ adds only these:
        backlog draining.
    * - 400 cycles
      - Longest wait of a critical read in the budget run, half the period.
+   * - 300, 600 and 200 cycles
+     - Longest waits in a ``reservation`` round for the two write ACTs, the
+       eight hits and the probe read.
 
 What the bench does not check
 -----------------------------
@@ -411,8 +479,36 @@ What the bench does not check
 ``ring_out_valid`` is low are not specified and not checked. ``scan_out`` is
 left to the flow's scan simulation. The choice among bank candidates by RANK
 and bank number, and the holding back of writes behind a RANK 0 read, are
-checked only through their effect on the latency run. The budget account is
-kept only in the budget run, where rows identify the requestor of each ACT.
+checked only through their effect on the latency run and on the order within
+a bank. The budget account is kept only in the budget and reservation runs,
+where rows identify the requestor of each ACT.
+
+Mutants not caught
+------------------
+
+With the default draw, sign-off catches 27 of 30 mutants over all modules
+and 19 of 20 in control logic. The four left change nothing that the
+specification lets a port-level bench see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run fails
+   * - ``spacing_timer.sv:23``, constant of ``remaining > 0`` in the tCCD timer
+     - The changed constant reads as -1 in the signed compare, and the wait
+       there is never negative, so the timer is unchanged.
+   * - ``config_registers.sv:304``, ``manual_command`` not reset
+     - The copy is used only while ``manual_pending`` is set, which is reset,
+       and the apply that sets it also loads the copy.
+   * - ``request_fifo.sv:181``, flush request of FIFO 4 dropped at once after ``rst_mc_n``
+     - The ``clk_fab`` side sees the request while ``rst_mc_n`` is low, even
+       at its minimum length, and clears its pointer as before (or flushes on
+       its own reset). The two sides can differ for a cycle or two after the
+       release, while SCHED_ENABLE is still 0, so nothing is admitted.
+   * - ``ring_node.sv:43``, last ring node loads its data without an access
+     - Only ``ring_out_data`` while ``ring_out_valid`` is low changes, which
+       the specification leaves open.
 
 Faults seen to fail
 -------------------

@@ -21,6 +21,7 @@ module datapath_model
   localparam int CREDIT_DELAY = 4;
 
   credit_mode_t mode = CREDIT_FLOOD;
+  bit           offer_in_reset = 0;
   realtime      drive_delay = 2.0;
   longint       edges = 0;
   longint       cycle = 0;
@@ -90,7 +91,8 @@ module datapath_model
     end
 
     // Credits are held back while the block is in reset and on the two edges
-    // that release it, where they would be lost.
+    // that release it, where they would be lost, unless a run offers them
+    // there on purpose to see that they are not counted.
     give = 0;
     case (mode)
       CREDIT_FLOOD:    give = 1;
@@ -106,7 +108,9 @@ module datapath_model
       CREDIT_WITHHOLD: give = 0;
       CREDIT_RANDOM:   give = credits.size() <= writes_waiting && $urandom_range(0, 1);
     endcase
-    if (!rst_mc_n || edges_since_release < 2 || credits.size() >= MOST_UNUSED)
+    if (!rst_mc_n || edges_since_release < 2)
+      give = offer_in_reset;
+    if (credits.size() >= MOST_UNUSED)
       give = 0;
     dp_wr_ready <= #(drive_delay) give;
   end

@@ -555,6 +555,8 @@ module sweetgum_sched_tb;
   always @(ready_bus)
     if (checking && $realtime != fab_edge_time && $realtime != fab_reset_time)
       fail($sformatf("reqN_ready changed to %b %0.3f ns after a clk_fab edge", ready_bus, $realtime - fab_edge_time));
+    else if (trace)
+      $display("trace cycle %0d: ready %b", mc_edges, ready_bus);
 
   always @(posedge clk_fab) begin
     bit in_reset;
@@ -1126,6 +1128,9 @@ module sweetgum_sched_tb;
   int      act_watch_bank = -1;
   int      act_watch_count = 0;
 
+  bit      serve_log_on = 0;
+  int      serve_log[8][$];
+
   function automatic void on_serve(request_t request, longint cycle, int latency);
     if (request.requestor != tracked_requestor)
       bank_columns_other[bank_of(request.word)]++;
@@ -1153,6 +1158,8 @@ module sweetgum_sched_tb;
       $display("trace cycle %0d: served %s, latency %0d", cycle, request_text(request), latency);
     if (order_watch && bank_of(request.word) == order_bank)
       order_seen.push_back(request.requestor);
+    if (serve_log_on)
+      serve_log[bank_of(request.word)].push_back(int'(column_of(request.word)));
     if (streak_miss_serial >= 0 && bank_of(request.word) == streak_bank) begin
       if (request.serial == streak_miss_serial)
         streak_miss_serial = -1;
@@ -1420,6 +1427,72 @@ module sweetgum_sched_tb;
     @(posedge clk_ring);
   endtask
 
+  // Writes only the staged registers that change, then applies
+  task automatic apply_changes(config_t settings);
+    logic [11:0] addresses[$];
+    logic [31:0] last;
+    logic [15:0] value;
+    bit dropped;
+    bit posted;
+    staged_addresses(addresses);
+    posted = 0;
+    foreach (addresses[index])
+      if (config_register(settings, addresses[index]) != config_register(u_ring.staged, addresses[index])) begin
+        last = u_ring.post(1, addresses[index], config_register(settings, addresses[index]));
+        posted = 1;
+      end
+    if (posted)
+      u_ring.wait_result(last, value, dropped);
+    u_ring.apply(value);
+    wait_mc(2);
+  endtask
+
+  // With dfi_init_complete low no command is sent while admission goes on,
+  // so the banks fill in an order that the bench sets. The PHY drops it only
+  // while nothing is in flight, because the block sees the input a cycle late.
+  task automatic stop_commands();
+    wait_mc(10);
+    @(posedge clk_mc);
+    #2.0;
+    dfi_init_complete = 0;
+    wait_mc(3);
+  endtask
+
+  task automatic resume_commands();
+    @(posedge clk_mc);
+    #2.0;
+    dfi_init_complete = 1;
+  endtask
+
+  // Waits until every scripted request is taken and then long enough for
+  // each to be admitted
+  task automatic settle_admission();
+    while (presenting())
+      @(posedge clk_fab);
+    wait_mc(16);
+  endtask
+
+  task automatic wait_until_pending(int count, int limit, string what);
+    int cycles;
+    cycles = 0;
+    while (pending_count > count && cycles < limit) begin
+      @(posedge clk_mc);
+      cycles++;
+    end
+    if (pending_count > count)
+      fail($sformatf("%s: %0d requests still waiting after %0d cycles, expected %0d", what, pending_count, limit, count));
+  endtask
+
+  function automatic void clear_serve_log();
+    for (int bank = 0; bank < 8; bank++)
+      serve_log[bank].delete();
+  endfunction
+
+  function automatic void check_serve_order(int bank, int expected[$], string what);
+    if (serve_log[bank] != expected)
+      fail($sformatf("%s: bank %0d served columns %p, expected %p", what, bank, serve_log[bank], expected));
+  endfunction
+
   // ---------------------------------------------------------------------
   // Runs
 
@@ -1608,6 +1681,139 @@ module sweetgum_sched_tb;
     start_running(running_config());
     u_datapath.mode = CREDIT_EXACT;
     drain(6000);
+  endtask
+
+  // Budgets that bind exactly, one round for each requestor with RANK 0.
+  // After two writes that wait for credits, a stream of hits and a probe
+  // read, the REFILL leaves budget less reservations at exactly
+  // COST_ACT + COST_HIT, so the probe must be admitted at once and the reads
+  // behind it must wait for the next period. A PREab then closes the write
+  // rows under a REFILL of one ACT and one column command, so only one of
+  // the two writes may have its ACT again in that period.
+  localparam int STREAM_READS = 8;
+  localparam int LATE_READS = 8;
+
+  task automatic check_account();
+    string verdict;
+    account.stop();
+    verdict = account.check();
+    if (verdict != "")
+      fail(verdict);
+  endtask
+
+  task automatic account_apply(config_t settings);
+    account.start(settings, 0, 0, mc_edges);
+    apply_changes(settings);
+    account.anchor_low = apply_low_cycle;
+    account.anchor_high = apply_high_cycle + 4;
+  endtask
+
+  task automatic reservation_round(int requestor, int cost_act, int cost_hit);
+    config_t     settings;
+    logic [13:0] open_row;
+    logic [13:0] write_row;
+    int          acts;
+    int          cycles;
+    int          previous;
+
+    open_row = own_row(requestor, 1);
+    write_row = own_row(requestor, 2);
+
+    // Rows opened with budgets lifted
+    settings = running_config();
+    settings.control = 3'b101;
+    settings.period = 16'hffff;
+    settings.cost_act = 8'(cost_act);
+    settings.cost_hit = 8'(cost_hit);
+    for (int other = 0; other < 8; other++)
+      settings.rank[other] = 3'((other - requestor + 8) % 8);
+    apply_changes(settings);
+    generator[requestor] = GEN_SCRIPT;
+    script[requestor].push_back(make_request(0, 4'd0, 0, 3'(requestor), open_row, 10'h100));
+    for (int offset = 3; offset <= 6; offset++)
+      script[requestor].push_back(make_request(0, 4'd0, 0, 3'((requestor + offset) % 8), open_row, 10'h100));
+    drain(600);
+
+    // Writes use up any credit left over, so that the block holds none
+    u_datapath.mode = CREDIT_WITHHOLD;
+    wait_mc(8);
+    for (int index = 0; index < u_datapath.credits.size(); index++)
+      script[requestor].push_back(make_request(0, 4'(index), 1, 3'(requestor), open_row, 10'h180));
+    drain(600);
+
+    settings.refill[requestor] = 16'(3 * cost_act + (STREAM_READS + 3) * cost_hit);
+    settings.period = 16'd3000;
+    account_apply(settings);
+
+    // Two writes, each with its ACT and then held for want of a credit
+    acts = command_counts[CMD_ACT];
+    script[requestor].push_back(make_request(0, 4'd1, 1, 3'((requestor + 1) % 8), write_row, 10'h010));
+    script[requestor].push_back(make_request(0, 4'd2, 1, 3'((requestor + 2) % 8), write_row, 10'h020));
+    for (cycles = 0; cycles < 300 && command_counts[CMD_ACT] < acts + 2; cycles++)
+      @(posedge clk_mc);
+    if (command_counts[CMD_ACT] < acts + 2)
+      fail($sformatf("requestor %0d: no ACT for its two writes within 300 cycles", requestor));
+
+    // Hits in four banks
+    for (int index = 0; index < STREAM_READS; index++)
+      script[requestor].push_back(make_request(0, 4'(index), 0, 3'((requestor + 3 + index % 4) % 8), open_row, 10'(index)));
+    for (cycles = 0; cycles < 600 && (waiting_of(requestor) > 2 || presenting()); cycles++)
+      @(posedge clk_mc);
+    if (waiting_of(requestor) > 2)
+      fail($sformatf("requestor %0d: %0d hits not served within 600 cycles with their budget reserved",
+                     requestor, waiting_of(requestor) - 2));
+
+    // The probe read to an idle bank
+    track_latency = 1;
+    tracked_requestor = requestor;
+    tracked_bank = requestor;
+    tracked_limit = 7;
+    tracked_name = "latency with budget less reservations at COST_ACT + COST_HIT";
+    previous = tracked_count;
+    script[requestor].push_back(make_request(0, 4'd9, 0, 3'(requestor), open_row, 10'h200));
+    for (cycles = 0; cycles < 200 && tracked_count == previous; cycles++)
+      @(posedge clk_mc);
+    if (tracked_count == previous)
+      fail($sformatf("requestor %0d: probe read not served within 200 cycles, where its budget less reservations covered it",
+                     requestor));
+    track_latency = 0;
+
+    // Reads that the budget no longer covers in this period
+    for (int index = 0; index < LATE_READS; index++)
+      script[requestor].push_back(make_request(0, 4'(index), 0, 3'(requestor), open_row, 10'(10'h300 + index)));
+    wait_mc(60);
+    check_account();
+
+    settings.refill[requestor] = 16'(cost_act + cost_hit);
+    settings.period = 16'd64;
+    settings.manual_cmd = MANUAL_PREAB;
+    account_apply(settings);
+    wait_mc(140);
+    check_account();
+
+    // Budgets lifted to drain
+    settings.refill[requestor] = 16'hffff;
+    settings.period = 16'hffff;
+    settings.manual_cmd = MANUAL_NONE;
+    apply_changes(settings);
+    u_datapath.mode = CREDIT_EXACT;
+    drain(2000);
+  endtask
+
+  task automatic run_reservation();
+    config_t settings;
+    u_datapath.mode = CREDIT_EXACT;
+    power_up();
+    settings = running_config();
+    settings.control = 3'b101;
+    start_running(settings);
+    account_mode = ACCOUNT_BY_ROW;
+    for (int requestor = 0; requestor < 8; requestor++)
+      if (requestor % 2 == 1 && requestor != 7)
+        reservation_round(requestor, 5, 3);
+      else
+        reservation_round(requestor, 3, 1);
+    account_mode = ACCOUNT_OFF;
   endtask
 
   function automatic config_t random_config();
@@ -1889,6 +2095,139 @@ module sweetgum_sched_tb;
                        requestor, requestor_taken[requestor] - taken[requestor]));
   endtask
 
+  // Picking order with every request waiting before the first command
+  localparam int OLDER_HITS = 11;
+
+  function automatic logic [13:0] pattern_row(int bank, bit other);
+    return 14'(other ? 300 + bank : 280 + bank);
+  endfunction
+
+  task automatic open_pattern_rows();
+    for (int bank = 0; bank < 8; bank++) begin
+      generator[bank] = GEN_SCRIPT;
+      script[bank].push_back(make_request(0, 4'd0, 0, 3'(bank), pattern_row(bank, 0), 10'h3f0));
+    end
+    drain(600);
+  endtask
+
+  // Eleven older hits, then a miss, then younger hits in every bank. Only
+  // the younger hits pass an older miss, so exactly STREAK_LIMIT of them go
+  // before it. Each step places one request per bank, from eight different
+  // requestors, so every requestor lands in every window slot over the banks.
+  task automatic streak_pattern(config_t settings, int limit, int younger, int offset);
+    int expected[$];
+    int ahead;
+    settings.streak_limit = 4'(limit);
+    start_running(settings);
+    open_pattern_rows();
+    stop_commands();
+    clear_serve_log();
+    serve_log_on = 1;
+    for (int step = 0; step <= OLDER_HITS + younger; step++) begin
+      for (int bank = 0; bank < 8; bank++)
+        script[(step + 5 * bank + offset) % 8].push_back(
+          make_request(0, 4'(step), 0, 3'(bank), pattern_row(bank, step == OLDER_HITS), 10'(step)));
+      settle_admission();
+    end
+    resume_commands();
+    drain(3000);
+    serve_log_on = 0;
+
+    ahead = (limit == 0 || limit > younger) ? younger : limit;
+    for (int step = 0; step < OLDER_HITS; step++)
+      expected.push_back(step);
+    for (int index = 1; index <= ahead; index++)
+      expected.push_back(OLDER_HITS + index);
+    expected.push_back(OLDER_HITS);
+    for (int index = ahead + 1; index <= younger; index++)
+      expected.push_back(OLDER_HITS + index);
+    for (int bank = 0; bank < 8; bank++)
+      check_serve_order(bank, expected, $sformatf("STREAK_LIMIT %0d", limit));
+  endtask
+
+  // STREAK_LIMIT 15 with the older miss out of budget: twenty hits pass it
+  // oldest first, and once the miss has budget again it goes ahead of the
+  // hits that arrive later, because the bank still picks oldest first.
+  localparam int SATURATION_HITS = 20;
+
+  task automatic streak_saturation(config_t settings);
+    int expected[$];
+    settings.streak_limit = 4'd15;
+    start_running(settings);
+    open_pattern_rows();
+    stop_commands();
+    clear_serve_log();
+    serve_log_on = 1;
+    for (int bank = 0; bank < 8; bank++)
+      script[0].push_back(make_request(0, 4'(bank), 0, 3'(bank), pattern_row(bank, 1), 10'd0));
+    settle_admission();
+    for (int step = 1; step <= SATURATION_HITS; step++) begin
+      for (int bank = 0; bank < 8; bank++)
+        script[1 + (bank + step) % 7].push_back(make_request(0, 4'(step), 0, 3'(bank), pattern_row(bank, 0), 10'(step)));
+      settle_admission();
+    end
+    settings.refill[0] = 16'd0;
+    apply_changes(settings);
+    resume_commands();
+    wait_until_pending(8, 1500, "hits behind misses without budget");
+    wait_mc(40);
+
+    stop_commands();
+    for (int step = SATURATION_HITS + 1; step <= SATURATION_HITS + 4; step++) begin
+      for (int bank = 0; bank < 8; bank++)
+        script[1 + (bank + step) % 7].push_back(make_request(0, 4'(step), 0, 3'(bank), pattern_row(bank, 0), 10'(step)));
+      settle_admission();
+    end
+    settings.refill[0] = 16'hffff;
+    apply_changes(settings);
+    resume_commands();
+    drain(2000);
+    serve_log_on = 0;
+
+    for (int step = 1; step <= SATURATION_HITS; step++)
+      expected.push_back(step);
+    expected.push_back(0);
+    for (int step = SATURATION_HITS + 1; step <= SATURATION_HITS + 4; step++)
+      expected.push_back(step);
+    for (int bank = 0; bank < 8; bank++)
+      check_serve_order(bank, expected, "STREAK_LIMIT 15 after the older miss had no budget");
+  endtask
+
+  // A read admitted to an idle bank holds its bank to oldest first only when
+  // its requestor has RANK 0. Requestors 0 to 3 have RANK 0 here, and the
+  // read in each even bank comes from one of them.
+  task automatic hold_pattern(config_t settings);
+    int expected[$];
+    settings.streak_limit = 4'd0;
+    for (int requestor = 0; requestor < 8; requestor++)
+      settings.rank[requestor] = requestor < 4 ? 3'd0 : 3'(requestor - 3);
+    start_running(settings);
+    open_pattern_rows();
+    stop_commands();
+    clear_serve_log();
+    serve_log_on = 1;
+    for (int bank = 0; bank < 8; bank++)
+      script[bank % 2 == 0 ? bank / 2 : 4 + bank / 2].push_back(
+        make_request(0, 4'd0, 0, 3'(bank), pattern_row(bank, 1), 10'd0));
+    settle_admission();
+    for (int step = 1; step <= 3; step++) begin
+      for (int bank = 0; bank < 8; bank++)
+        script[(bank + step) % 8].push_back(make_request(0, 4'(step), 0, 3'(bank), pattern_row(bank, 0), 10'(step)));
+      settle_admission();
+    end
+    resume_commands();
+    drain(2000);
+    serve_log_on = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (bank % 2 == 0)
+        expected = '{0, 1, 2, 3};
+      else
+        expected = '{1, 2, 3, 0};
+      check_serve_order(bank, expected, bank % 2 == 0 ? "read of a RANK 0 requestor to an idle bank"
+                                                      : "read of a RANK 1 to 4 requestor to an idle bank");
+    end
+  endtask
+
   task automatic run_all_bank();
     config_t settings;
     int acts;
@@ -1994,12 +2333,41 @@ module sweetgum_sched_tb;
     manual_command(MANUAL_PREAB, 8'd0, 8'd0, settings);
     wait_mc(200);
     drain(3000);
+
+    // Picking order with full windows
+    settings = running_config();
+    settings.control = 3'b101;
+    settings.period = 16'hffff;
+    streak_pattern(settings, 2, 6, 0);
+    streak_pattern(settings, 15, 17, 3);
+    streak_saturation(settings);
+    hold_pattern(settings);
+  endtask
+
+  // Admitted reads of every requestor when the ports reset, more than 32
+  // each, so that the count of waiting requests passes 32 on its way down
+  // while the ports must stay closed
+  task automatic fab_reset_with_backlog(int reads);
+    for (int requestor = 0; requestor < 8; requestor++)
+      generator[requestor] = GEN_SCRIPT;
+    stop_commands();
+    for (int index = 0; index < reads; index++)
+      for (int requestor = 0; requestor < 8; requestor++)
+        script[requestor].push_back(make_request(0, 4'(index), 0, 3'(requestor), 14'h0123, 10'(index * 4)));
+    settle_admission();
+    wait_mc(100);
+    pulse_at(1, $realtime + 1.0, RESET_FAB_NS);
+    resume_commands();
+    wait_ready_all(4000);
+    drain(3000);
   endtask
 
   // rst_fab_n alone, swept across the transfer of a request between clocks
   task automatic run_reset_fab();
     power_up();
     start_running(running_config());
+    fab_reset_with_backlog(40);
+    fab_reset_with_backlog(41);
     reset_traffic();
     u_datapath.mode = CREDIT_RANDOM;
     wait_mc(300);
@@ -2045,6 +2413,20 @@ module sweetgum_sched_tb;
     u_datapath.mode = CREDIT_EXACT;
     wait_mc(200);
     drain(6000);
+
+    // Credits offered while the reset holds the block, and on the two edges
+    // that release it, are not taken, so the write afterwards has none
+    u_datapath.mode = CREDIT_WITHHOLD;
+    u_datapath.offer_in_reset = 1;
+    pulse_at(0, $realtime + 3.3, RESET_MC_NS);
+    mc_reset_recover();
+    wait_ready_all(4000);
+    u_datapath.offer_in_reset = 0;
+    generator[1] = GEN_SCRIPT;
+    script[1].push_back(make_request(0, 4'd5, 1, 3'd1, 14'h0042, 10'h044));
+    wait_mc(150);
+    u_datapath.mode = CREDIT_EXACT;
+    drain(2000);
   endtask
 
   // rst_ring_n alone in mid-traffic and across an apply carrying an MRW
@@ -2193,6 +2575,7 @@ module sweetgum_sched_tb;
       "latency":    run_latency();
       "budget":     run_budget();
       "random":     run_random();
+      "reservation": run_reservation();
       "ring":       run_ring();
       "all_bank":   run_all_bank();
       "reset_fab":  run_reset_fab();

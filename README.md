@@ -70,7 +70,7 @@ rebuilt from committed files.
 
 ## Status
 
-Closed: specification, RTL at full size, testbench (all eleven runs pass),
+Closed: specification, RTL at full size, testbench (all twelve runs pass, mutant and coverage bars met),
 constraints, flow through placement with setup repair, scan chains, the own reset
 and scan checks on the placed netlist.
 
