@@ -92,7 +92,7 @@ DFI command (``clk_mc``, south edge), for P = 0 to 3:
      - High from a ``clk_mc`` reset until ``dfi_init_complete`` is seen high.
    * - ``dfi_init_complete``
      - in
-     - The PHY is initialized. No command is sent while it is low.
+     - The PHY is initialized. It is registered at the pin, so no command is sent from the second cycle after it falls until it is high again.
 
 Data path (``clk_mc``, east edge):
 
