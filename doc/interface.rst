@@ -241,10 +241,12 @@ given in cycle *c* - 4 or earlier. The data path must never hold more than 255
 unused credits.
 
 When a read from a requestor with RANK 0 is admitted to a bank that has no
-request waiting, write column commands are held back in every bank until that
-read's column command is sent, the regulation period ends or an apply takes
-effect, whichever comes first. While it is held, that read's bank picks oldest first. This keeps write
-to read turnaround out of the read's way.
+request waiting (counting requests admitted but not yet in the bank), write
+column commands are held back in every bank until that read's column command
+is sent. While it is held, that read's bank picks oldest first, and its
+candidate goes before the candidates of the other banks, whatever their rank.
+The read is then its bank's oldest request and its budget is reserved, so the
+hold always ends. This keeps write to read turnaround out of the read's way.
 
 Timing rules obeyed
 ~~~~~~~~~~~~~~~~~~~
@@ -622,7 +624,7 @@ Where requests meet
    * - Several FIFO heads in one cycle
      - One is admitted: critical first, then lower RANK, then lower requestor number.
    * - Several bank candidates in one cycle
-     - One command is sent: lower RANK, then lower bank number.
+     - One command is sent: a bank holding writes back for a RANK 0 read first, then lower RANK, then lower bank number.
    * - Refresh falling due while traffic waits
      - The refresh goes first. Bank commands wait until tRFCab after the REFab.
    * - PREab, REFab or MRW while banks have no work and their clocks are stopped

@@ -21,11 +21,11 @@ module budget_regulator
   output logic [7:0]       eligible_hit,
   output logic [7:0]       eligible_miss,
   output logic [7:0][7:0]  bank_eligible_hit,
-  output logic [7:0][7:0]  bank_eligible_miss,
-  output logic             period_end
+  output logic [7:0][7:0]  bank_eligible_miss
 );
 
   logic [15:0]     period_left;
+  logic            period_end;
   logic [8:0]      two_act;
   logic [8:0]      two_hit;
   logic [9:0]      two_act_hit;

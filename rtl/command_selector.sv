@@ -33,7 +33,6 @@ module command_selector
   // Regulator and arbiter
   input  logic [7:0]       eligible_act,
   input  logic [7:0]       eligible_hit,
-  input  logic             period_end,
   output logic [7:0]       charge_act,
   output logic [7:0]       charge_hit,
   input  logic             hold_set,
@@ -201,6 +200,9 @@ module command_selector
   assign credit_available = (credits > 8'd1) | ((credits == 8'd1) & ~issue_write);
 
   // Write hold
+  // A hold ends only with its read's column command. The read is its bank's oldest request, its
+  // bank picks oldest first and goes before the other banks, and its budget is reserved, so the
+  // hold always ends; ending it earlier, at a period boundary, let writes in ahead of the read.
   for (genvar bank = 0; bank < BANKS; bank++) begin : hold
     logic read_issued;
 
@@ -211,7 +213,7 @@ module command_selector
         hold_bank[bank] <= 1'b0;
       else if (hold_set & (hold_set_bank == 3'(bank)))
         hold_bank[bank] <= 1'b1;
-      else if (read_issued | period_end)
+      else if (read_issued)
         hold_bank[bank] <= 1'b0;
     end
   end
@@ -267,15 +269,22 @@ module command_selector
   end
 
   // Choice among banks
-  // ahead[i][j] is set when bank i goes before bank j: lower RANK, then lower bank.
+  // ahead[i][j] is set when bank i goes before bank j: a held bank first, then lower RANK, then
+  // lower bank.
   for (genvar first = 0; first < BANKS; first++) begin : order
     logic [7:0] beaten;
 
     for (genvar second = 0; second < BANKS; second++) begin : versus
+      logic [3:0] first_key;
+      logic [3:0] second_key;
+
+      assign first_key = {~hold_bank[first], offer_rank[first]};
+      assign second_key = {~hold_bank[second], offer_rank[second]};
+
       if (first < second) begin : lower_bank
-        assign ahead[first][second] = offer_rank[first] <= offer_rank[second];
+        assign ahead[first][second] = first_key <= second_key;
       end else begin : higher_bank
-        assign ahead[first][second] = offer_rank[first] < offer_rank[second];
+        assign ahead[first][second] = first_key < second_key;
       end
     end
 

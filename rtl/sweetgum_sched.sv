@@ -105,7 +105,6 @@ module sweetgum_sched
   logic [7:0]       eligible_miss;
   logic [7:0][7:0]  bank_eligible_hit;
   logic [7:0][7:0]  bank_eligible_miss;
-  logic             period_end;
   logic [7:0]       charge_act;
   logic [7:0]       charge_hit;
 
@@ -238,8 +237,7 @@ module sweetgum_sched
     .eligible_hit    (eligible_hit),
     .eligible_miss   (eligible_miss),
     .bank_eligible_hit (bank_eligible_hit),
-    .bank_eligible_miss(bank_eligible_miss),
-    .period_end      (period_end)
+    .bank_eligible_miss(bank_eligible_miss)
   );
 
   // Bank queues
@@ -284,7 +282,6 @@ module sweetgum_sched
     .hold_bank       (hold_bank),
     .eligible_act    (eligible_act),
     .eligible_hit    (eligible_hit),
-    .period_end      (period_end),
     .charge_act      (charge_act),
     .charge_hit      (charge_hit),
     .hold_set        (hold_set),
