@@ -85,13 +85,17 @@ set_output_delay {*}$outside -min 0.0 $ring_outputs
 
 # Scan ports
 # The chain ends carry no data while scan_en is low, and they keep the 10 ns budget of shift mode.
-set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set outside [at_mean_arrival clk_mc]
-set_input_delay {*}$outside -max 10.0 $scan_inputs
-set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 10.0 $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs
+
+# scan_in only reaches SCD pins, which scan_en low deselects in this mode, and the tester holds
+# it still, so it is taken as an asynchronous input here and bounded by one clk_mc period.
+# Shift mode times the same pins against scan_clk.
+set scan_inputs [get_ports scan_in*]
+set_max_delay 13.333 -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
 
 # Resets
 # The resets assert asynchronously and deassert through reset_sync, so each pin is bounded

@@ -264,3 +264,67 @@ because writes to them are ignored then. A ``clk_ring`` reset drops the
 request, which can never look like a new request. When ``rst_mc_n`` ends, the
 ``clk_mc`` side takes the synchronized request level as already seen, so only
 a new request applies.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+Utilization is the area of standard cells, taps and macros over the core, as
+the sign-off tool counts it. Run 003 placed 464,872 um2 of cells and 47,342 um2
+of taps at WINDOW_DEPTH 12, with 1,525,700 um2 of SRAM. At 46% that asks for a
+core of 4.43 mm2, which at 2:1 is about 2977 by 1488 um. The flow sizes the core
+from its own placed report, so the height moves a little with each netlist
+(1484 um in run 003, 1502 um after the clock tree of run 004 added its
+buffers). The width is twice the height.
+
+WINDOW_DEPTH moves the size most. One step of depth costs about 300 cells per
+bank, so 2,400 in all. At 16 the block placed 53,954 cells (run 001), at 12 it
+places 44,284 (run 003), so 12, the smallest depth allowed, is the one nearest
+the planned 38,000. The rest of the difference is the eligibility copies, the
+age matrices and the scan flops, and it is recorded as it stands.
+
+Loop paths
+~~~~~~~~~~
+
+A clk_mc cycle is 13.333 ns. The setup uncertainty takes 0.4 ns, the 5% late
+derate about 0.6 ns of a full-period path and the flop's clock to output and
+setup about 1 ns, which leaves about 11.2 ns of logic and wire. The pick path
+starts at the eligibility copies, which sit beside their bank, and the select
+path at the eight candidate registers, which lie up to 1.3 mm from the
+selector. At placement both met this budget within 0.11 ns (run 003). With the
+wires of global routing they missed it by 0.55 ns after repair (run 005), which
+is the block's open timing item.
+
+clk_mc insertion delay
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock enters at the southwest corner and the banks' gates sit at the
+spine's center, about 1.6 mm away. Two clkbuf_16 stages take it to the center,
+where the four column taps and the spine tap hang on one net, so the gates'
+clock pins see 2.10 to 2.17 ns at ss. The gate adds about 0.4 ns and a two-level
+leaf tree about 1 ns, which gives 3.52 to 3.71 ns at the bank sinks against the
+3.8 ns limit, and 0.11 to 0.29 ns of skew within a bank (run 004). The spine's
+registers behind the synthesis clock gates still reach 4.4 ns.
+
+SRAM margin
+~~~~~~~~~~~
+
+The SRAM has only a typical Liberty view. Its arcs are scaled by the ratio of
+the kit's own cells between corners: a late derate of 2.3 at ss and an early
+derate of 0.6 at ff, far more than the 10% that sign-off applies to a
+typical-only instance. Read data comes after the falling edge of the clock,
+and with the derate it left too little of the cycle for the row compares of the
+window write, so refill data is registered first. Every figure on an SRAM path
+rests on this scaled view and is an estimate.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Each reset asserts at once and is released on the second edge of its own
+clock, and every handshake between domains waits for the other side rather
+than for time. The minimum lengths of three periods of the reset's own clock
+(40 ns for rst_mc_n, 48 ns for rst_fab_n and 150 ns for rst_ring_n) cover the
+release synchronizer and one more edge, at which the synchronous parts (the
+DFI outputs and the FIFO pointers) are cleared while the clock runs.

@@ -164,7 +164,7 @@ judge {$order eq [lsort -real $order]} "requestor groups run 0 to 7 from west to
 # Scan chains
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
-    if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+    if {[string match sky130_fd_sc_hd__s*df* [[$inst getMaster] getName]]} {
         dict set scan_flops $inst 0
     }
 }
@@ -176,7 +176,7 @@ proc next_stage {net {depth 0}} {
         set pin [[$iterm getMTerm] getName]
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {($pin eq "SCD" && [string match *sdf* $master]) || ($pin eq "D" && [string match *dlxtn* $master])} {
+        if {($pin eq "SCD" && [regexp {__se?df} $master]) || ($pin eq "D" && [string match *dlxtn* $master])} {
             lappend found $inst
         } elseif {[regexp {__(clk)?buf_} $master] && $depth < 8} {
             lappend found {*}[next_stage [[$inst findITerm X] getNet] [expr {$depth + 1}]]

@@ -31,9 +31,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Scan ports, budgeted against scan_clk in shift and clk_mc in func
+# Scan ports, budgeted against scan_clk in shift; in func scan_in is an asynchronous input
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
 input_ns = [0.0, 10.0]
 
 [[timing.port]]

@@ -5,10 +5,23 @@ set build $::env(OUT_DIR)
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
+set cell_lib(slow) $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+set cell_lib(fast) $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
 proc read_libraries {} {
-    global cell_libs sram_master
-    read_liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+    global cell_lib sram_master
+    read_liberty $cell_lib(slow)
     read_liberty $::env(PLATFORM_DIR)/${sram_master}_TT_1p8V_25C.lib
+}
+
+# Slow and fast corners in one session, the SRAM's typical view in both
+proc read_corner_libraries {} {
+    global cell_lib sram_master
+    define_corners slow fast
+    foreach corner {slow fast} {
+        read_liberty -corner $corner $cell_lib($corner)
+        read_liberty -corner $corner $::env(PLATFORM_DIR)/${sram_master}_TT_1p8V_25C.lib
+    }
 }
 
 # Cells that repair must not use: low-power variants, probes and clock delay lines
@@ -31,13 +44,24 @@ proc set_wire_model {} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Stages after the clock tree set ::clock_tree_built first, so that the port budgets count
+# from the registers' mean clock arrival.
 proc read_constraints {} {
+    global sram_master
     read_sdc constraints/func.sdc
+    # With both corners in one session, the SRAM gets the fast corner's early derate too.
+    if {[sta::multi_scene]} {
+        set_timing_derate -cell_delay -early 0.6 [get_lib_cells */$sram_master]
+    }
 }
 
-proc open_stage {name} {
+proc open_stage {name {corners slow}} {
     global build
-    read_libraries
+    if {$corners eq "both"} {
+        read_corner_libraries
+    } else {
+        read_libraries
+    }
     read_db $build/$name.odb
     set_cell_rules
     set_wire_model

@@ -1,4 +1,4 @@
-# Port buffers and electrical repair after global placement
+# Port buffers, electrical repair and setup repair after global placement
 
 source flow/lib/common.tcl
 open_stage global
@@ -10,8 +10,20 @@ foreach port {scan_mode scan_en} {
     insert_buffer -net [get_nets $port] -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name ${port}_buffer
 }
 
+# scan_en reaches every scan flop and clock gate. Its case analysis is lifted while the nets
+# are repaired, since repair passes over a constant net and would leave one buf_4 driving
+# about 9,900 pins, and the port must switch between shift and capture on the tester.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_design_area
+
+# setup at ss, ideal clocks
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns \
+    -max_utilization $place_max_utilization -verbose
+report_worst_slack -max
+report_tns
 report_design_area
 
 global_connect

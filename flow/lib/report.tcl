@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
     }
     incr cells
     set cell_area [expr {$cell_area + $area}]
-    if {[string match sky130_fd_sc_hd__sdf* $name]} { dict incr kinds flops }
+    if {[string match sky130_fd_sc_hd__s*df* $name]} { dict incr kinds flops }
     if {[string match sky130_fd_sc_hd__sdlclkp* $name]} { dict incr kinds clock_gates }
     if {[string match sky130_fd_sc_hd__dlxtn* $name]} { dict incr kinds lockups }
     if {[regexp {__(clk)?buf_} $name]} { dict incr kinds buffers }

@@ -16,7 +16,7 @@ proc plain_name {inst} {
 set flops {}
 set by_name [dict create]
 foreach inst [$block getInsts] {
-    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+    if {![string match sky130_fd_sc_hd__s*df* [[$inst getMaster] getName]]} continue
     set root [clock_root [[$inst findITerm CLK] getNet]]
     dict lappend flops $root $inst
     dict set by_name [plain_name $inst] $inst

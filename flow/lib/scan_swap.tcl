@@ -10,7 +10,7 @@ require {$scan_enable ne "NULL"} "port scan_en has no net"
 set swapped 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![regexp {^sky130_fd_sc_hd__(df\w+)$} [$master getName] -> kind]} continue
+    if {![regexp {^sky130_fd_sc_hd__(e?df\w+)$} [$master getName] -> kind]} continue
     set twin [$db findMaster sky130_fd_sc_hd__s$kind]
     require {$twin ne "NULL"} "[$master getName] has no scan twin"
 

@@ -18,7 +18,7 @@ set sources [regexp -all -inline {[^",\s]+} $quoted]
 
 # cells that must never be mapped
 set dont_use {}
-foreach pattern {*lpflow* *probe* *_0 sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdlclkp* sky130_fd_sc_hd__dlclkp*} {
+foreach pattern {*lpflow* *probe* *_0 sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdlclkp* sky130_fd_sc_hd__dlclkp*} {
     lappend dont_use -dont_use $pattern
 }
 
@@ -36,16 +36,23 @@ opt -full
 techmap
 opt -fast
 
-# keep register names
-# Each flop is named after the register bit it holds, so that equivalence, crossings and
-# the SDC find it after flattening.
 splitnets
-yosys rename -wire {t:$_*DFF*}
 
 # clock gates
 # Every register group with a shared enable gets a gate, and its SCE is tied low here and
-# joined to scan_en after the floorplan.
+# joined to scan_en after the floorplan. Registers behind a bank's own gate keep their enables
+# in the flop (edfxtp), because that gate already stops them while the bank is idle, and a
+# second gate below it would not fit the clk_mc insertion budget.
+# clockgate takes whole modules only, so their enables are moved out of the way and back.
+select -set banked w:*.u_bank_queue.bank_clk {%co1:+[C]}
+dffunmap -ce-only @banked
 clockgate -pos $clock_gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_flops
+opt_dff -nosdff @banked
+
+# keep register names
+# Each flop is named after the register bit it holds, so that equivalence, crossings and
+# the SDC find it after flattening.
+yosys rename -wire {t:$_*DFF*}
 
 # flops
 dfflibmap -liberty $cells_lib {*}$dont_use

@@ -1,10 +1,11 @@
-# Hand-off views of the latest database: scan-inserted netlist, abstract and pin order
+# Hand-off views of the final database: scan-inserted netlist, abstract and pin order
 
 source flow/lib/common.tcl
-open_stage trunk
+read_libraries
+read_db $build/final.odb
 set views $::env(VIEWS_DIR)
 
-write_verilog $views/$design_top.v
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} $views/$design_top.v
 write_abstract_lef -bloat_occupied_layers $views/$design_top.lef
 
 # pin order by edge, each edge listed in the direction of its coordinate

@@ -1,6 +1,6 @@
-# clk_mc trunk: root mux at the southwest pin, clkbuf_16 stages about 1.1 mm apart up the west
-# side and along the spine, and one tap per SRAM column for the two bank gates that face each
-# other there. A spine tap takes the other clk_mc sinks east of the west gap, and a root tap
+# clk_mc trunk: root mux at the southwest pin, clkbuf_16 stages up the west side and along the
+# spine to its center, and there one tap per SRAM column, which drives the two bank gates that
+# face each other in that column. A spine tap takes the other clk_mc sinks east of the west gap, and a root tap
 # those beside the pin, so that clock_tree_synthesis builds the leaf trees from tap nets only.
 
 set block [ord::get_db_block]
@@ -101,19 +101,19 @@ proc distance_to {x} {
     return [expr {$rise_length + $x - $rise_x}]
 }
 
-set farthest [distance_to [lindex $columns end]]
-set stages [expr {int($farthest / $trunk_spacing) + 1}]
+# The stages are spread evenly up to the spine's center, and every tap sits there on the last
+# stage's net, so that each bank gate is one tap away from the trunk and the far columns see no
+# more stages than the near ones.
+set center [distance_to $spine_x]
+set hops [expr {max(1, int(ceil($center / $trunk_spacing)))}]
+set spacing [expr {$center / $hops}]
 set stage_nets {}
 set input $root_net
-for {set stage 0} {$stage < $stages} {incr stage} {
-    set input [add_buffer clk_mc_trunk_$stage $input {*}[along [expr {$stage * $trunk_spacing}]]]
+for {set stage 0} {$stage < $hops} {incr stage} {
+    set input [add_buffer clk_mc_trunk_$stage $input {*}[along [expr {$stage * $spacing}]]]
     lappend stage_nets $input
 }
-proc stage_net_before {x} {
-    global stage_nets trunk_spacing
-    set stage [expr {min(int([distance_to $x] / $trunk_spacing), [llength $stage_nets] - 1)}]
-    return [lindex $stage_nets $stage]
-}
+set center_net $input
 
 # Column taps, each feeding the gates of bank b and bank b+4
 set gates {}
@@ -131,8 +131,7 @@ foreach inst $sram_insts {
 }
 set tap_nets {}
 for {set column 0} {$column < 4} {incr column} {
-    set x [lindex $columns $column]
-    set net [add_buffer clk_mc_tap_column_$column [stage_net_before $x] $x $spine_y]
+    set net [add_buffer clk_mc_tap_column_$column $center_net [expr {$spine_x + 6.0 * ($column - 1.5)}] $spine_y]
     lappend tap_nets $net
     dict for {bank column_index} $column_of {
         if {$column_index != $column} continue
@@ -143,7 +142,7 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # Spine and root taps for every other sink
-set spine_net [add_buffer clk_mc_tap_spine [stage_net_before $spine_x] $spine_x [expr {$spine_y - 2 * $row_height}]]
+set spine_net [add_buffer clk_mc_tap_spine $center_net $spine_x [expr {$spine_y - 2 * $row_height}]]
 set root_sinks {}
 set moved_spine 0
 foreach iterm $sinks {
@@ -164,7 +163,7 @@ if {[llength $root_sinks]} {
         move_sink $iterm $root_tap_net
     }
 }
-puts "clk_mc trunk: $stages stages, 4 column taps, spine tap $moved_spine sinks, root tap [llength $root_sinks] sinks"
+puts "clk_mc trunk: [llength $stage_nets] stages [format %.0f $spacing] um apart, 4 column taps, spine tap $moved_spine sinks, root tap [llength $root_sinks] sinks"
 
 # Trunk wiring: double width and spacing on met3 and met4
 create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}

@@ -73,7 +73,8 @@ for {set channel 0} {$channel < 3} {incr channel} {
 }
 
 # Pins
-# Each group is laid out in its listed order at a fixed pitch of whole tracks.
+# Each group is laid out in its listed order at a fixed pitch of whole tracks. A pin's location
+# is its center, so it sits half its length inside the edge.
 proc pin_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -96,10 +97,10 @@ proc place_row {names edge start pitch} {
     set position $start
     foreach name $names {
         switch $edge {
-            north {place_pin -pin_name $name -layer $pin_layer_vertical -location [list $position $die_height] -pin_size {0.14 1.0}}
-            south {place_pin -pin_name $name -layer $pin_layer_vertical -location [list $position 0] -pin_size {0.14 1.0}}
-            west {place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $position] -pin_size {1.0 0.3}}
-            east {place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $die_width $position] -pin_size {1.0 0.3}}
+            north {place_pin -pin_name $name -layer $pin_layer_vertical -location [list $position [expr {$die_height - 0.5}]] -pin_size {0.14 1.0}}
+            south {place_pin -pin_name $name -layer $pin_layer_vertical -location [list $position 0.5] -pin_size {0.14 1.0}}
+            west {place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0.5 $position] -pin_size {1.0 0.3}}
+            east {place_pin -pin_name $name -layer $pin_layer_horizontal -location [list [expr {$die_width - 0.5}] $position] -pin_size {1.0 0.3}}
         }
         set position [expr {$edge in {west east} ? $position - $pitch : $position + $pitch}]
     }

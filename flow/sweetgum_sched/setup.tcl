@@ -11,7 +11,7 @@ set synthesis_period_ps 13333
 # floorplan
 # The die is 2:1 and its core is sized for 46% utilization of cells, taps and macros.
 # Margins are whole sites and rows, so the rows start on the die's grid.
-set core_height 1510.0
+set core_height 1502.0
 set core_margin_x 10.12
 set core_margin_y 10.88
 set utilization_target 46.0
@@ -34,8 +34,7 @@ set strap_width 1.6
 set met4_pitch 27.14
 set met5_pitch 27.2
 
-# placement
-set place_density 0.60
+# routing layers
 set signal_layers met1-met4
 set clock_layers met3-met4
 
@@ -47,6 +46,45 @@ set scan_chains 8
 set scan_domain_order {fab mc ring}
 set lockup_latch sky130_fd_sc_hd__dlxtn_1
 
+# placement
+set place_density 0.60
+
+# placement repair
+set place_setup_margin 0.0
+set place_repair_tns 100
+set place_max_utilization 60
+
 # clk_mc trunk
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set trunk_spacing 1100.0
+# Each clkbuf_16 stage costs about 0.3 ns of its own besides its wire, so the trunk takes as few
+# stages as double-width met4 and met3 allow.
+set trunk_spacing 2200.0
+
+# clock tree
+set cts_buffers {sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_cluster_size 30
+set cts_cluster_diameter 100
+set cts_tree_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_leaf_sinks 34
+set cts_level_one_fanout 6
+set cts_gate_leaf_sinks 8
+# Delay lines pad the spine and root branches up to the banks' mean arrival.
+set pad_buffer sky130_fd_sc_hd__clkdlybuf4s25_2
+set pad_tolerance 0.3
+set pad_limit 8
+set cts_setup_margin 0.0
+set cts_hold_margin 0.1
+set insertion_limit 3.8
+set skew_limit 0.6
+
+# routing
+# The spine's center carries every window's pick and charge wires, and heavier adjustments
+# left it with thousands of overflowing edges.
+set layer_adjustments {met1 0.15 met2 0.15 met3 0.1 met4 0.1}
+set route_congestion_iterations 30
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_ratio_margin 30
+set route_end_iteration 64
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

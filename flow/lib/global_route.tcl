@@ -1,0 +1,41 @@
+# Global routing on met1 to met4, repair with routed parasitics, antenna repair
+
+source flow/lib/common.tcl
+set ::clock_tree_built 1
+open_stage cts both
+
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# A few hundred edges at the spine's center stay over capacity after the router's own rounds,
+# and the detailed router clears that much, so the stage goes on and reports what is left.
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file $build/grt.congestion.rpt -verbose
+
+# repair with global route parasitics
+estimate_parasitics -global_routing
+puts "before repair"
+report_worst_slack -max
+report_worst_slack -min
+repair_design -verbose
+repair_timing -setup -setup_margin $cts_setup_margin -verbose
+repair_timing -hold -hold_margin $cts_hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/grt.congestion_repair.rpt
+
+# antennas
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+check_antennas -report_file $build/grt.antennas.txt
+
+estimate_parasitics -global_routing
+puts "after repair"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+
+global_connect
+save_stage grt

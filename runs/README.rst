@@ -1,0 +1,22 @@
+Runs
+====
+
+Each run that decided something has a record here. Timing is at ss unless a corner is named,
+with 5% OCV and the SRAM derate, so every figure on an SRAM path is an estimate from its
+typical-only view. Hold is at ff. Overflow is the global router's total after its own
+iterations, and DRC is the detailed router's marker count.
+
+=====  ===========================  ===============  ================  ==========  ==========  ========  =======  ===========
+run    stage reached                clk_mc WNS (ns)  clk_mc TNS (ns)   hold (ns)   overflow    DRC       cells    utilization
+=====  ===========================  ===============  ================  ==========  ==========  ========  =======  ===========
+001    placement, trunk             -2.78            -1176             not run     not run     not run   53,954   45.95%
+002    trunk timing only            (as 001)         (as 001)          not run     not run     not run   53,954   45.95%
+003    placement with setup repair  -0.113           -1.5              not run     not run     not run   44,284   45.96%
+004    clock tree, both corners     -0.09            -0.14             +0.10       not run     not run   46,412   46.04%
+005    global route and repair      -0.553           -1.4              +0.10       267         not run   46,499   46.10%
+=====  ===========================  ===============  ================  ==========  ==========  ========  =======  ===========
+
+Cells are placed cells without taps or fill, counted at placement before the tree. Runs 004
+and 005 time both corners in one session; 004 rests on placement parasitics and 005 on
+global-route parasitics after repair. The scan_out[6] path sets the WNS of 005, and its TNS
+counts the 11 endpoints left.
