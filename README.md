@@ -19,16 +19,21 @@ still open (see Status).
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| `clk_mc` setup at ss | 13.333 ns | WNS -0.113 ns at placement, ideal clocks | runs/003_placement_repair.rst |
+| `clk_mc` setup at ss | 13.333 ns | WNS -0.553 ns after global route and repair (-0.09 ns after the clock tree with placement parasitics) | runs/005_global_route.rst, runs/004_clock_tree.rst |
+| Hold at ff | 0.05 ns uncertainty | +0.10 ns after global route and repair | runs/005_global_route.rst |
 | Column commands per cycle, all-row-hit reads | at least 0.9 | 0.937 | bench run `workload` |
 | Latency of a row-hit read | at most 7 cycles | 6 | bench run `latency` |
-| Placed cells | about 38,000 | 44,284 at WINDOW_DEPTH 12 | runs/003_placement_repair.rst |
-| Utilization | 46% | 45.96% | runs/003_placement_repair.rst |
-| Outline | 2:1, long side east-west | die 3011.16 x 1504.16 um | runs/003_placement_repair.rst |
-| `clk_mc` insertion delay, skew | 3.8 ns, 0.6 ns | not measured yet (trunk alone 2.0 to 2.65 ns) | runs/002_trunk_spacing.rst |
-| Idle standard-cell power | at most 18% of full load | not measured yet | |
+| Placed cells | about 38,000 | 46,499 at WINDOW_DEPTH 12 | runs/005_global_route.rst |
+| Utilization | 46% | 46.10% | runs/005_global_route.rst |
+| Outline | 2:1, long side east-west | 2:1, core 1502 um tall | runs/004_clock_tree.rst |
+| `clk_mc` insertion delay at ss | at most 3.8 ns | 3.52 to 3.71 ns at the bank sinks; 4.42 ns at the spine (misses) | runs/004_clock_tree.rst |
+| `clk_mc` skew | at most 0.6 ns | 0.11 to 0.29 ns within each bank; 0.97 ns in the spine and 1.12 ns overall (misses) | runs/004_clock_tree.rst |
+| Idle standard-cell power | at most 18% of full load | not measured yet (needs the routed layout) | |
 | Static IR drop | 3% per rail | not measured yet | |
-| Setup and hold, both corners, both modes | signoff | not run yet | |
+| Sign-off in both modes | SIGNOFF PASS | function group passes (lock, design, bench, coverage, mutants); layout groups not run yet | |
+
+Figures of runs 004 and 005 come from commit e48f1e3's flow on the RTL just before the
+write-hold change; the bench figures come from the current commit.
 
 SRAM figures rest on the macro's typical-only Liberty view, derated by 2.3 at ss
 and 0.6 at ff, and are estimates.
@@ -60,9 +65,11 @@ models need `rumur` (Debian package).
 |---|---|
 | `make ci` | The test command: lock, design, bench and mutants in `signoff`, then synthesis to global placement with the constraint, macro and supply checks, the floorplan check and `signoff run --early` |
 | `make bench` | The testbench runs alone |
-| `make flow` | Synthesis through placement and the `clk_mc` trunk |
-| `make views` | Hand-off views |
-| `make own-checks` | Four-state reset and scan shift checks on the netlist |
+| `make flow` | Synthesis through routing, GDS, reports, layout picture and the clock tree report |
+| `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDCs, pin order |
+| `make signoff` | Rebuilds every level from a clean build folder and runs `signoff` and the own checks |
+| `make own-checks` | Four-state reset and scan shift checks on the netlist, each with its damaged case |
+| `make idle-power` | Idle over full-load standard-cell power from `signoff`'s power check of two bench runs |
 | `make model` | The Murphi models (outside CI) |
 
 `build/` is a scratch folder and may be a link to a larger disk. Every result is
@@ -70,10 +77,12 @@ rebuilt from committed files.
 
 ## Status
 
-Closed: specification, RTL at full size, testbench (all twelve runs pass, mutant and coverage bars met),
-constraints, flow through placement with setup repair, scan chains, the own reset
-and scan checks on the placed netlist.
+Closed: specification, Murphi models, RTL at full size, testbench (all twelve runs
+pass, mutant and coverage bars met), constraints for both modes, flow through
+placement, clock trees and global routing, scan chains, and the own reset and scan
+checks on the placed netlist.
 
-Open: clock tree below the trunk taps, routing, GDS and views, the full `signoff`
-run in both modes, the idle power ratio and RTL freeze. Open items stand in
-`signoff/pending`.
+Open: detailed routing, GDS and views, the full `signoff` run in both modes, the
+spine's clock insertion and skew, setup after global routing (-0.55 ns), the idle
+power ratio and RTL freeze. The RTL is not frozen yet, because the routed timing
+may still call for a pipeline change in the charge-and-pick loop.
