@@ -203,7 +203,8 @@ early: $(FLOW_DIR)/global.odb
 signoff:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
 	$(MAKE) flow views check-clock-tree-case
+	$(MAKE) -k own-checks idle-power idle-power-case; own=$$?; \
 	signoff run $(SIGNOFF_CONFIG) --out $(FLOW_DIR)/signoff > $(FLOW_DIR)/signoff.log 2>&1; status=$$?; \
-		tail -1 $(FLOW_DIR)/signoff.log; exit $$status
+		tail -1 $(FLOW_DIR)/signoff.log; [ $$status -eq 0 ] && [ $$own -eq 0 ]
 
 include checks.mk
