@@ -21,8 +21,8 @@ step() {
   fi
 }
 
-# Lock, design description, bench and mutants
-step function signoff run signoff/sweetgum_sched.toml --only lock,design,bench,mutants --out "$out/signoff"
+# Lock, design description, bench, coverage and mutants
+step function signoff run signoff/sweetgum_sched.toml --only lock,design,bench,coverage,mutants --out "$out/signoff"
 
 # Synthesis to global placement with constraint, macro and supply checks, the floorplan
 # check and its damaged case, and early sign-off on the placed database

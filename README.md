@@ -63,7 +63,7 @@ models need `rumur` (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench and mutants in `signoff`, then synthesis to global placement with the constraint, macro and supply checks, the floorplan check and `signoff run --early` |
+| `make ci` | The test command: lock, design, bench, coverage and mutants in `signoff`, then synthesis to global placement with the constraint, macro and supply checks, the floorplan check and `signoff run --early` |
 | `make bench` | The testbench runs alone |
 | `make flow` | Synthesis through routing, GDS, reports, layout picture and the clock tree report |
 | `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDCs, pin order |
