@@ -34,7 +34,8 @@ proc place_trunk_cell {inst x y} {
 proc add_buffer {name input x y} {
     global block buffer
     set inst [odb::dbInst_create $block $buffer $name]
-    set output [odb::dbNet_create $block $name]
+    # The net takes its own name, since a netlist may not give a net and an instance one name
+    set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output
