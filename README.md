@@ -10,7 +10,7 @@ for every column command. A register ring carries the configuration. The block i
 one flat level in sky130hd at 75 MHz (ss, 1.60 V, 100 C), with a planned `clk_mc`
 trunk and one regional clock gate per bank.
 
-![Placed block](runs/placed.png)
+![Placed block: eight SRAMs in two rows, logic in the spine between them](runs/placed.png)
 
 The design is **not signed off**: the routed layout and the full `signoff` run are
 still open (see Status).
