@@ -32,8 +32,9 @@ still open (see Status).
 | Static IR drop | 3% per rail | not measured yet | |
 | Sign-off in both modes | SIGNOFF PASS | function group passes (lock, design, bench, coverage, mutants); layout groups not run yet | |
 
-Figures of runs 004 and 005 come from commit e48f1e3's flow on the RTL just before the
-write-hold change; the bench figures come from the current commit.
+Runs 004 and 005 used the RTL of commit 51f349a with the flow scripts of commit e48f1e3
+(the write-hold change of 398166a came after them); the bench figures come from the current
+commit.
 
 SRAM figures rest on the macro's typical-only Liberty view, derated by 2.3 at ss
 and 0.6 at ff, and are estimates.
