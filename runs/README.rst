@@ -14,6 +14,7 @@ run    stage reached                clk_mc WNS (ns)  clk_mc TNS (ns)   hold (ns)
 003    placement with setup repair  -0.113           -1.5              not run     not run     not run   44,284   45.96%
 004    clock tree, both corners     -0.09            -0.14             +0.10       not run     not run   46,412   46.04%
 005    global route and repair      -0.553           -1.4              +0.10       267         not run   46,499   46.10%
+006    global route and repair      -0.350           -0.7              +0.101      210         not run   47,609   46.10%
 =====  ===========================  ===============  ================  ==========  ==========  ========  =======  ===========
 
 Cells are placed cells without taps or fill, counted at placement before the tree. Runs 004

@@ -19,11 +19,11 @@ still open (see Status).
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| `clk_mc` setup at ss | 13.333 ns | WNS -0.553 ns after global route and repair (-0.09 ns after the clock tree with placement parasitics) | runs/005_global_route.rst, runs/004_clock_tree.rst |
-| Hold at ff | 0.05 ns uncertainty | +0.10 ns after global route and repair | runs/005_global_route.rst |
+| `clk_mc` setup at ss | 13.333 ns | WNS -0.350 ns after global route and repair (20 endpoints, the worst on `scan_out[5]`) | runs/006_global_route_hold_change.rst |
+| Hold at ff | 0.05 ns uncertainty | +0.101 ns after global route and repair | runs/006_global_route_hold_change.rst |
 | Column commands per cycle, all-row-hit reads | at least 0.9 | 0.937 | bench run `workload` |
 | Latency of a row-hit read | at most 7 cycles | 6 | bench run `latency` |
-| Placed cells | about 38,000 | 46,499 at WINDOW_DEPTH 12 | runs/005_global_route.rst |
+| Placed cells | about 38,000 | 47,609 at WINDOW_DEPTH 12, after global-route repair | runs/006_global_route_hold_change.rst |
 | Utilization | 46% | 46.10% | runs/005_global_route.rst |
 | Outline | 2:1, long side east-west | 2:1, core 1502 um tall | runs/004_clock_tree.rst |
 | `clk_mc` insertion delay at ss | at most 3.8 ns | 3.52 to 3.71 ns at the bank sinks; 4.42 ns at the spine (misses) | runs/004_clock_tree.rst |
@@ -32,9 +32,8 @@ still open (see Status).
 | Static IR drop | 3% per rail | not measured yet | |
 | Sign-off in both modes | SIGNOFF PASS | function group passes (lock, design, bench, coverage, mutants); layout groups not run yet | |
 
-Runs 004 and 005 used the RTL of commit 51f349a with the flow scripts of commit e48f1e3
-(the write-hold change of 398166a came after them); the bench figures come from the current
-commit.
+Run 006 used the RTL of commit 398166a with the flow of commit e48f1e3; run 004 (clock
+tree) used the RTL of commit 51f349a. The bench figures come from the current commit.
 
 SRAM figures rest on the macro's typical-only Liberty view, derated by 2.3 at ss
 and 0.6 at ff, and are estimates.
@@ -84,6 +83,6 @@ placement, clock trees and global routing, scan chains, and the own reset and sc
 checks on the placed netlist.
 
 Open: detailed routing, GDS and views, the full `signoff` run in both modes, the
-spine's clock insertion and skew, setup after global routing (-0.55 ns), the idle
+spine's clock insertion and skew, setup after global routing (-0.35 ns), the idle
 power ratio and RTL freeze. The RTL is not frozen yet, because the routed timing
 may still call for a pipeline change in the charge-and-pick loop.
