@@ -3,8 +3,14 @@ Global routing after the write-hold change
 
 This run took the RTL of commit 398166a (the write hold ends only with its read's column
 command, and the held bank goes first) through the flow of commit e48f1e3 to global routing,
-repair at both corners and antenna repair (``make final``, stopped in detailed routing when
-the session ended). Timing is at ss and ff with global-route parasitics, 5% OCV and the SRAM
+repair at both corners and antenna repair (``make final``). The stage then stopped on its
+last timing report, because diode insertion had left the design without global-route
+parasitics::
+
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+so no database was saved and detailed routing did not start. The report now comes ahead of
+the antenna repair. Timing is at ss and ff with global-route parasitics, 5% OCV and the SRAM
 derate, so figures on SRAM paths are estimates.
 
 Global routing ended with 210 overflowing edges, against 267 in run 005, nearly all on met3
@@ -38,4 +44,4 @@ cells at legalization          46,499          47,609
 =============================  ==============  ==============
 
 Not checked: detailed routing, DRC, extraction and sign-off timing; this run did not reach
-them.
+them, and the fixed stage has not been run yet.

@@ -25,17 +25,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/grt.congestion_repair.rpt
 
-# antennas
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-check_placement -verbose
-check_antennas -report_file $build/grt.antennas.txt
-
 estimate_parasitics -global_routing
 puts "after repair"
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_design_area
+
+# antennas
+# Diode insertion leaves the design without global-route parasitics, so timing is reported
+# ahead of it; the detailed route stage times the design again.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+check_antennas -report_file $build/grt.antennas.txt
 
 global_connect
 save_stage grt
