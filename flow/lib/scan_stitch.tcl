@@ -1,8 +1,9 @@
 # Scan chains by location
-# Flops are ordered domain by domain along a serpentine of vertical strips, then cut into
-# equal chains. A chain that runs from one clock root into another gets a lockup latch on
-# the launching flop's clock, and every synchronizer's second stage follows its first stage,
-# so that no chain ends on a first stage and a first stage drives only its own second stage.
+# Flops are taken clock root by clock root and cut into equal chains, each of which runs out
+# and back across a band of the die from its west end (see "chains by band"). A chain that
+# runs from one clock root into another gets a lockup latch on the launching flop's clock,
+# and every synchronizer's second stage follows its first stage, so that no chain ends on a
+# first stage and a first stage drives only its own second stage.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -33,42 +34,62 @@ dict for {name inst} $by_name {
     dict set followed [dict get $by_name $partner] 1
 }
 
-# serpentine order, domain by domain
-set strip [expr {200.0 * $dbu}]
-set order {}
+# chains by band
+# Chains take the clock roots in the order given and are filled to equal lengths. Each chain's
+# share of a clock root is a band of that root's flops, taken from north to south, and runs
+# east along the band's north half and back west along its south half, so that every chain
+# starts and ends at the west end of its bands, where the scan ports are. A synchronizer's
+# second stage travels with its first stage as one unit.
 require {[lsort [dict keys $flops]] eq [lsort $scan_domain_order]} \
     "clock roots [dict keys $flops] differ from the scan domain order $scan_domain_order"
+set chains $scan_chains
+set total 0
+set units_by_root [dict create]
 foreach root $scan_domain_order {
-    set keyed {}
+    set units {}
     foreach inst [dict get $flops $root] {
         if {[dict exists $followed $inst]} continue
-        lassign [$inst getLocation] x y
-        set column [expr {int($x / $strip)}]
-        set height [expr {$column % 2 ? -$y : $y}]
-        lappend keyed [list $column $height $inst]
-    }
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        set inst [lindex $item 2]
-        lappend order $inst
+        set members [list $inst]
         if {[dict exists $follower $inst]} {
-            lappend order [dict get $follower $inst]
+            lappend members [dict get $follower $inst]
         }
+        lassign [$inst getLocation] x y
+        lappend units [list $x $y $members]
+        incr total [llength $members]
     }
+    dict set units_by_root $root [lsort -integer -decreasing -index 1 $units]
 }
 
-# equal chains, never cut after a first stage
-set chains $scan_chains
-set total [llength $order]
-set start 0
-set cuts {}
-for {set chain 1} {$chain <= $chains} {incr chain} {
-    set end [expr {$chain == $chains ? $total : round(double($chain) * $total / $chains)}]
-    while {$end < $total && [dict exists $follower [lindex $order [expr {$end - 1}]]]} {
-        incr end
+# a band's units: east along its north half, west along its south half
+proc band_order {units} {
+    set half [expr {[llength $units] / 2}]
+    set north [lsort -integer -index 0 [lrange $units 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 0 [lrange $units $half end]]
+    set order {}
+    foreach unit [concat $north $south] {
+        lappend order {*}[lindex $unit 2]
     }
-    lappend cuts [list $start $end]
-    set start $end
+    return $order
 }
+
+set chain_members [lrepeat $chains {}]
+set chain 0
+set filled 0
+foreach root $scan_domain_order {
+    set band {}
+    foreach unit [dict get $units_by_root $root] {
+        set target [expr {round(double($chain + 1) * $total / $chains)}]
+        if {$filled >= $target && $chain < $chains - 1} {
+            lset chain_members $chain [concat [lindex $chain_members $chain] [band_order $band]]
+            set band {}
+            incr chain
+        }
+        lappend band $unit
+        incr filled [llength [lindex $unit 2]]
+    }
+    lset chain_members $chain [concat [lindex $chain_members $chain] [band_order $band]]
+}
+require {[tcl::mathop::+ {*}[lmap members $chain_members {llength $members}]] == $total} "chains lost flops"
 
 # wiring
 proc output_net {inst} {
@@ -103,8 +124,7 @@ proc remove_unloaded {net} {
 set report [open $build/scan_chains.txt w]
 set lockups 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-    lassign [lindex $cuts $chain] first last
-    set members [lrange $order $first [expr {$last - 1}]]
+    set members [lindex $chain_members $chain]
     set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
     require {$source ne "NULL"} "scan_in\[$chain\] has no net"
     set previous ""
