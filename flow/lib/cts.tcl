@@ -66,10 +66,13 @@ proc clusters {points count} {
 }
 
 # Leaf and level-one buffers between a driver's net and the given sink pins
-proc build_tree {net sinks prefix {leaf_sinks ""}} {
+proc build_tree {net sinks prefix {leaf_sinks ""} {level_one_fanout ""}} {
     global cts_leaf_sinks cts_level_one_fanout cts_tree_buffer
     if {$leaf_sinks eq ""} {
         set leaf_sinks $cts_leaf_sinks
+    }
+    if {$level_one_fanout eq ""} {
+        set level_one_fanout $cts_level_one_fanout
     }
     set points [lmap pin $sinks {concat [pin_location $pin] [list $pin]}]
     set leaf_count [expr {max(1, int(ceil([llength $sinks] / double($leaf_sinks))))}]
@@ -85,10 +88,10 @@ proc build_tree {net sinks prefix {leaf_sinks ""}} {
     }
     # Level-one buffers sit beside the driver, which then sees only a short net.
     set level_one {}
-    if {[llength $leaves] > $cts_level_one_fanout} {
+    if {[llength $leaves] > $level_one_fanout} {
         set driver_location [pin_location [lindex [get_pins -of_objects $net -filter "direction==output"] 0]]
         set index 0
-        set group_count [expr {int(ceil([llength $leaves] / double($cts_level_one_fanout)))}]
+        set group_count [expr {int(ceil([llength $leaves] / double($level_one_fanout)))}]
         foreach cluster [clusters $leaves $group_count] {
             lassign $cluster center pins
             insert_buffer -net $net -load_pins $pins -buffer_cell $cts_tree_buffer -buffer_name ${prefix}_level_one_$index \
@@ -118,22 +121,99 @@ foreach pin [get_pins -of_objects $spine_net -filter "direction==input"] {
         lappend spine_registers $pin
     }
 }
+
+# Gate copies
+# The spine's gates close their enables against clock arrivals of about 2.8 to 3.2 ns, with as
+# little as 0.13 ns to spare at placement (run 007), so they keep their place in the tree and
+# only the stages below them are cut. Each gate is copied once per cluster of its registers, at
+# most cts_gate_copy_sinks registers within cts_gate_copy_span um, and each copy sits at its
+# cluster's center and drives it without a leaf buffer. A copy shares the gate's clock, enable
+# and test enable, so the gated function is unchanged.
+proc span_of {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc copy_gate {inst} {
+    global block cts_gate_copy_sinks cts_gate_copy_span
+    set gclk [[$inst findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$gclk getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $iterm]
+    }
+    set count [expr {int(ceil([llength $points] / double($cts_gate_copy_sinks)))}]
+    while 1 {
+        set found [clusters $points $count]
+        set widest 0.0
+        foreach cluster $found {
+            set members [lindex $cluster 1]
+            set member_points [lmap point $points {expr {[lindex $point 2] in $members ? $point : [continue]}}]
+            set widest [expr {max($widest, [span_of $member_points])}]
+        }
+        if {$widest <= $cts_gate_copy_span || $count >= [llength $points]} break
+        incr count
+    }
+    set index 0
+    foreach cluster $found {
+        lassign $cluster center members
+        if {$index == 0} {
+            set copy $inst
+        } else {
+            set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$index"]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$inst getName]_copy_$index.gclk"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        lassign $center x y
+        $copy setLocation [expr {round($x)}] [expr {round($y)}]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+    return $index
+}
+
+set direct_gates [dict create]
+set copies 0
+foreach pin $spine_gates {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    incr copies [expr {[copy_gate $inst] - 1}]
+}
+set spine_gates [get_pins -of_objects $spine_net -filter "direction==input"]
+set spine_gates [lmap pin $spine_gates {expr {[string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}}]
+foreach pin $spine_gates {
+    dict set direct_gates [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+}
+puts "spine gates: [llength $spine_gates] after $copies copies"
+
 set trunk_net [get_nets -of_objects [get_pins clk_mc_tap_spine/A]]
 insert_buffer -net $spine_net -load_pins $spine_gates -buffer_cell $cts_tree_buffer -buffer_name clk_mc_tap_spine_gates \
     -location [lmap value [pin_location [get_pins clk_mc_tap_spine/X]] {ord::dbu_to_microns $value}]
 set gates_tap [driver_of [lindex $spine_gates 0]]
 [$gates_tap findITerm A] disconnect
 [$gates_tap findITerm A] connect [sta::sta_to_db_net $trunk_net]
-build_tree [get_nets -of_objects [get_pins [$gates_tap getName]/X]] $spine_gates clk_spine_gates $cts_gate_leaf_sinks
+build_tree [get_nets -of_objects [get_pins [$gates_tap getName]/X]] $spine_gates clk_spine_gates \
+    $cts_gate_leaf_sinks $cts_gate_level_one_fanout
 build_tree $spine_net $spine_registers clk_spine_registers
 
-# Synthesis gates
-# Each gate drives one register group, which gets leaves of its own and level-one buffers
-# only where it is large.
+# Other synthesis gates
+# Each gate outside the spine drives one register group, which gets leaves of its own and
+# level-one buffers only where it is large.
 set index 0
 foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] || [string match *u_clock_gate.gate_cell $name]} continue
+    if {[dict exists $direct_gates [$inst getName]]} continue
     set net [get_nets -of_objects [get_pins [$inst getName]/GCLK]]
     build_tree $net [get_pins -of_objects $net -filter "direction==input"] clk_gate_$index
     incr index
@@ -175,68 +255,70 @@ puts "clk_mc arrival by group after the leaf trees"
 set means [group_means]
 
 # Branch padding
-# Delay lines go ahead of the spine and root taps until the registers below them reach the
-# banks' mean arrival.
-proc below {net pattern} {
-    for {set step 0} {$step < 64} {incr step} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return 0 }
-        set inst [$driver getInst]
-        if {[string match $pattern [$inst getName]]} { return 1 }
-        if {[string match clk_mc_t* [$inst getName]]} { return 0 }
-        set input [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-        set iterm [$inst findITerm $input]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
-        set net [$iterm getNet]
+# Every leaf of the spine's own registers and every spine gate that lies more than
+# pad_tolerance below the banks' mean arrival gets delay cells ahead of its clock input, the
+# longest that still fit, so that its registers come up to that mean. A padded gate also
+# gives its enable more time. The root tap's branch is padded as a whole.
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival $pin]}]
     }
-    return 0
+    return [expr {$sum / [llength $pins]}]
 }
 
-proc pad_ahead {inst name} {
-    global pad_buffer
+proc pad_ahead {inst input name cell} {
     lassign [$inst getLocation] x y
-    set input [[$inst findITerm A] getNet]
-    insert_buffer -net [get_nets [$input getName]] -load_pins [get_pins [$inst getName]/A] -buffer_cell $pad_buffer \
+    set net [[$inst findITerm $input] getNet]
+    insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins [$inst getName]/$input] -buffer_cell $cell \
         -buffer_name $name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    estimate_parasitics -placement
 }
 
-proc spine_split {} {
-    set registers {}
-    set gated {}
-    foreach {pin group} [clock_sinks] {
-        if {$group ne "spine"} continue
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        if {[below $net clk_spine_registers_leaf_*]} {
-            lappend registers [clock_arrival $pin]
-        } else {
-            lappend gated [clock_arrival $pin]
-        }
-    }
-    return [list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]]
-}
 set means [group_means]
 set bank_means {}
 dict for {group figures} $means {
     if {[string match bank* $group]} { lappend bank_means [lindex $figures 0] }
 }
 set target [expr {[tcl::mathop::+ {*}$bank_means] / [llength $bank_means]}]
-lassign [spine_split] direct gated
-puts [format "target %.3f ns, spine registers %.3f ns, gated %.3f ns" $target $direct $gated]
-set inst [$block findInst clk_mc_tap_spine]
-set pads 0
-while {$direct < $target - $pad_tolerance && $pads < $pad_limit} {
-    pad_ahead $inst clk_mc_pad_spine_$pads
-    incr pads
-    lassign [spine_split] direct gated
-    puts [format "spine registers %.3f ns, gated %.3f ns" $direct $gated]
+set units {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clk_spine_registers_leaf_* $name]} {
+        lappend units [list $inst A X]
+    } elseif {[dict exists $direct_gates $name]} {
+        lappend units [list $inst CLK GCLK]
+    }
 }
-puts "clk_mc spine tap: $pads pad buffers"
+set padded 0
+set pad_cells_used 0
+set index 0
+foreach unit $units {
+    lassign $unit inst input output
+    set sinks [get_pins -of_objects [get_nets [[[$inst findITerm $output] getNet] getName]] -filter "direction==input"]
+    set deficit [expr {$target - [mean_arrival $sinks]}]
+    set added 0
+    foreach {cell delay} $pad_cells {
+        while {$deficit > $pad_tolerance && $delay <= $deficit + $pad_tolerance / 2 && $added < $pad_limit} {
+            pad_ahead $inst $input clk_mc_pad_$index $cell
+            set deficit [expr {$deficit - $delay}]
+            incr index
+            incr added
+        }
+    }
+    if {$added} {
+        incr padded
+        incr pad_cells_used $added
+    }
+}
+estimate_parasitics -placement
+puts [format "target %.3f ns: %d of %d spine leaves and gates padded with %d cells" $target $padded [llength $units] $pad_cells_used]
+set means [group_means]
 if {[dict exists $means root]} {
     set inst [$block findInst clk_mc_tap_root]
     set pads 0
     while {[lindex [dict get $means root] 0] < $target - $pad_tolerance && $pads < $pad_limit} {
-        pad_ahead $inst clk_mc_pad_root_$pads
+        pad_ahead $inst A clk_mc_pad_root_$pads [lindex $pad_cells 0]
+        estimate_parasitics -placement
         incr pads
         set means [group_means]
     }

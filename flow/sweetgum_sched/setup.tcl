@@ -68,11 +68,18 @@ set cts_cluster_diameter 100
 set cts_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_leaf_sinks 34
 set cts_level_one_fanout 6
-set cts_gate_leaf_sinks 8
-# Delay lines pad the spine and root branches up to the banks' mean arrival.
-set pad_buffer sky130_fd_sc_hd__clkdlybuf4s25_2
-set pad_tolerance 0.3
-set pad_limit 8
+# The spine's gates sit 2.8 to 3.3 ns down the tree with their registers one gate delay below,
+# so their tree has small leaves and level-one buffers of few loads, and each gate is copied
+# for every cluster of its registers (run 008).
+set cts_gate_leaf_sinks 6
+set cts_gate_level_one_fanout 3
+set cts_gate_copy_sinks 16
+set cts_gate_copy_span 120.0
+# Delay cells pad the spine's leaves and gates, and the root branch, up to the banks' mean
+# arrival; each cell is listed with its delay at ss beside one load, longest first.
+set pad_cells {sky130_fd_sc_hd__clkdlybuf4s25_2 0.45 sky130_fd_sc_hd__clkbuf_2 0.18}
+set pad_tolerance 0.15
+set pad_limit 4
 set cts_setup_margin 0.0
 set cts_hold_margin 0.1
 set insertion_limit 3.8
