@@ -20,7 +20,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOM
 LAYOUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
-.PHONY: flow ci-flow synth floorplan place repair detail trunk cts groute route final gds reports image views \
+.PHONY: flow ci-flow synth floorplan place repair detail trunk cts groute route eco final gds reports image views \
 	check-flow check-floorplan check-floorplan-case check-clock-tree check-clock-tree-case early signoff FORCE
 .DELETE_ON_ERROR:
 
@@ -34,6 +34,7 @@ trunk: $(FLOW_DIR)/trunk.odb
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 reports: $(FLOW_DIR)/placed.report.txt $(FLOW_DIR)/final.report.txt
@@ -110,8 +111,17 @@ $(eval $(call inputs,route,flow/lib/detail_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/detail_route.tcl,route)
 
+# Parasitics of the routed database for the ECO, one corner a session
+$(FLOW_DIR)/route_%.spef: $(FLOW_DIR)/route.odb flow/lib/extract.tcl
+	$(call run,$(FLOW_ENV) EXTRACT_DATABASE=$(FLOW_DIR)/route.odb EXTRACT_SPEF=$@ VIEW_CORNER=$* $(OPENROAD) flow/lib/extract.tcl,extract_route_$*)
+
+# ECO: repair from extracted parasitics at both corners, and a new route of the changed nets
+$(eval $(call inputs,eco,flow/lib/eco.tcl $(FLOW_COMMON) $(FLOW_DIR)/route.odb,$(FLOW_DIR)/route_ss_100C_1v60.spef $(FLOW_DIR)/route_ff_n40C_1v95.spef,))
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
+	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/eco.tcl,eco)
+
 # Fill, supplies, final database and DEF
-$(eval $(call inputs,final,flow/lib/final.tcl $(FLOW_COMMON) $(FLOW_DIR)/route.odb,$(FLOW_DIR)/route.odb,))
+$(eval $(call inputs,final,flow/lib/final.tcl $(FLOW_COMMON) $(FLOW_DIR)/eco.odb,$(FLOW_DIR)/eco.odb,))
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/final.tcl,final)
 

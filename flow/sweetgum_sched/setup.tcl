@@ -95,3 +95,7 @@ set antenna_iterations 5
 set antenna_ratio_margin 30
 set route_end_iteration 64
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# ECO
+set eco_setup_margin 0.0
+set eco_hold_margin 0.05
