@@ -173,7 +173,7 @@ $(VIEWS_DIR)/$(BLOCK).gds: $(FLOW_DIR)/final.gds
 $(VIEWS_DIR)/$(BLOCK).lef $(VIEWS_DIR)/$(BLOCK).v: $(FLOW_DIR)/final.odb flow/lib/views.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(VIEWS_DIR)
 	$(call run,$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/lib/views.tcl,views)
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	cp constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/scan_chains.txt $(VIEWS_DIR)/
 
 $(VIEWS_DIR)/$(BLOCK)_%.spef: $(FLOW_DIR)/final.odb flow/lib/extract.tcl
 	@mkdir -p $(VIEWS_DIR)

@@ -228,6 +228,15 @@ scan mode. Register groups with an enable are clock-gated by synthesis. The
 eight bank gates are ``clock_gate`` instances with the test enable on
 ``scan_en``.
 
+The flow replaces every flop by its scan twin and cuts eight chains of equal
+length, taking ``clk_fab``, then ``clk_mc``, then ``clk_ring`` flops, so the
+roots meet only twice, each time through a lockup latch. A chain's share of a
+root is a band of that root's flops from north to south, laid east along the
+band's north half and back west along its south half, so every chain starts
+and ends at the west edge beside its ports. A synchronizer's second stage
+follows its first stage, so no chain ends on a first stage. The order goes
+out with the netlist as ``scan_chains.txt``.
+
 FIFO flush handshake
 ~~~~~~~~~~~~~~~~~~~~
 
