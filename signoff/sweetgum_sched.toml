@@ -41,6 +41,47 @@ input_ns = [0.0, 10.0]
 name = "scan_out*"
 output_ns = [0.0, 10.0]
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["requestor[*].u_request_fifo.fab_ack", "requestor[*].u_request_fifo.fab_request", "requestor[*].u_request_fifo.mc_ack", "requestor[*].u_request_fifo.mc_request", "requestor[*].u_request_fifo.read_gray", "requestor[*].u_request_fifo.write_gray", "u_config_registers.apply_ack", "u_config_registers.apply_request", "u_config_registers.manual_pending", "u_config_registers.mc_reset", "u_dfi_command.init_complete"]
+reason = "FIFO pointers cross in Gray code; the flush and apply handshakes and the status bits are levels held until the other side answers (doc/plan.rst, Clocks, resets and scan)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_mc_n"]
+to = ["u_reset_sync_mc.first_stage", "u_reset_sync_mc.second_stage"]
+reason = "each reset asserts at once and is released through its own domain's reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_reset_sync_fab.first_stage", "u_reset_sync_fab.second_stage"]
+reason = "each reset asserts at once and is released through its own domain's reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_reset_sync_ring.first_stage", "u_reset_sync_ring.second_stage"]
+reason = "each reset asserts at once and is released through its own domain's reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_registers.staged_streak_limit", "u_config_registers.staged_refresh_interval", "u_config_registers.staged_refill", "u_config_registers.staged_rank", "u_config_registers.staged_period", "u_config_registers.staged_manual_mrw", "u_config_registers.staged_manual_command", "u_config_registers.staged_cost_hit", "u_config_registers.staged_cost_act", "u_config_registers.staged_control"]
+reason = "staged values are held while the apply request is up, and clk_mc copies them at the edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["requestor[*].u_request_fifo.storage"]
+reason = "a FIFO word is written before its write pointer moves, and clk_mc reads it only behind the synchronized Gray pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "in functional mode scan_en is low and a chain's end is an ordinary register output that nothing reads; a chain may end on any clock root's register"
+
 # The SRAM's address and mask pins carry a 0.04 ns slew limit that no kit cell meets
 [[timing.macro_pin]]
 name = ["bank*.u_bank_queue.u_backlog.macro/addr0*", "bank*.u_bank_queue.u_backlog.macro/wmask0*", "bank*.u_bank_queue.u_backlog.macro/addr1*"]
