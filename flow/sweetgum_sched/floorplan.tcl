@@ -72,6 +72,23 @@ for {set channel 0} {$channel < 3} {incr channel} {
     }
 }
 
+# Pin edges
+# Every SRAM's pins lie along the edge that faces the spine, and global routing found its
+# tightest edges there (run 007), so a soft blockage keeps the placer off a band in front of it.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] / double($dbu)}]
+    set right [expr {[$box xMax] / double($dbu)}]
+    if {[$inst getOrient] eq "R0"} {
+        set edge [expr {[$box yMin] / double($dbu)}]
+        create_blockage -soft -region [list $left [expr {$edge - $sram_pin_keepout}] $right $edge]
+    } else {
+        set edge [expr {[$box yMax] / double($dbu)}]
+        create_blockage -soft -region [list $left $edge $right [expr {$edge + $sram_pin_keepout}]]
+    }
+}
+
 # Pins
 # Each group is laid out in its listed order at a fixed pitch of whole tracks. A pin's location
 # is its center, so it sits half its length inside the edge.

@@ -21,6 +21,7 @@ set channel_width 100.0
 set column_shift 0.0
 set sram_halo 5.0
 set channel_mouth 30.0
+set sram_pin_keepout 15.0
 set sram_top_pitch 6.9
 set sram_top_offset 0.8
 set min_row_width 14.0
@@ -47,7 +48,9 @@ set scan_domain_order {fab mc ring}
 set lockup_latch sky130_fd_sc_hd__dlxtn_1
 
 # placement
-set place_density 0.60
+# At 0.60 the spine's logic packed into its middle 1.4 mm and global routing overflowed there
+# and at the SRAMs' pin edges (run 007); 0.50 spreads it over about 1.7 mm.
+set place_density 0.50
 
 # placement repair
 set place_setup_margin 0.0
