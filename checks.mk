@@ -4,7 +4,7 @@ CHECKS_DIR ?= build/checks
 NETLIST ?= $(VIEWS_DIR)/$(BLOCK).v
 CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 
-.PHONY: ci bench model own-checks reset-x reset-x-case scan-shift scan-shift-case idle-power idle-power-case
+.PHONY: ci bench model model-cases model-cases-case own-checks reset-x reset-x-case scan-shift scan-shift-case idle-power idle-power-case
 
 # What CI runs: lock, design, bench and mutants in signoff, then the flow to global placement
 ci:
@@ -45,3 +45,39 @@ idle-power:
 idle-power-case:
 	@if IDLE_RUN=workload bash scripts/idle_power.sh $(CHECKS_DIR)/idle_power_case; then \
 		echo "idle_power passed the workload as an idle run"; exit 1; fi
+
+# Counterexamples of the Murphi models as directed tests of the bench, built once with Verilator
+MODEL_CASES_DIR := $(CHECKS_DIR)/model_cases
+MODEL_CASE_FILES = $(sort $(wildcard tests/cases/model_*.txt))
+MODEL_CASE_BENCH := $(MODEL_CASES_DIR)/obj/bench
+BENCH_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+# The cases run for microseconds, so the C++ is compiled at -O0, which builds in about a minute
+$(MODEL_CASE_BENCH): $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(MODEL_CASES_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 4 --Mdir $(MODEL_CASES_DIR)/obj \
+		--top-module sweetgum_sched_tb -o bench $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+		$(SRAM_MODEL) $(RTL_FILES) $(BENCH_FILES) -CFLAGS -O0 > $(MODEL_CASES_DIR)/build.log 2>&1 \
+		|| { grep -m20 "%Error" $(MODEL_CASES_DIR)/build.log; exit 1; }
+
+# One line per case, and a failure if any case fails or none is found
+model-cases: $(MODEL_CASE_BENCH)
+	@test -n "$(MODEL_CASE_FILES)" || { echo "no tests/cases/model_*.txt"; exit 1; }
+	@failed=0; for file in $(MODEL_CASE_FILES); do \
+		name=$$(basename $$file .txt); \
+		$(MODEL_CASE_BENCH) +case=$$file +period_ns=13.333 > $(MODEL_CASES_DIR)/$$name.log 2>&1; \
+		if grep -q "^BENCH PASS$$" $(MODEL_CASES_DIR)/$$name.log && ! grep -q "BENCH FAIL" $(MODEL_CASES_DIR)/$$name.log; then \
+			echo "PASS $$name"; \
+		else echo "FAIL $$name: $$(grep -m1 'BENCH FAIL' $(MODEL_CASES_DIR)/$$name.log)"; failed=1; fi; \
+	done; exit $$failed
+
+# A case whose expectation contradicts the block must fail
+model-cases-case: $(MODEL_CASE_BENCH)
+	@if $(MODEL_CASE_BENCH) +case=tests/cases/damaged_hold_order.txt +period_ns=13.333 > $(MODEL_CASES_DIR)/damaged_hold_order.log 2>&1 \
+		&& grep -q "^BENCH PASS$$" $(MODEL_CASES_DIR)/damaged_hold_order.log \
+		&& ! grep -q "BENCH FAIL" $(MODEL_CASES_DIR)/damaged_hold_order.log; then \
+		echo "model cases passed a case whose expectation contradicts the block"; exit 1; fi
+	@grep -m1 "BENCH FAIL" $(MODEL_CASES_DIR)/damaged_hold_order.log

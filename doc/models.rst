@@ -359,6 +359,8 @@ that names the case, then the model's name, then optional settings
 one event per line in time order, ending with ``end``, and last the
 expected outcomes (``expect`` and a sentence). After ``end`` no further
 inputs are given, and the block runs until every request has been served.
+The testbench matches each sentence word for word with a check of its own,
+so a new sentence needs a new check.
 
 In a pipeline case the number before an event is the ``clk_mc`` cycle:
 

@@ -37,7 +37,8 @@ Structure
        the check of every access that leaves the ring.
    * - ``tb/sweetgum_sched_tb.sv``
      - Clocks, resets, the eight requestor ports, the PHY model, the
-       scoreboard, the budget and latency measurements, and the runs.
+       scoreboard, the budget and latency measurements, the runs, and the
+       directed cases of the protocol models.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -441,6 +442,156 @@ Runs
        random offset within 120 ns, some with an APPLY entering the ring just
        before. Normal traffic after each.
      - Everything above, with the effects of the resets combined.
+
+Directed cases from the protocol models
+---------------------------------------
+
+``make model-cases`` builds the bench once with Verilator, under
+``build/checks/model_cases``, and runs it with ``+case=FILE`` on every
+``tests/cases/model_*.txt``. The files are the counterexamples of the Murphi
+models in the format of *Protocol models* (Directed tests). The target prints
+one PASS or FAIL line per case and fails if any case fails or no file is
+found. A case runs with every checker of the bench in place (protocol checker,
+scoreboard, data path model, ring driver) and passes only with ``BENCH PASS``.
+
+The file is read first, and a line that the format does not allow, an unknown
+setting or an unknown event fails the case before it starts. After the drain
+each ``expect`` line is judged by a check that the bench keeps for that exact
+sentence, on a log of every command and tag of the case. A sentence without a
+check fails the case, and so does one whose situation did not arise, with
+``expectation not checked`` and the reason.
+
+Pipeline cases
+~~~~~~~~~~~~~~
+
+The period start is not visible at the ports. The configuration apply turns
+CKE on, and the bench takes the period start as the edge before the one that
+launches the first ``dfi_cke`` high. This offset comes from the block's own
+CKE registers and is not in the interface specification, so a change there
+moves every pipeline case. Cycle 0 of the case is placed 12 to 14 periods
+after that start. Settings are applied as given, PERIOD below 16 runs as 16
+with the stretch of *Protocol models*, and the same apply sends a manual
+PREab so that every bank starts closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - How the bench gives it
+   * - ``request``
+     - Taken at the ``clk_fab`` edge whose second ``clk_mc`` edge starts the
+       cycle. Where no ``clk_fab`` edge fits, the bench turns CKE off and
+       applies again, up to six times, to move the period start.
+   * - ``stall bank B``
+     - No write credit is given two cycles ahead of the stalled cycle, so a
+       write candidate is refused. This refuses the writes of every bank, and
+       an ACT or RD candidate is not refused (the bank's own timers decide).
+       Stalls of one bank in consecutive model cycles give one window.
+   * - ``preab``
+     - The refresh engine, with REFRESH_INTERVAL set so that its PREab is
+       chosen in the event's cycle, which the bench checks. REFab and tRFCab
+       follow, which the model does not have. One per case.
+
+The budget account knows the period start, so it charges each command at the
+edge after its choice, drops a charge that lands on a boundary, and takes a
+request's reservation from the first cycle at which the admission rule lets
+it in. Every command is held to the budget as it stands in the cycle of its
+choice. A request that is admitted there is assumed to reach the DFI outputs
+no earlier than 6 cycles later, as in the plan's pipeline table.
+
+Message cases
+~~~~~~~~~~~~~
+
+Each ``device`` row is opened by a read of requestor 7, and then ``rst_mc_n``
+is pulsed so that the block forgets it. Between events the PHY model holds
+``dfi_init_complete`` low and no credit is given, so the requests placed so
+far still wait when the next event comes. ``idle bank B`` lets commands run
+until the bank is served and 40 cycles more. ``manual mrw`` is an MRW to MA 2
+(OP 0x04). ``reset fab R`` pulses ``rst_fab_n`` for 48 ns, and every requestor
+then reuses its IDs. ``write_hold on`` withholds credits, and a hold still on
+at ``end`` lasts 100 cycles with commands running. ``stall bank B`` cannot be
+given at the ports and fails the case.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Case
+     - Result
+     - Seen
+   * - ``model_gated_bank_keeps_row``
+     - FAIL
+     - MRW RESET with bank 0 open and no PREab before it (miss 1). The
+       first read went out as PREab, PREab, ACT, RD (miss 2). The second
+       read had its ACT after the MRW RESET.
+   * - ``model_gated_bank_reset``
+     - PASS
+     - MRW RESET first, three reads each after an ACT of its row.
+   * - ``model_hold_bank_empty``
+     - PASS
+     - WR in cycle 23, RD in cycle 25.
+   * - ``model_hold_bank_not_first``
+     - FAIL
+     - Neither expectation checked (miss 3).
+   * - ``model_hold_ends_at_period``
+     - FAIL
+     - Latency 6. The hold across the boundary not checked (miss 3).
+   * - ``model_no_preab_after_reset``
+     - PASS
+     - PREab, then the MRW 7 nCK later.
+   * - ``model_pick_before_all_bank``
+     - FAIL
+     - Neither expectation checked (miss 3).
+   * - ``model_picker_skips_held_write``
+     - PASS
+     - WR and then RD, both after the hold ended.
+   * - ``model_ready_before_drain``
+     - PASS
+     - ``req0_ready`` low until the first RD, two tags for the two reads of ID 0.
+   * - ``model_refresh_cut``
+     - FAIL
+     - No overdraft over 4 commands, both reads served. The second ACT not
+       checked (miss 3).
+   * - ``model_refusal_after_grant``
+     - PASS
+     - One ACT, one RD, one tag.
+   * - ``model_refusal_after_grant_read``
+     - PASS
+     - One ACT, one RD, one tag.
+   * - ``model_reservation``
+     - PASS
+     - Second read admissible from cycle 32, its ACT in cycle 38.
+
+``make model-cases-case`` runs ``tests/cases/damaged_hold_order.txt``, in
+which a RANK 0 read comes before a write to the same row and the expectation
+is that the write goes first. The read sets the write hold, the RD goes out
+in cycle 23 and the WR in cycle 25, and the target passes only because the
+case fails.
+
+Misses
+~~~~~~
+
+#. MRW RESET while a bank may be open. *Interface of sweetgum_sched* (Manual
+   commands and the first command after a reset) asks for PREab before an
+   MRW whenever a bank may be open, and the models (Decisions) send MRW
+   RESET without it. The block follows the models, and the protocol checker
+   flags the MRW with bank 0 open. The two documents must agree before
+   this case can pass.
+#. Two PREab after a ``clk_mc`` reset. The block sends the PREab that
+   follows a reset in two consecutive cycles, here and at power-up in every
+   case. No timing rule is broken, but the first read costs a cycle.
+#. Cases whose events must meet within a few cycles. With the model's
+   period of 3 stretched to 16, every boundary between events adds 13
+   cycles, and the requests before it are served long before the later
+   events come. In ``model_pick_before_all_bank`` the read had its ACT in
+   cycle 22 and its RD in cycle 24, and the PREab came in cycle 49. In
+   ``model_hold_bank_not_first`` bank 0 had no ACT waiting when the read came
+   and bank 1 was closed, and in ``model_hold_ends_at_period`` no write
+   waited through the hold. These cases need a placement rule that keeps
+   the events' distances as well, which the format does not give.
 
 Numbers that the checks use
 ---------------------------

@@ -324,6 +324,8 @@ module sweetgum_sched_tb;
     waiting[bank_of(word)].push_back(request);
     if (overtake_limit >= 0 && requestor == tracked_requestor)
       overtake_start[request.serial] = bank_columns_other[bank_of(word)];
+    if (case_active)
+      case_note_take(requestor, word);
   endfunction
 
   // rst_mc_n drops every request in the block. A command already chosen may
@@ -2543,6 +2545,1437 @@ module sweetgum_sched_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Directed cases from the protocol models
+  //
+  // +case=FILE runs one counterexample of the Murphi models against the block.
+  // Pipeline events are placed on clk_mc cycles counted from a period start, and
+  // message events are applied in their order. Every expect line is judged after
+  // the drain by a check of its own, and a line without one fails the case.
+
+  class case_event;
+    int    step;
+    string kind;
+    int    requestor;
+    int    bank;
+    int    row;
+    bit    write;
+  endclass
+
+  class case_request;
+    int     requestor;
+    int     id;
+    int     bank;
+    int     row;
+    bit     write;
+    int     step;
+    longint target = -1;
+    longint cycle0 = -1;
+    longint admitted = -1;
+    longint column_cycle = -1;
+    longint first_act = -1;
+    int     reserved = 0;
+  endclass
+
+  class case_command;
+    dram_command_t decoded;
+    command_kind_t kind;
+    int            bank;
+    logic [13:0]   row;
+    int            ma;
+    longint        cycle;
+    int            phase;
+    int            requestor;
+    int            id;
+    bit            write;
+  endclass
+
+  // Case file
+  string        case_path = "";
+  string        case_name = "";
+  string        case_model = "";
+  case_event    case_events[$];
+  string        case_expects[$];
+  int           case_period = 0;
+  int           case_cost_act = 3;
+  int           case_cost_hit = 1;
+  int           case_refill = 16'hffff;
+  int           case_streak = 8;
+  bit           case_has_streak = 0;
+
+  // Run state
+  bit           case_active = 0;
+  longint       case_edges = 0;
+  longint       case_start = 0;
+  longint       case_reset_cycle = 0;
+  longint       case_period_start = -1;
+  longint       case_origin = 0;
+  int           case_bench_period = 16;
+  bit           case_cke_seen = 0;
+  case_request  case_requests[$];
+  case_command  case_log[$];
+  int           case_next_id[8][$];
+  int           case_usable_credits[longint];
+  bit           case_hold_on = 0;
+  longint       case_hold_on_cycle = -1;
+  longint       case_hold_off_cycle = -1;
+  int           case_hold_credits = 0;
+  longint       case_fab_reset_cycle = -1;
+  realtime      case_fab_reset_time = -1.0;
+  realtime      case_ready_high[8][$];
+  longint       case_stall_from[$];
+  longint       case_stall_to[$];
+  longint       case_preab_target = -1;
+  bit           case_commands_stopped = 0;
+  int           case_checked = 0;
+  int           case_unchecked = 0;
+
+  // Per-cycle budget account of the pipeline cases
+  int           case_budget[8][longint];
+  int           case_reserved[8][longint];
+
+  function automatic void split_words(string line, ref string words[$]);
+    string word;
+    words.delete();
+    word = "";
+    for (int index = 0; index < line.len(); index++) begin
+      byte character;
+      character = line.getc(index);
+      if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+        if (word != "")
+          words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(character)};
+      end
+    end
+    if (word != "")
+      words.push_back(word);
+  endfunction
+
+  function automatic bit number_word(string word, output int value);
+    value = 0;
+    if (word.len() == 0)
+      return 0;
+    for (int index = 0; index < word.len(); index++)
+      if (word.getc(index) < "0" || word.getc(index) > "9")
+        return 0;
+    value = word.atoi();
+    return 1;
+  endfunction
+
+  // "request R read|write bank B row W" and "stall bank B" and the like
+  function automatic bit parse_event(string words[$], case_event item);
+    int count;
+    count = words.size();
+    item.kind = "";
+    if (count == 8 && words[1] == "request" && (words[3] == "read" || words[3] == "write")
+        && words[4] == "bank" && words[6] == "row") begin
+      item.kind = "request";
+      item.write = words[3] == "write";
+      return number_word(words[2], item.requestor) && number_word(words[5], item.bank)
+             && number_word(words[7], item.row) && item.requestor < 8 && item.bank < 8;
+    end
+    if (count == 4 && words[1] == "stall" && words[2] == "bank") begin
+      item.kind = "stall";
+      return number_word(words[3], item.bank) && item.bank < 8;
+    end
+    if (count == 2 && words[1] == "end") begin
+      item.kind = "end";
+      return 1;
+    end
+    if (case_model == "pipeline") begin
+      if (count == 2 && words[1] == "preab") begin
+        item.kind = "preab";
+        return 1;
+      end
+      return 0;
+    end
+    if (count == 7 && words[1] == "device" && words[2] == "bank" && words[4] == "open" && words[5] == "row") begin
+      item.kind = "device";
+      return number_word(words[3], item.bank) && number_word(words[6], item.row) && item.bank < 8;
+    end
+    if (count == 4 && words[1] == "idle" && words[2] == "bank") begin
+      item.kind = "idle";
+      return number_word(words[3], item.bank) && item.bank < 8;
+    end
+    if (count == 3 && words[1] == "manual" && (words[2] == "mrw" || words[2] == "mrw_reset")) begin
+      item.kind = words[2] == "mrw" ? "manual_mrw" : "manual_mrw_reset";
+      return 1;
+    end
+    if (count == 2 && words[1] == "refresh") begin
+      item.kind = "refresh";
+      return 1;
+    end
+    if (count == 3 && words[1] == "reset" && words[2] == "mc") begin
+      item.kind = "reset_mc";
+      return 1;
+    end
+    if (count == 4 && words[1] == "reset" && words[2] == "fab") begin
+      item.kind = "reset_fab";
+      return number_word(words[3], item.requestor) && item.requestor < 8;
+    end
+    if (count == 3 && words[1] == "write_hold" && (words[2] == "on" || words[2] == "off")) begin
+      item.kind = words[2] == "on" ? "hold_on" : "hold_off";
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Reads the whole file; any line that the format does not allow fails
+  function automatic bit read_case(string path);
+    int     file;
+    int     number;
+    int     previous;
+    string  line;
+    string  words[$];
+    bit     ended;
+    bit     named;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("case %s: cannot open the file", path));
+      return 0;
+    end
+    number = 0;
+    previous = -1;
+    ended = 0;
+    named = 0;
+    while (!$feof(file)) begin
+      line = "";
+      if ($fgets(line, file) == 0)
+        break;
+      number++;
+      split_words(line, words);
+      if (words.size() == 0)
+        continue;
+      if (words[0].getc(0) == "#") begin
+        if (case_model != "" || case_events.size() > 0) begin
+          fail($sformatf("%s line %0d: comment after the case has started", path, number));
+          return 0;
+        end
+        if (!named)
+          foreach (words[index])
+            if (index > 0)
+              case_name = index == 1 ? words[index] : {case_name, " ", words[index]};
+        named = 1;
+        continue;
+      end
+      if (!named) begin
+        fail($sformatf("%s line %0d: the file must start with a comment that names the case", path, number));
+        return 0;
+      end
+      if (words[0] == "expect") begin
+        if (!ended) begin
+          fail($sformatf("%s line %0d: expect before the end event", path, number));
+          return 0;
+        end
+        case_expects.push_back(line.substr(7, line.len() - 1));
+        split_words(case_expects[$], words);
+        case_expects[$] = "";
+        foreach (words[index])
+          case_expects[$] = index == 0 ? words[index] : {case_expects[$], " ", words[index]};
+        continue;
+      end
+      if (ended) begin
+        fail($sformatf("%s line %0d: only expect lines may follow the end event", path, number));
+        return 0;
+      end
+      if (words[0] == "model") begin
+        if (words.size() != 2 || !(words[1] inside {"pipeline", "messages"}) || case_model != "") begin
+          fail($sformatf("%s line %0d: unknown model line \"%s\"", path, number, line));
+          return 0;
+        end
+        case_model = words[1];
+        continue;
+      end
+      if (case_model == "") begin
+        fail($sformatf("%s line %0d: the model line must come first", path, number));
+        return 0;
+      end
+      if (words[0] == "set") begin
+        int value;
+        if (words.size() != 3 || !number_word(words[2], value) || case_events.size() > 0) begin
+          fail($sformatf("%s line %0d: bad setting \"%s\"", path, number, line));
+          return 0;
+        end
+        case (words[1])
+          "PERIOD":       case_period = value;
+          "COST_ACT":     case_cost_act = value;
+          "COST_HIT":     case_cost_hit = value;
+          "REFILL":       case_refill = value;
+          "STREAK_LIMIT": begin
+            case_streak = value;
+            case_has_streak = 1;
+          end
+          default: begin
+            fail($sformatf("%s line %0d: unknown setting %s", path, number, words[1]));
+            return 0;
+          end
+        endcase
+        continue;
+      end
+      begin
+        case_event item;
+        item = new();
+        if (!number_word(words[0], item.step) || !parse_event(words, item)) begin
+          fail($sformatf("%s line %0d: unknown event \"%s\" for a %s case", path, number, line, case_model));
+          return 0;
+        end
+        if (item.step < previous) begin
+          fail($sformatf("%s line %0d: events out of time order", path, number));
+          return 0;
+        end
+        previous = item.step;
+        if (item.kind == "end")
+          ended = 1;
+        case_events.push_back(item);
+      end
+    end
+    $fclose(file);
+    if (!ended)
+      fail($sformatf("%s: no end event", path));
+    else if (case_expects.size() == 0)
+      fail($sformatf("%s: no expect line", path));
+    return ended && case_expects.size() > 0;
+  endfunction
+
+  // Requests, tags and commands as the case sees them
+  function automatic void case_note_take(int requestor, logic [39:0] word);
+    foreach (case_requests[index])
+      if (case_requests[index].cycle0 < 0 && case_requests[index].requestor == requestor
+          && case_requests[index].id == id_of(word) && case_requests[index].write == write_of(word)
+          && case_requests[index].bank == bank_of(word)) begin
+        case_requests[index].cycle0 = mc_edges + 2;
+        return;
+      end
+  endfunction
+
+  always @(posedge clk_mc) begin
+    logic [19:0] address[4];
+    logic        select_n[4];
+    case_edges++;
+    if (case_active) begin
+      address = '{dfi_address_p0, dfi_address_p1, dfi_address_p2, dfi_address_p3};
+      select_n = '{dfi_cs_n_p0, dfi_cs_n_p1, dfi_cs_n_p2, dfi_cs_n_p3};
+
+      // The period starts one edge before the edge that launches the new CKE
+      if (!case_cke_seen && dfi_cke_p0 === 1'b1) begin
+        case_cke_seen = 1;
+        case_period_start = case_edges - 2;
+      end
+
+      for (int phase = 0; phase < 4; phase++)
+        if (select_n[phase] === 1'b0) begin
+          case_command entry;
+          dram_command_t command;
+          command = decode_command(address[phase]);
+          entry = new();
+          entry.decoded = command;
+          entry.kind = command.kind;
+          entry.bank = command.bank;
+          entry.row = command.row;
+          entry.ma = command.ma;
+          entry.cycle = case_edges - 1;
+          entry.phase = phase;
+          entry.requestor = dp_tag[9:7];
+          entry.id = dp_tag[6:3];
+          entry.write = command.kind == CMD_WR;
+          case_log.push_back(entry);
+        end
+
+      // Credits that a WR in the next cycle could use
+      begin
+        int usable;
+        usable = 0;
+        foreach (u_datapath.credits[index])
+          if (u_datapath.credits[index] <= case_edges - 4)
+            usable++;
+        case_usable_credits[case_edges] = usable;
+      end
+    end
+  end
+
+  always @(posedge clk_fab)
+    if (case_active)
+      for (int requestor = 0; requestor < 8; requestor++)
+        if (req_ready[requestor] === 1'b1 && rst_fab_n === 1'b1)
+          case_ready_high[requestor].push_back($realtime);
+
+  // Stalls are given as missing write credits. The data path decides at each
+  // edge, so the mode for the next cycle is set half a cycle ahead.
+  function automatic bit case_stalled(longint cycle);
+    foreach (case_stall_from[index])
+      if (cycle >= case_stall_from[index] && cycle <= case_stall_to[index])
+        return 1;
+    return 0;
+  endfunction
+
+  always @(negedge clk_mc)
+    if (case_active && case_model == "pipeline")
+      u_datapath.mode = case_stalled(case_edges + 1) ? CREDIT_WITHHOLD : CREDIT_EXACT;
+
+  function automatic int case_free_id(int requestor);
+    for (int id = 0; id < 16; id++) begin
+      bit used;
+      used = 0;
+      foreach (case_next_id[requestor][index])
+        if (case_next_id[requestor][index] == id)
+          used = 1;
+      if (!used)
+        return id;
+    end
+    return 15;
+  endfunction
+
+  function automatic case_request new_case_request(case_event item);
+    case_request request;
+    request = new();
+    request.requestor = item.requestor;
+    request.bank = item.bank;
+    request.row = item.row;
+    request.write = item.write;
+    request.step = item.step;
+    request.id = case_free_id(item.requestor);
+    case_next_id[item.requestor].push_back(request.id);
+    case_requests.push_back(request);
+    return request;
+  endfunction
+
+  function automatic logic [39:0] case_word(case_request request);
+    return make_request(0, 4'(request.id), request.write, 3'(request.bank), 14'(request.row), 10'd0);
+  endfunction
+
+  // Model cycle to bench cycle. A model period below 16 is stretched so that
+  // every event keeps its distance to the nearest period boundary.
+  function automatic longint case_cycle(int step);
+    int model_period;
+    int index;
+    int offset;
+    model_period = case_period > 0 ? case_period : case_bench_period;
+    if (model_period >= case_bench_period)
+      return case_origin + step;
+    index = step / model_period;
+    offset = step % model_period;
+    if (offset > model_period / 2)
+      offset = case_bench_period - (model_period - offset);
+    return case_origin + longint'(index) * case_bench_period + offset;
+  endfunction
+
+  function automatic realtime mc_edge_time(longint edge_index);
+    return START_MC + (edge_index - 1) * period_mc;
+  endfunction
+
+  function automatic realtime case_fab_edge(longint target);
+    realtime after;
+    after = mc_edge_time(target - 2);
+    return START_FAB + ($floor((after - START_FAB) / PERIOD_FAB) + 1) * PERIOD_FAB;
+  endfunction
+
+  function automatic bit case_reachable(longint target);
+    return case_fab_edge(target) < mc_edge_time(target - 1);
+  endfunction
+
+  // The request must be at the synchronized output from cycle `target`, so it
+  // is taken at a clk_fab edge between mc edges target - 2 and target - 1. A
+  // cycle without such an edge gets the request one cycle late.
+  task automatic case_present(case_request request, longint target);
+    realtime fab_edge;
+    fab_edge = case_fab_edge(target);
+    if (!case_reachable(target))
+      $display("case: request of requestor %0d for cycle %0d can only reach cycle %0d", request.requestor,
+               target - case_origin, target + 1 - case_origin);
+    request.target = target;
+    if (fab_edge - PERIOD_FAB + 1.0 < $realtime) begin
+      fail($sformatf("case: request of requestor %0d for cycle %0d planned too late", request.requestor, target - case_origin));
+      return;
+    end
+    fork
+      begin
+        #(fab_edge - PERIOD_FAB + 1.0 - $realtime);
+        generator[request.requestor] = GEN_SCRIPT;
+        script[request.requestor].push_back(case_word(request));
+      end
+    join_none
+  endtask
+
+  localparam int CASE_PERIODS_AHEAD = 12;
+
+  task automatic run_pipeline_case();
+    config_t settings;
+    bit      has_preab;
+    int      last_step;
+    longint  last_cycle;
+
+    has_preab = 0;
+    last_step = 0;
+    foreach (case_events[index]) begin
+      if (case_events[index].kind == "preab") begin
+        if (has_preab)
+          fail("case: the bench gives only one preab per case, from the refresh engine");
+        has_preab = 1;
+      end
+      last_step = case_events[index].step;
+    end
+    case_bench_period = case_period >= 16 ? case_period : 16;
+
+    // Refresh stands in for the PREab: it falls due REFRESH_INTERVAL cycles
+    // after the apply, and its PREab is chosen in the cycle after that.
+    settings = running_config();
+    settings.control = has_preab ? 3'b111 : 3'b101;
+    settings.period = 16'(case_bench_period);
+    settings.cost_act = 8'(case_cost_act);
+    settings.cost_hit = 8'(case_cost_hit);
+    if (case_has_streak)
+      settings.streak_limit = 4'(case_streak);
+    for (int requestor = 0; requestor < 8; requestor++)
+      settings.refill[requestor] = 16'(case_refill);
+    case_origin = 0;
+    foreach (case_events[index])
+      if (case_events[index].kind == "preab") begin
+        case_preab_target = case_cycle(case_events[index].step);
+      end
+
+    // The apply closes every bank with a manual PREab, so no PREab of the
+    // block's own comes before the first ACT. An apply that leaves a request
+    // without a clk_fab edge for its cycle is undone by CKE off and tried again.
+    u_datapath.mode = CREDIT_EXACT;
+    power_up();
+    case_active = 1;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      config_t off;
+      bit reachable;
+      int ahead;
+      ahead = CASE_PERIODS_AHEAD + attempt % 3;
+      if (case_preab_target >= 0)
+        settings.refresh_interval = 16'(ahead * case_bench_period + case_preab_target);
+      case_cke_seen = 0;
+      settings.manual_cmd = MANUAL_PREAB;
+      configure(settings);
+      wait_manual_done();
+      if (!case_cke_seen) begin
+        fail("case: dfi_cke did not rise after the apply, so the period start is unknown");
+        return;
+      end
+      case_origin = case_period_start + ahead * case_bench_period;
+      reachable = 1;
+      foreach (case_events[index])
+        if (case_events[index].kind == "request" && !case_reachable(case_cycle(case_events[index].step)))
+          reachable = 0;
+      if (reachable || attempt == 5)
+        break;
+      off = settings;
+      off.control[CONTROL_CKE] = 0;
+      off.manual_cmd = MANUAL_NONE;
+      configure(off);
+      wait_mc(8);
+      wait_ring(1 + attempt);
+    end
+    if (case_preab_target >= 0)
+      case_preab_target += case_origin;
+    $display("case: period start at cycle %0d, case cycle 0 at cycle %0d, bench period %0d", case_period_start,
+             case_origin, case_bench_period);
+    if (case_edges + 8 > case_origin) begin
+      fail("case: the apply took too long to place cycle 0");
+      return;
+    end
+    case_start = case_edges;
+
+    // Stalls of one bank in consecutive model cycles make one window
+    begin
+      int last_stall[int];
+      int window[int];
+      foreach (case_events[index])
+        if (case_events[index].kind == "stall") begin
+          int bank;
+          bank = case_events[index].bank;
+          if (last_stall.exists(bank) && last_stall[bank] == case_events[index].step - 1) begin
+            case_stall_to[window[bank]] = case_cycle(case_events[index].step);
+          end else begin
+            window[bank] = case_stall_from.size();
+            case_stall_from.push_back(case_cycle(case_events[index].step));
+            case_stall_to.push_back(case_cycle(case_events[index].step));
+          end
+          last_stall[bank] = case_events[index].step;
+        end
+    end
+    foreach (case_stall_from[index]) begin
+      // Credits given up to two cycles before a select cycle reach it
+      case_stall_from[index] -= 2;
+      case_stall_to[index] -= 2;
+      $display("case: no write credit given in cycles %0d to %0d", case_stall_from[index] - case_origin,
+               case_stall_to[index] - case_origin);
+    end
+
+    foreach (case_events[index])
+      if (case_events[index].kind == "request")
+        case_present(new_case_request(case_events[index]), case_cycle(case_events[index].step));
+
+    last_cycle = case_cycle(last_step);
+    while (case_edges <= last_cycle + 2)
+      @(posedge clk_mc);
+    foreach (case_stall_to[index])
+      while (case_edges <= case_stall_to[index] + 2)
+        @(posedge clk_mc);
+    case_stall_from.delete();
+    case_stall_to.delete();
+    drain(2000);
+    wait_mc(2 * case_bench_period);
+  endtask
+
+  // Message cases: commands are stopped while requests are placed, so that
+  // each event meets the requests before it still waiting, and resumed where
+  // an event needs the block to act.
+  task automatic case_stop();
+    if (!case_commands_stopped && pending_count == 0 && !presenting()) begin
+      stop_commands();
+      case_commands_stopped = 1;
+      u_datapath.mode = CREDIT_WITHHOLD;
+    end
+  endtask
+
+  task automatic case_resume();
+    if (case_commands_stopped) begin
+      resume_commands();
+      case_commands_stopped = 0;
+    end
+    u_datapath.mode = case_hold_on ? CREDIT_WITHHOLD : CREDIT_EXACT;
+  endtask
+
+  task automatic case_reset_mc();
+    case_resume();
+    pulse_at(0, $realtime + 1.0, RESET_MC_NS);
+    case_reset_cycle = case_edges;
+    mc_reset_recover();
+    wait_ready_all(4000);
+  endtask
+
+  localparam int CASE_HOLD_CYCLES = 100;
+
+  task automatic run_messages_case();
+    config_t settings;
+    int      device_reads;
+
+    settings = running_config();
+    settings.control = 3'b101;
+    settings.cost_act = 8'(case_cost_act);
+    settings.cost_hit = 8'(case_cost_hit);
+    if (case_has_streak)
+      settings.streak_limit = 4'(case_streak);
+    for (int requestor = 0; requestor < 8; requestor++)
+      settings.refill[requestor] = 16'(case_refill);
+    if (case_period > 0)
+      settings.period = 16'(case_period < 16 ? 16 : case_period);
+    u_datapath.mode = CREDIT_EXACT;
+    power_up();
+    case_active = 1;
+    start_running(settings);
+
+    // Rows open in the device, then a clk_mc reset so that the block forgets them
+    device_reads = 0;
+    foreach (case_events[index])
+      if (case_events[index].kind == "device") begin
+        generator[7] = GEN_SCRIPT;
+        script[7].push_back(make_request(0, 4'(device_reads), 0, 3'(case_events[index].bank),
+                                         14'(case_events[index].row), 10'h3f8));
+        device_reads++;
+      end
+    if (device_reads > 0) begin
+      drain(600);
+      wait_mc(20);
+      case_reset_mc();
+    end
+    case_start = case_edges;
+    case_stop();
+
+    foreach (case_events[index]) begin
+      case_event item;
+      item = case_events[index];
+      case (item.kind)
+        "device": ;
+        "request": begin
+          case_request request;
+          int edges;
+          request = new_case_request(item);
+          generator[item.requestor] = GEN_SCRIPT;
+          script[item.requestor].push_back(case_word(request));
+          edges = 0;
+          while (request.cycle0 < 0 && edges < 4000) begin
+            @(posedge clk_fab);
+            edges++;
+            // A port held closed by waiting requests opens only once they go
+            if (edges == 40)
+              case_resume();
+          end
+          if (request.cycle0 < 0)
+            fail($sformatf("case: request of requestor %0d not taken", item.requestor));
+          wait_mc(16);
+        end
+        "idle": begin
+          case_resume();
+          foreach (case_requests[other])
+            for (int cycles = 0; cycles < 2000 && case_requests[other].bank == item.bank && waiting_of_case(case_requests[other]); cycles++)
+              @(posedge clk_mc);
+          wait_mc(40);
+          case_stop();
+        end
+        "manual_mrw", "manual_mrw_reset": begin
+          case_resume();
+          manual_command(MANUAL_MRW, item.kind == "manual_mrw" ? 8'd2 : 8'(MA_RESET), item.kind == "manual_mrw" ? 8'h04 : 8'h00,
+                         settings);
+          start_running(settings);
+          case_stop();
+        end
+        "refresh": begin
+          int refreshes;
+          case_resume();
+          refreshes = refab_seen;
+          settings.control = 3'b111;
+          settings.refresh_interval = 64;
+          start_running(settings);
+          for (int cycles = 0; cycles < 200 && refab_seen == refreshes; cycles++)
+            @(posedge clk_mc);
+          settings.control = 3'b101;
+          start_running(settings);
+          case_stop();
+        end
+        "reset_mc": begin
+          case_reset_mc();
+          foreach (case_next_id[requestor])
+            case_next_id[requestor].delete();
+          case_stop();
+        end
+        "reset_fab": begin
+          pulse_at(1, $realtime + 1.0, RESET_FAB_NS);
+          case_fab_reset_time = $realtime;
+          case_fab_reset_cycle = case_edges;
+          // The requestors restart and forget the IDs they had out
+          foreach (case_next_id[requestor])
+            case_next_id[requestor].delete();
+          foreach (case_ready_high[requestor])
+            case_ready_high[requestor].delete();
+          wait_mc(8);
+        end
+        "stall":
+          fail("case: a message case's stall of one candidate cannot be given at the ports");
+        "hold_on": begin
+          case_hold_credits = u_datapath.credits.size();
+          case_hold_on = 1;
+          case_hold_on_cycle = case_edges;
+          u_datapath.mode = CREDIT_WITHHOLD;
+        end
+        "hold_off": begin
+          case_hold_on = 0;
+          case_hold_off_cycle = case_edges;
+          u_datapath.mode = CREDIT_EXACT;
+        end
+        "end": ;
+        default:
+          fail($sformatf("case: no way to apply event %s", item.kind));
+      endcase
+    end
+
+    // After end: commands run, and a hold still on ends after a while
+    case_resume();
+    if (case_hold_on) begin
+      wait_mc(CASE_HOLD_CYCLES);
+      case_hold_on = 0;
+      case_hold_off_cycle = case_edges;
+      u_datapath.mode = CREDIT_EXACT;
+    end
+    drain(4000);
+  endtask
+
+  function automatic bit waiting_of_case(case_request request);
+    return request.cycle0 >= 0 && request.column_cycle < 0 && !case_served(request);
+  endfunction
+
+  // Column commands are matched to the case's requests in order: oldest
+  // waiting request with the tag's requestor and ID, the bank and its open row
+  function automatic bit case_served(case_request request);
+    match_case_log();
+    return request.column_cycle >= 0;
+  endfunction
+
+  int case_log_matched = 0;
+  logic [13:0] case_open_row[8];
+  bit          case_bank_open[8];
+
+  function automatic void match_case_log();
+    for (; case_log_matched < case_log.size(); case_log_matched++) begin
+      case_command entry;
+      entry = case_log[case_log_matched];
+      if (entry.cycle < case_start)
+        continue;
+      case (entry.kind)
+        CMD_ACT: begin
+          case_bank_open[entry.bank] = 1;
+          case_open_row[entry.bank] = entry.row;
+          foreach (case_requests[index])
+            if (case_requests[index].bank == entry.bank && case_requests[index].row == entry.row
+                && case_requests[index].cycle0 >= 0 && case_requests[index].cycle0 <= entry.cycle
+                && case_requests[index].column_cycle < 0 && case_requests[index].first_act < 0)
+              case_requests[index].first_act = entry.cycle;
+        end
+        CMD_PRE: case_bank_open[entry.bank] = 0;
+        CMD_PREAB, CMD_MRW:
+          if (entry.kind == CMD_PREAB || entry.ma == MA_RESET)
+            foreach (case_bank_open[bank])
+              case_bank_open[bank] = 0;
+        CMD_RD, CMD_WR:
+          foreach (case_requests[index])
+            if (case_requests[index].column_cycle < 0 && case_requests[index].cycle0 >= 0
+                && case_requests[index].cycle0 <= entry.cycle && case_requests[index].requestor == entry.requestor
+                && case_requests[index].id == entry.id && case_requests[index].write == entry.write
+                && case_requests[index].bank == entry.bank && case_requests[index].row == case_open_row[entry.bank]) begin
+              case_requests[index].column_cycle = entry.cycle;
+              break;
+            end
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Judging a case
+
+  function automatic bit case_boundary(longint edge_index);
+    return edge_index >= case_period_start && (edge_index - case_period_start) % case_bench_period == 0;
+  endfunction
+
+  function automatic longint case_next_boundary(longint cycle);
+    longint next;
+    next = cycle + 1;
+    while (!case_boundary(next))
+      next++;
+    return next;
+  endfunction
+
+  function automatic int case_cost(command_kind_t kind);
+    if (kind == CMD_ACT)
+      return case_cost_act;
+    if (kind == CMD_RD || kind == CMD_WR)
+      return case_cost_hit;
+    return 0;
+  endfunction
+
+  // An ACT is charged to the oldest request of its bank and row still waiting
+  function automatic int case_owner(case_command entry);
+    if (entry.kind != CMD_ACT)
+      return entry.requestor;
+    foreach (case_requests[index])
+      if (case_requests[index].bank == entry.bank && case_requests[index].row == entry.row
+          && case_requests[index].cycle0 >= 0 && case_requests[index].cycle0 <= entry.cycle
+          && (case_requests[index].column_cycle < 0 || case_requests[index].column_cycle > entry.cycle))
+        return case_requests[index].requestor;
+    return -1;
+  endfunction
+
+  int     case_overdrafts = 0;
+  int     case_commands_judged = 0;
+  string  case_overdraft_text = "";
+
+  // The budget of every requestor in every cycle from the period start, with
+  // refills at the boundaries, charges at the edge after the choice (dropped at
+  // a boundary), and reservations from the earliest cycle at which the
+  // admission rule lets each request in.
+  function automatic void build_case_account(longint last);
+    int charges[8][longint];
+    int budget[8];
+    int reserved[8];
+    for (int requestor = 0; requestor < 8; requestor++) begin
+      budget[requestor] = 0;
+      reserved[requestor] = 0;
+    end
+    foreach (case_log[index])
+      if (case_log[index].cycle >= case_start && case_cost(case_log[index].kind) > 0) begin
+        int owner;
+        owner = case_owner(case_log[index]);
+        if (owner >= 0) begin
+          if (!charges[owner].exists(case_log[index].cycle - 1))
+            charges[owner][case_log[index].cycle - 1] = 0;
+          charges[owner][case_log[index].cycle - 1] += case_cost(case_log[index].kind);
+        end
+      end
+
+    for (longint cycle = case_period_start; cycle <= last; cycle++) begin
+      bit admitted_now;
+      for (int requestor = 0; requestor < 8; requestor++)
+        if (case_boundary(cycle))
+          budget[requestor] = case_refill;
+        else if (charges[requestor].exists(cycle))
+          budget[requestor] -= charges[requestor][cycle];
+      foreach (case_requests[index]) begin
+        case_request request;
+        request = case_requests[index];
+        if (request.admitted >= 0 && request.admitted + 1 == cycle) begin
+          request.reserved = case_cost_act + case_cost_hit;
+          reserved[request.requestor] += request.reserved;
+        end
+        if (request.first_act >= 0 && request.first_act - 1 == cycle && request.reserved == case_cost_act + case_cost_hit) begin
+          request.reserved -= case_cost_act;
+          reserved[request.requestor] -= case_cost_act;
+        end
+        if (request.column_cycle >= 0 && request.column_cycle - 1 == cycle) begin
+          reserved[request.requestor] -= request.reserved;
+          request.reserved = 0;
+        end
+      end
+      admitted_now = 0;
+      foreach (case_requests[index]) begin
+        case_request request;
+        request = case_requests[index];
+        if (!admitted_now && request.admitted < 0 && request.cycle0 >= 0 && request.cycle0 <= cycle
+            && (request.first_act < 0 || request.first_act > cycle)
+            && (request.column_cycle < 0 || request.column_cycle > cycle)
+            && budget[request.requestor] - reserved[request.requestor] >= case_cost_act + case_cost_hit) begin
+          request.admitted = cycle;
+          admitted_now = 1;
+        end
+      end
+      for (int requestor = 0; requestor < 8; requestor++) begin
+        case_budget[requestor][cycle] = budget[requestor];
+        case_reserved[requestor][cycle] = reserved[requestor];
+      end
+    end
+
+    // No command while its requestor's budget, as it stands in the cycle of
+    // the choice, is below its cost
+    foreach (case_log[index])
+      if (case_log[index].cycle >= case_start && case_cost(case_log[index].kind) > 0) begin
+        int owner;
+        longint chosen;
+        owner = case_owner(case_log[index]);
+        chosen = case_log[index].cycle - 2;
+        if (owner < 0 || !case_budget[owner].exists(chosen))
+          continue;
+        case_commands_judged++;
+        if (case_budget[owner][chosen] < case_cost(case_log[index].kind)) begin
+          case_overdrafts++;
+          case_overdraft_text = $sformatf("%s in cycle %0d chosen with requestor %0d's budget at %0d", kind_name(case_log[index].kind),
+                                          case_log[index].cycle - case_origin, owner, case_budget[owner][chosen]);
+        end
+      end
+  endfunction
+
+  function automatic case_request case_find(bit write, int nth);
+    int seen;
+    seen = 0;
+    foreach (case_requests[index])
+      if (case_requests[index].write == write) begin
+        if (seen == nth)
+          return case_requests[index];
+        seen++;
+      end
+    return null;
+  endfunction
+
+  function automatic int case_count(command_kind_t kind, int bank, int row, longint from, longint to);
+    int total;
+    total = 0;
+    foreach (case_log[index])
+      if (case_log[index].kind == kind && case_log[index].cycle > from && case_log[index].cycle < to
+          && (bank < 0 || case_log[index].bank == bank) && (row < 0 || case_log[index].row == row))
+        total++;
+    return total;
+  endfunction
+
+  function automatic int case_tags(int requestor, int id, int bank);
+    int total;
+    total = 0;
+    foreach (case_log[index])
+      if ((case_log[index].kind == CMD_RD || case_log[index].kind == CMD_WR) && case_log[index].cycle >= case_start
+          && case_log[index].requestor == requestor && case_log[index].id == id && (bank < 0 || case_log[index].bank == bank))
+        total++;
+    return total;
+  endfunction
+
+  function automatic int case_first(command_kind_t kind, longint after);
+    foreach (case_log[index])
+      if (case_log[index].kind == kind && case_log[index].cycle > after)
+        return index;
+    return -1;
+  endfunction
+
+  function automatic int case_first_any(longint after);
+    foreach (case_log[index])
+      if (case_log[index].cycle > after)
+        return index;
+    return -1;
+  endfunction
+
+  function automatic bit case_bank_open_at(int bank, int row, longint cycle);
+    bit open;
+    open = 0;
+    foreach (case_log[index])
+      if (case_log[index].cycle >= case_start && case_log[index].cycle <= cycle) begin
+        if (case_log[index].kind == CMD_ACT && case_log[index].bank == bank)
+          open = case_log[index].row == row;
+        if ((case_log[index].kind == CMD_PRE && case_log[index].bank == bank) || case_log[index].kind == CMD_PREAB
+            || (case_log[index].kind == CMD_MRW && case_log[index].ma == MA_RESET))
+          open = 0;
+      end
+    return open;
+  endfunction
+
+  function automatic bit case_bank_busy_at(case_request request);
+    foreach (case_requests[index])
+      if (case_requests[index] != request && case_requests[index].bank == request.bank && case_requests[index].cycle0 >= 0
+          && case_requests[index].cycle0 <= request.cycle0
+          && (case_requests[index].column_cycle < 0 || case_requests[index].column_cycle - 2 > request.cycle0))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic string case_served_text(case_request request);
+    if (request == null)
+      return "no such request in the case";
+    if (request.cycle0 < 0)
+      return $sformatf("requestor %0d's %s was never taken", request.requestor, direction(request.write));
+    if (request.column_cycle < 0)
+      return $sformatf("requestor %0d's %s was never served", request.requestor, direction(request.write));
+    return "";
+  endfunction
+
+  function automatic void case_verdict(string sentence, bit checked, bit passed, string detail);
+    if (!checked) begin
+      case_unchecked++;
+      fail($sformatf("case %s: expectation not checked: \"%s\": %s", case_path, sentence, detail));
+    end else if (!passed) begin
+      fail($sformatf("case %s: expectation not met: \"%s\": %s", case_path, sentence, detail));
+    end else begin
+      case_checked++;
+      $display("case: expectation met: \"%s\": %s", sentence, detail);
+    end
+  endfunction
+
+  // One check for each expectation that the cases use, taken word for word
+  function automatic void judge_expectation(string sentence);
+    case_request read;
+    case_request second;
+    case_request write;
+    bit     checked;
+    bit     passed;
+    string  detail;
+    longint origin;
+    origin = case_origin;
+    read = case_find(0, 0);
+    second = case_find(0, 1);
+    write = case_find(1, 0);
+    checked = 1;
+    passed = 0;
+    detail = "";
+    case (sentence)
+      "no write hold is set, because the write was admitted to bank 0 first",
+      "the write and then the read are served": begin
+        detail = write == null ? "no write in the case" : case_served_text(write);
+        if (detail == "")
+          detail = case_served_text(read);
+        if (detail == "") begin
+          if (sentence.substr(0, 2) == "no " && !(write.cycle0 < read.cycle0 && write.bank == read.bank)) begin
+            checked = 0;
+            detail = "the write did not reach its FIFO's output ahead of the read to its bank";
+          end else begin
+            passed = write.column_cycle < read.column_cycle;
+            detail = $sformatf("WR in cycle %0d, RD in cycle %0d", write.column_cycle - origin, read.column_cycle - origin);
+          end
+        end
+      end
+
+      "the read's RD goes before the ACT of bank 0": begin
+        int act;
+        detail = case_served_text(read);
+        if (detail == "") begin
+          act = case_first(CMD_ACT, read.cycle0 - 1);
+          while (act >= 0 && case_log[act].bank != 0)
+            act = case_first(CMD_ACT, case_log[act].cycle);
+          if (act < 0 || case_owner(case_log[act]) < 0) begin
+            checked = 0;
+            detail = "no ACT of bank 0 was waiting when the read arrived";
+          end else begin
+            passed = read.column_cycle < case_log[act].cycle;
+            detail = $sformatf("RD in cycle %0d, ACT of bank 0 in cycle %0d", read.column_cycle - origin, case_log[act].cycle - origin);
+          end
+        end
+      end
+
+      "latency_cycles of the read within the bound": begin
+        detail = case_served_text(read);
+        if (detail != "")
+          ;
+        else if (read.requestor != 0) begin
+          checked = 0;
+          detail = "the read is not from the RANK 0 requestor";
+        end else if (!case_bank_open_at(read.bank, read.row, read.cycle0)) begin
+          checked = 0;
+          detail = $sformatf("bank %0d did not have row %0d open when the read arrived in cycle %0d, so it is no row hit",
+                             read.bank, read.row, read.cycle0 - origin);
+        end else if (case_bank_busy_at(read)) begin
+          checked = 0;
+          detail = "another request waited in the read's bank";
+        end else if (case_budget[0][read.cycle0] - case_reserved[0][read.cycle0] < case_cost_act + case_cost_hit) begin
+          checked = 0;
+          detail = "requestor 0 had no budget left over its reservations";
+        end else if (case_count(CMD_PREAB, -1, -1, read.cycle0 - 14, read.column_cycle)
+                     + case_count(CMD_REFAB, -1, -1, read.cycle0 - 14, read.column_cycle) > 0) begin
+          checked = 0;
+          detail = "a refresh sequence ran while the read waited";
+        end else begin
+          passed = read.column_cycle - read.cycle0 <= 7;
+          detail = $sformatf("latency %0d cycles, bound 7", read.column_cycle - read.cycle0);
+        end
+      end
+
+      "the write hold lasts until the read's column command, across the period boundary": begin
+        bit credit;
+        bit boundary;
+        bit write_waits;
+        detail = case_served_text(read);
+        if (detail == "") begin
+          credit = 0;
+          boundary = 0;
+          write_waits = 0;
+          for (longint cycle = read.cycle0 + 3; cycle <= read.column_cycle; cycle++)
+            if (case_usable_credits.exists(cycle) && case_usable_credits[cycle] > 0)
+              credit = 1;
+          for (longint cycle = read.cycle0 + 1; cycle <= read.column_cycle - 2; cycle++)
+            if (case_boundary(cycle))
+              boundary = 1;
+          foreach (case_requests[index])
+            if (case_requests[index].write && case_requests[index].cycle0 >= 0 && case_requests[index].cycle0 <= read.cycle0
+                && (case_requests[index].column_cycle < 0 || case_requests[index].column_cycle > read.column_cycle))
+              write_waits = 1;
+          if (read.requestor != 0 || case_bank_busy_at(read)) begin
+            checked = 0;
+            detail = $sformatf("the read did not arrive at an empty bank %0d, so no hold was set", read.bank);
+          end else if (!write_waits) begin
+            checked = 0;
+            detail = "no write waited through the read's hold";
+          end else if (!credit) begin
+            checked = 0;
+            detail = "no write credit was free while the read waited, so the hold held nothing";
+          end else if (!boundary) begin
+            checked = 0;
+            detail = "no period boundary fell between the read's admission and its RD";
+          end else begin
+            passed = case_count(CMD_WR, -1, -1, read.cycle0 + 2, read.column_cycle + 1) == 0;
+            detail = $sformatf("no WR from cycle %0d to the RD in cycle %0d", read.cycle0 + 3 - origin, read.column_cycle - origin);
+          end
+        end
+      end
+
+      "the RD offered while the PREab is in the issue register is not sent",
+      "the read is sent as ACT, RD again after the PREab",
+      "the first read gets a second ACT, charged COST_ACT": begin
+        int preab;
+        detail = case_served_text(read);
+        preab = case_first(CMD_PREAB, case_start);
+        if (detail != "")
+          ;
+        else if (preab < 0 || read.first_act < 0 || !(read.first_act < case_log[preab].cycle && case_log[preab].cycle < read.column_cycle)) begin
+          checked = 0;
+          detail = preab < 0 ? "no PREab in the case"
+                 : $sformatf("the PREab in cycle %0d did not fall between the read's ACT in cycle %0d and its RD in cycle %0d",
+                             case_log[preab].cycle - origin, read.first_act - origin, read.column_cycle - origin);
+        end else begin
+          int after;
+          after = case_count(CMD_ACT, read.bank, read.row, case_log[preab].cycle, read.column_cycle);
+          passed = after == 1;
+          detail = $sformatf("%0d ACT of bank %0d row %0d between the PREab in cycle %0d and the RD in cycle %0d", after,
+                             read.bank, read.row, case_log[preab].cycle - origin, read.column_cycle - origin);
+          if (sentence.substr(0, 8) == "the first") begin
+            int later;
+            later = 0;
+            foreach (case_log[index])
+              if (case_log[index].cycle > case_log[preab].cycle && case_cost(case_log[index].kind) > 0
+                  && case_owner(case_log[index]) == read.requestor
+                  && !case_boundary(case_next_boundary(case_log[preab].cycle) - 1)
+                  && case_log[index].cycle - 2 < case_next_boundary(case_log[preab].cycle))
+                later++;
+            if (passed && later < 2) begin
+              checked = 0;
+              detail = "no later command of the requestor in that period shows the charge";
+            end else if (passed) begin
+              passed = case_overdrafts == 0;
+              detail = {detail, ", and the account with COST_ACT charged finds no overdraft"};
+            end
+          end
+        end
+      end
+
+      "no command is sent while its requestor's budget is below its cost": begin
+        checked = case_commands_judged > 0;
+        passed = case_overdrafts == 0;
+        detail = passed ? $sformatf("%0d commands within budget", case_commands_judged)
+                        : $sformatf("%0d overdrafts, last %s", case_overdrafts, case_overdraft_text);
+      end
+
+      "both reads are served, the later one after a period boundary if the budget is short": begin
+        detail = case_served_text(read);
+        if (detail == "")
+          detail = case_served_text(second);
+        if (detail == "") begin
+          bit     short;
+          longint first;
+          short = case_budget[second.requestor][second.cycle0] - case_reserved[second.requestor][second.cycle0]
+                  < case_cost_act + case_cost_hit;
+          first = second.first_act >= 0 ? second.first_act : second.column_cycle;
+          passed = !short || first - 2 >= case_next_boundary(second.cycle0);
+          detail = $sformatf("second read at cycle %0d with budget %s, first command in cycle %0d, next boundary at %0d",
+                             second.cycle0 - origin, short ? "short" : "enough", first - origin,
+                             case_next_boundary(second.cycle0) - origin);
+        end
+      end
+
+      "the second read is not admitted until the reservation of the first leaves COST_ACT + COST_HIT": begin
+        detail = case_served_text(second);
+        if (detail == "") begin
+          longint first;
+          first = second.first_act >= 0 ? second.first_act : second.column_cycle;
+          if (second.admitted <= second.cycle0) begin
+            checked = 0;
+            detail = "the first read's reservation did not hold the second back";
+          end else begin
+            passed = first >= second.admitted + 6;
+            detail = $sformatf("second read at its FIFO output in cycle %0d, admissible from cycle %0d, first command in cycle %0d",
+                               second.cycle0 - origin, second.admitted - origin, first - origin);
+          end
+        end
+      end
+
+      "no window entry of requestor 0 waits with a budget below its next command": begin
+        int entries;
+        int short;
+        entries = 0;
+        short = 0;
+        foreach (case_requests[index])
+          if (case_requests[index].requestor == 0 && case_requests[index].admitted >= 0 && case_requests[index].column_cycle >= 0) begin
+            entries++;
+            for (longint cycle = case_requests[index].admitted + 1; cycle < case_requests[index].column_cycle - 2; cycle++) begin
+              int cost;
+              cost = case_requests[index].first_act >= 0 && cycle < case_requests[index].first_act - 2
+                   ? case_cost_act + case_cost_hit : case_cost_hit;
+              if (case_budget[0][cycle] < cost)
+                short++;
+            end
+          end
+        checked = entries > 0;
+        passed = short == 0;
+        detail = $sformatf("%0d requests followed, %0d cycles with a waiting entry not covered", entries, short);
+      end
+
+      "the ACT picked in the cycle in which the ACT is granted is refused in the next cycle",
+      "exactly one ACT and one RD for the request, and one tag": begin
+        detail = case_served_text(read);
+        if (detail != "")
+          ;
+        else if (sentence.substr(0, 6) == "the ACT" && case_bank_open_at(read.bank, read.row, read.cycle0)) begin
+          checked = 0;
+          detail = "the read found its row open, so no ACT was needed";
+        end else begin
+          int acts;
+          int reads;
+          int tags;
+          acts = case_count(CMD_ACT, read.bank, read.row, case_start - 1, case_edges);
+          reads = case_count(CMD_RD, read.bank, -1, case_start - 1, case_edges);
+          tags = case_tags(read.requestor, read.id, -1);
+          passed = acts == 1 && (sentence.substr(0, 6) == "the ACT" || (reads == 1 && tags == 1));
+          detail = $sformatf("%0d ACT, %0d RD, %0d tags", acts, reads, tags);
+        end
+      end
+
+      "the RD candidate offered in the cycle after the RD is granted is refused": begin
+        detail = case_served_text(read);
+        if (detail == "") begin
+          passed = case_tags(read.requestor, read.id, read.bank) == 1 && case_count(CMD_RD, read.bank, -1, case_start - 1, case_edges) == 1;
+          detail = $sformatf("%0d RD of bank %0d, the one in cycle %0d", case_count(CMD_RD, read.bank, -1, case_start - 1, case_edges),
+                             read.bank, read.column_cycle - origin);
+        end
+      end
+
+      "the first read is sent as PREab, ACT, RD": begin
+        detail = case_served_text(read);
+        if (detail == "") begin
+          string kinds;
+          int count;
+          kinds = "";
+          count = 0;
+          foreach (case_log[index])
+            if (case_log[index].cycle >= case_reset_cycle && case_log[index].cycle <= read.column_cycle) begin
+              kinds = {kinds, count > 0 ? ", " : "", command_text(case_log[index].decoded)};
+              count++;
+            end
+          passed = count == 3 && case_count(CMD_PREAB, -1, -1, case_reset_cycle - 1, read.column_cycle) == 1
+                   && case_count(CMD_ACT, read.bank, read.row, case_reset_cycle - 1, read.column_cycle) == 1
+                   && case_log[case_first_any(case_reset_cycle - 1)].kind == CMD_PREAB;
+          detail = {"commands after the reset up to the RD: ", kinds};
+        end
+      end
+
+      "the second read is sent as ACT, RD and never as RD alone": begin
+        detail = case_served_text(read);
+        if (detail == "")
+          detail = case_served_text(second);
+        if (detail == "") begin
+          int reset;
+          reset = case_first(CMD_MRW, read.column_cycle);
+          if (reset < 0 || case_log[reset].ma != MA_RESET || case_log[reset].cycle > second.column_cycle) begin
+            checked = 0;
+            detail = "no MRW RESET between the two reads";
+          end else begin
+            passed = case_count(CMD_ACT, second.bank, second.row, case_log[reset].cycle, second.column_cycle) == 1;
+            detail = $sformatf("MRW RESET in cycle %0d, RD in cycle %0d with %0d ACT of its row between", case_log[reset].cycle,
+                               second.column_cycle, case_count(CMD_ACT, second.bank, second.row, case_log[reset].cycle, second.column_cycle));
+          end
+        end
+      end
+
+      "MRW RESET is the first command and no PREab comes before it": begin
+        int first;
+        first = case_first_any(case_reset_cycle - 1);
+        checked = first >= 0;
+        passed = checked && case_log[first].kind == CMD_MRW && case_log[first].ma == MA_RESET;
+        detail = checked ? $sformatf("first command after the reset: %s", command_text(case_log[first].decoded)) : "no command after the reset";
+      end
+
+      "every read is served, each after an ACT of its row": begin
+        int reset;
+        int reads;
+        reset = case_first(CMD_MRW, case_reset_cycle - 1);
+        reads = 0;
+        passed = 1;
+        foreach (case_requests[index])
+          if (!case_requests[index].write) begin
+            string served;
+            reads++;
+            served = case_served_text(case_requests[index]);
+            if (served != "") begin
+              passed = 0;
+              detail = {detail, served, "; "};
+            end else if (!case_bank_open_at(case_requests[index].bank, case_requests[index].row, case_requests[index].column_cycle - 1)
+                         || case_count(CMD_ACT, case_requests[index].bank, case_requests[index].row,
+                                       reset >= 0 ? case_log[reset].cycle : case_reset_cycle - 1, case_requests[index].column_cycle) == 0) begin
+              passed = 0;
+              detail = {detail, $sformatf("read of bank %0d in cycle %0d without an ACT of its row after the reset; ",
+                                          case_requests[index].bank, case_requests[index].column_cycle)};
+            end
+          end
+        checked = reads > 0;
+        if (passed)
+          detail = $sformatf("%0d reads, each after an ACT of its row", reads);
+      end
+
+      "PREab, then MRW no earlier than tRPab after it": begin
+        int first;
+        int next;
+        first = case_first_any(case_reset_cycle - 1);
+        next = first >= 0 ? case_first_any(case_log[first].cycle) : -1;
+        checked = next >= 0;
+        if (checked) begin
+          longint gap;
+          gap = 4 * (case_log[next].cycle - case_log[first].cycle) + case_log[next].phase - case_log[first].phase;
+          passed = case_log[first].kind == CMD_PREAB && case_log[next].kind == CMD_MRW && gap >= T_RP_ALL;
+          detail = $sformatf("%s, then %s %0d nCK later", command_text(case_log[first].decoded), command_text(case_log[next].decoded), gap);
+        end else begin
+          detail = "fewer than two commands after the reset";
+        end
+      end
+
+      "the write's column command comes before the read's",
+      "the read is not sent while the write waits for the hold to end": begin
+        detail = write == null ? "no write in the case" : case_served_text(write);
+        if (detail == "")
+          detail = case_served_text(read);
+        if (detail != "")
+          ;
+        else if (sentence.substr(0, 8) == "the read " && (case_hold_on_cycle < 0 || case_hold_credits > 0
+                                                         || write.column_cycle < case_hold_off_cycle)) begin
+          checked = 0;
+          detail = "the write did not wait for the hold to end";
+        end else begin
+          passed = write.column_cycle < read.column_cycle && (sentence.substr(0, 8) != "the read " || read.column_cycle > case_hold_off_cycle);
+          detail = $sformatf("WR in cycle %0d, RD in cycle %0d, hold from cycle %0d to %0d", write.column_cycle, read.column_cycle,
+                             case_hold_on_cycle, case_hold_off_cycle);
+        end
+      end
+
+      "req0_ready stays low until the first read has its column command": begin
+        detail = case_served_text(read);
+        if (case_fab_reset_cycle < 0 || read == null || read.cycle0 < 0 || read.cycle0 > case_fab_reset_cycle) begin
+          checked = 0;
+          detail = "no clk_fab reset while requestor 0's first read waited";
+        end else if (detail == "") begin
+          if (read.column_cycle < case_fab_reset_cycle) begin
+            checked = 0;
+            detail = "the first read was served before the reset";
+          end else begin
+            int early;
+            early = 0;
+            foreach (case_ready_high[0][index])
+              if (case_ready_high[0][index] > case_fab_reset_time && case_ready_high[0][index] < mc_edge_time(read.column_cycle - 1))
+                early++;
+            passed = early == 0;
+            detail = $sformatf("req0_ready high at %0d clk_fab edges before the RD in cycle %0d", early, read.column_cycle);
+          end
+        end
+      end
+
+      "each request gets exactly one tag with its requestor and ID": begin
+        passed = 1;
+        foreach (case_requests[index]) begin
+          int same;
+          same = 0;
+          foreach (case_requests[other])
+            if (case_requests[other].requestor == case_requests[index].requestor && case_requests[other].id == case_requests[index].id)
+              same++;
+          if (case_served_text(case_requests[index]) != "" || case_tags(case_requests[index].requestor, case_requests[index].id, -1) != same)
+            passed = 0;
+          detail = {detail, $sformatf("requestor %0d ID %0d: %0d tags for %0d requests; ", case_requests[index].requestor,
+                                      case_requests[index].id, case_tags(case_requests[index].requestor, case_requests[index].id, -1), same)};
+        end
+        checked = case_requests.size() > 0;
+      end
+
+      default: begin
+        checked = 0;
+        detail = "the bench has no check for this expectation";
+      end
+    endcase
+    case_verdict(sentence, checked, passed, detail);
+  endfunction
+
+  task automatic run_model_case(string path);
+    case_path = path;
+    if (!read_case(path))
+      return;
+    $display("case %s: %s (%s model, %0d events, %0d expectations)", path, case_name, case_model, case_events.size(),
+             case_expects.size());
+    if (case_model == "pipeline")
+      run_pipeline_case();
+    else
+      run_messages_case();
+    match_case_log();
+    if (case_model == "pipeline")
+      build_case_account(case_edges);
+    if (case_preab_target >= 0) begin
+      int preab;
+      preab = case_first(CMD_PREAB, case_start);
+      if (preab < 0 || case_log[preab].cycle - 2 != case_preab_target)
+        fail($sformatf("case: the preab of cycle %0d was not chosen in that cycle", case_preab_target - case_origin));
+      else
+        $display("case: PREab chosen in cycle %0d as planned", case_preab_target - case_origin);
+    end
+    foreach (case_requests[index])
+      $display("case: requestor %0d %s ID %0d bank %0d row %0d: FIFO output in cycle %0d (planned %0d), ACT %0d, column command %0d",
+               case_requests[index].requestor, direction(case_requests[index].write), case_requests[index].id,
+               case_requests[index].bank, case_requests[index].row, case_requests[index].cycle0 - case_origin,
+               case_requests[index].target - case_origin, case_requests[index].first_act - case_origin,
+               case_requests[index].column_cycle - case_origin);
+    foreach (case_expects[index])
+      judge_expectation(case_expects[index]);
+    $display("case %s: %0d of %0d expectations checked and met, %0d not checked", path, case_checked, case_expects.size(),
+             case_unchecked);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Top
 
   localparam real WATCHDOG_NS = 200000.0;
@@ -2569,21 +4002,26 @@ module sweetgum_sched_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
-    case (test_name)
-      "workload":   run_workload();
-      "idle":       run_idle();
-      "latency":    run_latency();
-      "budget":     run_budget();
-      "random":     run_random();
-      "reservation": run_reservation();
-      "ring":       run_ring();
-      "all_bank":   run_all_bank();
-      "reset_fab":  run_reset_fab();
-      "reset_mc":   run_reset_mc();
-      "reset_ring": run_reset_ring();
-      "reset_all":  run_reset_all();
-      default:      fail($sformatf("no run named %s", test_name));
-    endcase
+    if ($value$plusargs("case=%s", case_path)) begin
+      test_name = case_path;
+      run_model_case(case_path);
+    end else begin
+      case (test_name)
+        "workload":   run_workload();
+        "idle":       run_idle();
+        "latency":    run_latency();
+        "budget":     run_budget();
+        "random":     run_random();
+        "reservation": run_reservation();
+        "ring":       run_ring();
+        "all_bank":   run_all_bank();
+        "reset_fab":  run_reset_fab();
+        "reset_mc":   run_reset_mc();
+        "reset_ring": run_reset_ring();
+        "reset_all":  run_reset_all();
+        default:      fail($sformatf("no run named %s", test_name));
+      endcase
+    end
     wait_mc(4);
     conclude();
   end

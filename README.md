@@ -71,6 +71,7 @@ models need `rumur` (Debian package).
 | `make own-checks` | Four-state reset and scan shift checks on the netlist, each with its damaged case |
 | `make idle-power` | Idle over full-load standard-cell power from `signoff`'s power check of two bench runs |
 | `make model` | The Murphi models (outside CI) |
+| `make model-cases` | Every counterexample of the models in `tests/cases/model_*.txt` as a directed test of the bench, one PASS or FAIL line per case |
 
 `build/` is a scratch folder and may be a link to a larger disk. Every result is
 rebuilt from committed files.
