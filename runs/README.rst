@@ -15,9 +15,19 @@ run    stage reached                clk_mc WNS (ns)  clk_mc TNS (ns)   hold (ns)
 004    clock tree, both corners     -0.09            -0.14             +0.10       not run     not run   46,412   46.04%
 005    global route and repair      -0.553           -1.4              +0.10       267         not run   46,499   46.10%
 006    global route and repair      -0.350           -0.7              +0.101      210         not run   47,609   46.10%
+007    detailed route refused       -1.48            -53               +0.10       210         not run   46,499   46.10%
+008    clock tree (three trees)     -0.05            -0.10             +0.10       not run     not run   not read not read
+009    detailed route, stopped      -0.05            -0.32             +0.07       0           51,502    46,571   46.12%
+010    detailed route, stopped      -0.14            -0.36             +0.10       0           48,374    not read not read
+011    detailed route refused       -1.10            -62               +0.08       13 (1)      not run   46,571   46.12%
+012    detailed route refused       -0.39            -41               +0.10       13 (1)      not run   not read not read
 =====  ===========================  ===============  ================  ==========  ==========  ========  =======  ===========
 
-Cells are placed cells without taps or fill, counted at placement before the tree. Runs 004
+Cells are placed cells without taps or fill, counted at placement before the tree. From run
+007 on, WNS and TNS after global routing are the stage's global-route estimate after repair
+and legalization, and the DRC column of a stopped detailed route is the marker count of its
+last round. (1) Edges listed in the congestion report after the incremental reroute, which
+detailed routing refused. Runs 004
 and 005 time both corners in one session; 004 rests on placement parasitics and 005 on
 global-route parasitics after repair. The scan_out[6] path sets the WNS of 005, and its TNS
 counts the 11 endpoints left.
