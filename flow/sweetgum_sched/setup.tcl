@@ -49,8 +49,8 @@ set lockup_latch sky130_fd_sc_hd__dlxtn_1
 
 # placement
 # At 0.60 the spine's logic packed into its middle 1.4 mm and global routing overflowed there
-# and at the SRAMs' pin edges (run 007); 0.50 spreads it over about 1.7 mm.
-set place_density 0.50
+# and at the SRAMs' pin edges (run 007); 0.45 spreads it over about 1.9 mm.
+set place_density 0.45
 
 # placement repair
 set place_setup_margin 0.0
@@ -89,10 +89,11 @@ set insertion_limit 3.8
 set skew_limit 0.6
 
 # routing
-# The spine's center carries every window's pick and charge wires, and heavier adjustments
-# left it with thousands of overflowing edges.
-set layer_adjustments {met1 0.15 met2 0.15 met3 0.1 met4 0.1}
-set route_congestion_iterations 30
+# With 0.15 on met1 and met2 the guides put so much on met1 that detailed routing stood at
+# 33,000 met1 shorts after three rounds (run 009), and 0.45 and 0.35 left overflow at the
+# spine's middle after the incremental reroute (run 011).
+set layer_adjustments {met1 0.30 met2 0.25 met3 0.1 met4 0.1}
+set route_congestion_iterations 50
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30
