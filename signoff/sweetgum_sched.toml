@@ -42,6 +42,14 @@ name = "scan_out*"
 output_ns = [0.0, 10.0]
 
 # Clock-domain crossings
+# The chain ends come first, since a chain can end on a synchroniser's source register.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "in functional mode scan_en is low and a chain's end is an ordinary register output that nothing reads; a chain may end on any clock root's register"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["requestor[*].u_request_fifo.fab_ack", "requestor[*].u_request_fifo.fab_request", "requestor[*].u_request_fifo.mc_ack", "requestor[*].u_request_fifo.mc_request", "requestor[*].u_request_fifo.read_gray", "requestor[*].u_request_fifo.write_gray", "u_config_registers.apply_ack", "u_config_registers.apply_request", "u_config_registers.manual_pending", "u_config_registers.mc_reset", "u_dfi_command.init_complete"]
@@ -74,13 +82,6 @@ reason = "staged values are held while the apply request is up, and clk_mc copie
 scheme = "qualified"
 from = ["requestor[*].u_request_fifo.storage"]
 reason = "a FIFO word is written before its write pointer moves, and clk_mc reads it only behind the synchronized Gray pointer"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "in functional mode scan_en is low and a chain's end is an ordinary register output that nothing reads; a chain may end on any clock root's register"
 
 # The SRAM's address and mask pins carry a 0.04 ns slew limit that no kit cell meets
 [[timing.macro_pin]]
