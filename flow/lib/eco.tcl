@@ -92,8 +92,8 @@ save_stage eco
 # Antennas
 # repair_antennas routes its diodes' nets globally without -allow_congestion, and detailed
 # routing then refused the guides (DRT-0352, run 014). The guides are released once more with
-# -allow_congestion, and if the router still refuses them, the database saved above stands,
-# with its antenna violations listed.
+# -allow_congestion, and if the router still refuses them or leaves markers, the database
+# saved above stands, with its antenna violations listed.
 set antenna_route_iterations 10
 if {[check_antennas -report_file $build/eco.antennas.txt] > 0} {
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
@@ -102,8 +102,15 @@ if {[check_antennas -report_file $build/eco.antennas.txt] > 0} {
     if {[catch {detailed_route -output_drc $build/eco.drc.rpt -droute_end_iter $antenna_route_iterations -verbose 1} message]} {
         puts "eco: antenna repair not routed ($message); the database before it stands"
     } else {
-        check_antennas -report_file $build/eco.antennas.txt
-        global_connect
-        save_stage eco
+        set channel [open $build/eco.drc.rpt]
+        set markers [regexp -all -line {^\s*violation type} [read $channel]]
+        close $channel
+        if {$markers} {
+            puts "eco: $markers markers left after antenna repair; the database before it stands"
+        } else {
+            check_antennas -report_file $build/eco.antennas.txt
+            global_connect
+            save_stage eco
+        }
     }
 }
