@@ -36,7 +36,8 @@ check_placement -verbose
 # Nets of every added, resized or moved cell lose their wires, and the router lays them again.
 # A cell beside a changed one can lose its pins' access points to the old wires (DRT-1231), so
 # the nets of every cell within two sites of a changed cell, in its row or the rows next to
-# it, are laid again too.
+# it, are laid again too. The clk_mc trunk and taps are left out, since their double-width
+# nets came back open when laid again (run 014).
 proc add_nets {inst} {
     global touched
     foreach iterm [$inst getITerms] {
@@ -69,6 +70,7 @@ foreach inst $changed {
         foreach item [dict get $by_row $row] {
             lassign $item left right other
             if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach} continue
+            if {[string match clk_mc_t* [$other getName]]} continue
             add_nets $other
             incr neighbours
         }
