@@ -281,12 +281,13 @@ Outline
 ~~~~~~~
 
 Utilization is the area of standard cells, taps and macros over the core, as
-the sign-off tool counts it. Run 003 placed 464,872 um2 of cells and 47,342 um2
-of taps at WINDOW_DEPTH 12, with 1,525,700 um2 of SRAM. At 46% that asks for a
-core of 4.43 mm2, which at 2:1 is about 2977 by 1488 um. The flow sizes the core
-from its own placed report, so the height moves a little with each netlist
-(1484 um in run 003, 1502 um after the clock tree of run 004 added its
-buffers). The width is twice the height.
+the sign-off tool counts it. The RTL is frozen (see RTL freeze below), and its
+placement in run 014 holds 523,585 um2 of cells (46,665 cells) and 49,146 um2
+of taps, with 1,525,700 um2 of SRAM, 2,098,431 um2 in all. At 46% that asks for
+a core of 4.562 mm2, which at 2:1 is 3031.5 by 1504.5 um. The flow keeps the
+core at 3027.26 by 1501.44 um (46.17%), inside a die of 3047.50 by 1523.20 um
+with margins of 10.12 um east and west and 10.88 um north and south, long side
+east-west.
 
 WINDOW_DEPTH moves the size most. One step of depth costs about 300 cells per
 bank, so 2,400 in all. At 16 the block placed 53,954 cells (run 001), at 12 it
@@ -311,11 +312,14 @@ clk_mc insertion delay
 
 The clock enters at the southwest corner and the banks' gates sit at the
 spine's center, about 1.6 mm away. Two clkbuf_16 stages take it to the center,
-where the four column taps and the spine tap hang on one net, so the gates'
-clock pins see 2.10 to 2.17 ns at ss. The gate adds about 0.4 ns and a two-level
-leaf tree about 1 ns, which gives 3.52 to 3.71 ns at the bank sinks against the
-3.8 ns limit, and 0.11 to 0.29 ns of skew within a bank (run 004). The spine's
-registers behind the synthesis clock gates still reach 4.4 ns.
+where the four column taps and the spine taps hang on one net, so the gates'
+clock pins see about 2.1 to 2.2 ns at ss. A bank gate adds about 0.5 ns and its
+two-level leaf tree about 1 ns. The spine's synthesis gates are copied once per
+cluster of at most 16 registers and drive them without a leaf, and every spine
+leaf and gate that comes in early is padded with delay cells up to the banks'
+mean. After the tree of run 014 the sinks lie between 3.39 and 3.78 ns at ss
+with placement parasitics, against 3.8 ns of insertion and 0.6 ns of skew.
+The routed figures are in the clock tree report of the signed-off run.
 
 SRAM margin
 ~~~~~~~~~~~
@@ -337,3 +341,11 @@ than for time. The minimum lengths of three periods of the reset's own clock
 (40 ns for rst_mc_n, 48 ns for rst_fab_n and 150 ns for rst_ring_n) cover the
 release synchronizer and one more edge, at which the synchronous parts (the
 DFI outputs and the FIFO pointers) are cleared while the clock runs.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands in ``rtl/``, unchanged since the write-hold fix
+that run 006 first placed. Runs 009 and later build on it, and from here on an
+RTL change needs a reason from a report, a review or a failing test. The bench's
+coverage (90% of lines and branches) is held in CI from the freeze on.
