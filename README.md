@@ -10,30 +10,29 @@ for every column command. A register ring carries the configuration. The block i
 one flat level in sky130hd at 75 MHz (ss, 1.60 V, 100 C), with a planned `clk_mc`
 trunk and one regional clock gate per bank.
 
-![Placed block: eight SRAMs in two rows, logic in the spine between them](runs/placed.png)
+![Placed block of run 014: eight SRAMs in two rows, logic in the spine between them](runs/placed.png)
 
-The design is **not signed off**: the routed layout and the full `signoff` run are
-still open (see Status).
+The design is **not signed off**. The block is routed and `signoff` has run on it in both
+modes (run 014); every miss stands in `signoff/pending`. The routed and filled layout is in
+`runs/routed.png`.
 
 ## Targets and results
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| `clk_mc` setup at ss | 13.333 ns | WNS -0.350 ns after global route and repair (20 endpoints, the worst on `scan_out[5]`) | runs/006_global_route_hold_change.rst |
-| Hold at ff | 0.05 ns uncertainty | +0.101 ns after global route and repair | runs/006_global_route_hold_change.rst |
+| `clk_mc` setup at ss | 13.333 ns | -1.65 ns routed, before the ECO; -18.0 ns after it, with the trunk left open by its reroute | runs/014_routed.rst |
+| Hold, shift mode | 0 | -1.02 ns at ss before the ECO, -0.49 ns after; functional hold passes | runs/014_routed.rst |
 | Column commands per cycle, all-row-hit reads | at least 0.9 | 0.937 | bench run `workload` |
 | Latency of a row-hit read | at most 7 cycles | 6 | bench run `latency` |
-| Placed cells | about 38,000 | 47,609 at WINDOW_DEPTH 12, after global-route repair | runs/006_global_route_hold_change.rst |
-| Utilization | 46% | 46.10% | runs/005_global_route.rst |
-| Outline | 2:1, long side east-west | 2:1, core 1502 um tall | runs/004_clock_tree.rst |
-| `clk_mc` insertion delay at ss | at most 3.8 ns | 3.52 to 3.71 ns at the bank sinks; 4.42 ns at the spine (misses) | runs/004_clock_tree.rst |
-| `clk_mc` skew | at most 0.6 ns | 0.11 to 0.29 ns within each bank; 0.97 ns in the spine and 1.12 ns overall (misses) | runs/004_clock_tree.rst |
-| Idle standard-cell power | at most 18% of full load | not measured yet (needs the routed layout) | |
-| Static IR drop | 3% per rail | not measured yet | |
-| Sign-off in both modes | SIGNOFF PASS | function group passes (lock, design, bench, coverage, mutants); layout groups not run yet | |
-
-Run 006 used the RTL of commit 398166a with the flow of commit e48f1e3; run 004 (clock
-tree) used the RTL of commit 51f349a. The bench figures come from the current commit.
+| Placed cells | about 38,000 | 46,665 at WINDOW_DEPTH 12 | runs/014_routed.rst |
+| Utilization | 46% | 46.17% (core 3027.26 x 1501.44 um, die 3047.50 x 1523.20 um) | runs/014_routed.rst |
+| `clk_mc` insertion delay at ss | at most 3.8 ns | 3.30 ns at most, per regional gate (extracted, open trunk, so optimistic) | runs/014_routed.rst |
+| `clk_mc` skew | at most 0.6 ns | 0.17 to 0.38 ns per group, 0.54 ns over all (same caveat) | runs/014_routed.rst |
+| Clock pin slew at tt | 150 ps | 526 ps (misses) | runs/014_routed.rst |
+| Idle standard-cell power | at most 18% of full load | 23.6% (misses) | runs/014_routed.rst |
+| Static IR drop | 3% per rail | passes | runs/014_routed.rst |
+| Routing, DRC, LVS | clean | clean before the ECO; two trunk opens after it | runs/014_routed.rst |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass | runs/014_routed.rst |
 
 SRAM figures rest on the macro's typical-only Liberty view, derated by 2.3 at ss
 and 0.6 at ff, and are estimates.
@@ -78,12 +77,11 @@ rebuilt from committed files.
 
 ## Status
 
-Closed: specification, Murphi models, RTL at full size, testbench (all twelve runs
-pass, mutant and coverage bars met), constraints for both modes, flow through
-placement, clock trees and global routing, scan chains, and the own reset and scan
-checks on the placed netlist.
+RTL freeze: the RTL in `rtl/` is frozen from run 009 on (see the plan, RTL freeze), and a
+later change needs a reason from a report, a review or a failing test. Coverage is held in
+CI.
 
-Open: detailed routing, GDS and views, the full `signoff` run in both modes, the
-spine's clock insertion and skew, setup after global routing (-0.35 ns), the idle
-power ratio and RTL freeze. The RTL is not frozen yet, because the routed timing
-may still call for a pipeline change in the charge-and-pick loop.
+Open: the ECO with the trunk left in place (committed, not run), hold repair in shift mode,
+clock leaf sizes for the 150 ps slew limit, clk_fab port skew, antenna repair after the
+ECO, scan shift on chains 5 and 7, the idle power ratio, and five failing model cases
+(doc/verification.rst).
