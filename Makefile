@@ -20,7 +20,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOM
 LAYOUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
-.PHONY: flow ci-flow synth floorplan place repair detail trunk cts groute route eco final gds reports image views \
+.PHONY: flow ci-flow synth floorplan place repair detail trunk cts cts-shift groute route eco eco-shift final gds reports image views \
 	check-flow check-floorplan check-floorplan-case check-clock-tree check-clock-tree-case early signoff FORCE
 .DELETE_ON_ERROR:
 
@@ -32,9 +32,11 @@ repair: $(FLOW_DIR)/repair.odb
 detail: $(FLOW_DIR)/placed.odb
 trunk: $(FLOW_DIR)/trunk.odb
 cts: $(FLOW_DIR)/cts.odb
+cts-shift: $(FLOW_DIR)/cts_shift.odb
 groute: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
+eco-shift: $(FLOW_DIR)/eco_shift.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 reports: $(FLOW_DIR)/placed.report.txt $(FLOW_DIR)/final.report.txt
@@ -101,8 +103,13 @@ $(eval $(call inputs,cts,flow/lib/cts.tcl flow/lib/clock_groups.tcl $(FLOW_COMMO
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/cts.tcl,cts)
 
+# Hold repair in shift mode
+$(eval $(call inputs,cts_shift,flow/lib/cts_shift.tcl constraints/shift.sdc $(FLOW_COMMON) $(FLOW_DIR)/cts.odb,$(FLOW_DIR)/cts.odb,routing))
+$(FLOW_DIR)/cts_shift.odb: $(FLOW_DIR)/cts_shift.inputs
+	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/cts_shift.tcl,cts_shift)
+
 # Global routing and antenna repair
-$(eval $(call inputs,grt,flow/lib/global_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/cts.odb,$(FLOW_DIR)/cts.odb,))
+$(eval $(call inputs,grt,flow/lib/global_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/cts_shift.odb,$(FLOW_DIR)/cts_shift.odb,))
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/global_route.tcl,grt)
 
@@ -116,12 +123,20 @@ $(FLOW_DIR)/route_%.spef: $(FLOW_DIR)/route.odb flow/lib/extract.tcl
 	$(call run,$(FLOW_ENV) EXTRACT_DATABASE=$(FLOW_DIR)/route.odb EXTRACT_SPEF=$@ VIEW_CORNER=$* $(OPENROAD) flow/lib/extract.tcl,extract_route_$*)
 
 # ECO: repair from extracted parasitics at both corners, and a new route of the changed nets
-$(eval $(call inputs,eco,flow/lib/eco.tcl $(FLOW_COMMON) $(FLOW_DIR)/route.odb,$(FLOW_DIR)/route_ss_100C_1v60.spef $(FLOW_DIR)/route_ff_n40C_1v95.spef,))
+$(eval $(call inputs,eco,flow/lib/eco.tcl flow/lib/eco_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/route.odb,$(FLOW_DIR)/route_ss_100C_1v60.spef $(FLOW_DIR)/route_ff_n40C_1v95.spef,))
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/eco.tcl,eco)
 
+# Second ECO round in shift mode, from the first round's parasitics
+$(FLOW_DIR)/eco_%.spef: $(FLOW_DIR)/eco.odb flow/lib/extract.tcl
+	$(call run,$(FLOW_ENV) EXTRACT_DATABASE=$(FLOW_DIR)/eco.odb EXTRACT_SPEF=$@ VIEW_CORNER=$* $(OPENROAD) flow/lib/extract.tcl,extract_eco_$*)
+
+$(eval $(call inputs,eco_shift,flow/lib/eco_shift.tcl flow/lib/eco_route.tcl constraints/shift.sdc $(FLOW_COMMON) $(FLOW_DIR)/eco.odb,$(FLOW_DIR)/eco_ss_100C_1v60.spef $(FLOW_DIR)/eco_ff_n40C_1v95.spef,))
+$(FLOW_DIR)/eco_shift.odb: $(FLOW_DIR)/eco_shift.inputs
+	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/eco_shift.tcl,eco_shift)
+
 # Fill, supplies, final database and DEF
-$(eval $(call inputs,final,flow/lib/final.tcl $(FLOW_COMMON) $(FLOW_DIR)/eco.odb,$(FLOW_DIR)/eco.odb,))
+$(eval $(call inputs,final,flow/lib/final.tcl $(FLOW_COMMON) $(FLOW_DIR)/eco_shift.odb,$(FLOW_DIR)/eco_shift.odb,))
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/final.tcl,final)
 

@@ -46,16 +46,16 @@ proc set_wire_model {} {
 
 # Stages after the clock tree set ::clock_tree_built first, so that the port budgets count
 # from the registers' mean clock arrival.
-proc read_constraints {} {
+proc read_constraints {{mode func}} {
     global sram_master
-    read_sdc constraints/func.sdc
+    read_sdc constraints/$mode.sdc
     # With both corners in one session, the SRAM gets the fast corner's early derate too.
     if {[sta::multi_scene]} {
         set_timing_derate -cell_delay -early 0.6 [get_lib_cells */$sram_master]
     }
 }
 
-proc open_stage {name {corners slow}} {
+proc open_stage {name {corners slow} {mode func}} {
     global build
     if {$corners eq "both"} {
         read_corner_libraries
@@ -65,7 +65,7 @@ proc open_stage {name {corners slow}} {
     read_db $build/$name.odb
     set_cell_rules
     set_wire_model
-    read_constraints
+    read_constraints $mode
 }
 
 proc save_stage {name} {

@@ -65,6 +65,32 @@ proc clusters {points count} {
     return $found
 }
 
+# k-means leaves some clusters two or three times the mean size, so any cluster over the limit
+# is split again, and one that k-means cannot split is cut by x.
+proc bounded_clusters {points count limit} {
+    set found {}
+    foreach cluster [clusters $points $count] {
+        lassign $cluster center members
+        if {[llength $members] <= $limit} {
+            lappend found $cluster
+            continue
+        }
+        set inside [lmap point $points {expr {[lindex $point 2] in $members ? $point : [continue]}}]
+        set parts [expr {int(ceil([llength $members] / double($limit)))}]
+        set split [clusters $inside $parts]
+        if {[llength $split] > 1} {
+            lappend found {*}[bounded_clusters $inside $parts $limit]
+            continue
+        }
+        set inside [lsort -integer -index 0 $inside]
+        for {set first 0} {$first < [llength $inside]} {incr first $limit} {
+            set part [lrange $inside $first [expr {$first + $limit - 1}]]
+            lappend found [lindex [clusters $part 1] 0]
+        }
+    }
+    return $found
+}
+
 # Leaf and level-one buffers between a driver's net and the given sink pins
 proc build_tree {net sinks prefix {leaf_sinks ""} {level_one_fanout ""}} {
     global cts_leaf_sinks cts_level_one_fanout cts_tree_buffer
@@ -78,7 +104,7 @@ proc build_tree {net sinks prefix {leaf_sinks ""} {level_one_fanout ""}} {
     set leaf_count [expr {max(1, int(ceil([llength $sinks] / double($leaf_sinks))))}]
     set leaves {}
     set index 0
-    foreach cluster [clusters $points $leaf_count] {
+    foreach cluster [bounded_clusters $points $leaf_count $leaf_sinks] {
         lassign $cluster center pins
         set name ${prefix}_leaf_$index
         insert_buffer -net $net -load_pins $pins -buffer_cell $cts_tree_buffer -buffer_name $name \
@@ -149,12 +175,14 @@ proc copy_gate {inst} {
     while 1 {
         set found [clusters $points $count]
         set widest 0.0
+        set largest 0
         foreach cluster $found {
             set members [lindex $cluster 1]
             set member_points [lmap point $points {expr {[lindex $point 2] in $members ? $point : [continue]}}]
             set widest [expr {max($widest, [span_of $member_points])}]
+            set largest [expr {max($largest, [llength $members])}]
         }
-        if {$widest <= $cts_gate_copy_span || $count >= [llength $points]} break
+        if {($widest <= $cts_gate_copy_span && $largest <= $cts_gate_copy_sinks) || $count >= [llength $points]} break
         incr count
     }
     set index 0
@@ -274,6 +302,33 @@ proc pad_ahead {inst input name cell} {
         -buffer_name $name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# Delay cells ahead of each unit's clock input, the longest that still fit, until its sinks'
+# mean arrival is within pad_tolerance of the target
+proc pad_units {units target prefix} {
+    global pad_cells pad_tolerance pad_limit
+    set padded 0
+    set used 0
+    foreach unit $units {
+        lassign $unit inst input output
+        set sinks [get_pins -of_objects [get_nets [[[$inst findITerm $output] getNet] getName]] -filter "direction==input"]
+        set deficit [expr {$target - [mean_arrival $sinks]}]
+        set added 0
+        foreach {cell delay} $pad_cells {
+            while {$deficit > $pad_tolerance && $delay <= $deficit + $pad_tolerance / 2 && $added < $pad_limit} {
+                pad_ahead $inst $input ${prefix}_$used $cell
+                set deficit [expr {$deficit - $delay}]
+                incr used
+                incr added
+            }
+        }
+        if {$added} {
+            incr padded
+        }
+    }
+    estimate_parasitics -placement
+    puts [format "%s: target %.3f ns, %d of %d units padded with %d cells" $prefix $target $padded [llength $units] $used]
+}
+
 set means [group_means]
 set bank_means {}
 dict for {group figures} $means {
@@ -289,29 +344,7 @@ foreach inst [$block getInsts] {
         lappend units [list $inst CLK GCLK]
     }
 }
-set padded 0
-set pad_cells_used 0
-set index 0
-foreach unit $units {
-    lassign $unit inst input output
-    set sinks [get_pins -of_objects [get_nets [[[$inst findITerm $output] getNet] getName]] -filter "direction==input"]
-    set deficit [expr {$target - [mean_arrival $sinks]}]
-    set added 0
-    foreach {cell delay} $pad_cells {
-        while {$deficit > $pad_tolerance && $delay <= $deficit + $pad_tolerance / 2 && $added < $pad_limit} {
-            pad_ahead $inst $input clk_mc_pad_$index $cell
-            set deficit [expr {$deficit - $delay}]
-            incr index
-            incr added
-        }
-    }
-    if {$added} {
-        incr padded
-        incr pad_cells_used $added
-    }
-}
-estimate_parasitics -placement
-puts [format "target %.3f ns: %d of %d spine leaves and gates padded with %d cells" $target $padded [llength $units] $pad_cells_used]
+pad_units $units $target clk_mc_pad
 set means [group_means]
 if {[dict exists $means root]} {
     set inst [$block findInst clk_mc_tap_root]
@@ -324,6 +357,42 @@ if {[dict exists $means root]} {
     }
     puts "clk_mc root tap: $pads pad buffers"
 }
+
+# clk_fab leaves
+# The tree builder's early clk_fab leaves put requestor port registers 0.64 ns ahead of the
+# tree's mean at ss, against 0.5 (run 014), so each driver of clk_fab registers is padded up to
+# that mean.
+set fab_drivers [dict create]
+foreach {pin group} [clock_sinks] {
+    if {$group ne "fab"} continue
+    set inst [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *dlclkp* $master]} {
+        dict set fab_drivers [$inst getName] [list $inst CLK GCLK]
+    } elseif {[regexp {__clk(buf|dlybuf)} $master]} {
+        dict set fab_drivers [$inst getName] [list $inst A X]
+    }
+}
+pad_units [dict values $fab_drivers] [lindex [dict get $means fab] 0] clk_fab_pad
+
+# clk_ring root
+# In shift mode scan_clk reaches every register through the three root muxes, and the ring
+# tree, about 0.4 ns shorter than clk_mc's at ss, put hold misses on every ring-to-mc path
+# (run 014). The ring root is padded up to the banks' mean.
+set ring_root [[$block findInst u_clock_mux_ring.output_nand] findITerm Y]
+set pads 0
+set means [group_means]
+while {[lindex [dict get $means ring] 0] < $target - $pad_tolerance && $pads < $pad_limit} {
+    set net [get_nets [[$ring_root getNet] getName]]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    lassign [[$ring_root getInst] getLocation] x y
+    insert_buffer -net $net -load_pins $loads -buffer_cell [lindex $pad_cells 0] -buffer_name clk_ring_pad_$pads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    estimate_parasitics -placement
+    incr pads
+    set means [group_means]
+}
+puts "clk_ring root: $pads pad buffers"
 group_means
 detailed_placement
 

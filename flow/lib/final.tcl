@@ -2,7 +2,7 @@
 
 source flow/lib/common.tcl
 set ::clock_tree_built 1
-open_stage eco
+open_stage eco_shift
 
 filler_placement $fill_cells
 global_connect

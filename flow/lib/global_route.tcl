@@ -2,7 +2,7 @@
 
 source flow/lib/common.tcl
 set ::clock_tree_built 1
-open_stage cts both
+open_stage cts_shift both
 
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

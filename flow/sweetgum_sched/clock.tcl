@@ -130,15 +130,29 @@ foreach inst $sram_insts {
     set box [$inst getBBox]
     dict set column_of $bank [lsearch $columns [expr {round([microns [expr {([$box xMin] + [$box xMax]) / 2}]])}]]
 }
+# Each column tap sits on the spine at its gates' mean x. From the spine's center, the taps'
+# nets ran 500 to 930 um to the gates, and the gates' clock pins saw up to 369 ps of slew at tt
+# against 150 (run 014).
 set tap_nets {}
 for {set column 0} {$column < 4} {incr column} {
-    set net [add_buffer clk_mc_tap_column_$column $center_net [expr {$spine_x + 6.0 * ($column - 1.5)}] $spine_y]
-    lappend tap_nets $net
+    set column_gates {}
     dict for {bank column_index} $column_of {
-        if {$column_index != $column} continue
-        set clock_pin [[dict get $gates $bank] findITerm CLK]
-        require {[$clock_pin getNet] eq $root_net} "bank $bank gate is not on the clk_mc root net"
+        if {$column_index == $column} { lappend column_gates [dict get $gates $bank] }
+    }
+    set sum_x 0.0
+    foreach gate $column_gates {
+        set sum_x [expr {$sum_x + [microns [lindex [$gate getLocation] 0]]}]
+    }
+    set tap_x [expr {$sum_x / [llength $column_gates]}]
+    set net [add_buffer clk_mc_tap_column_$column $center_net $tap_x $spine_y]
+    lappend tap_nets $net
+    foreach gate $column_gates {
+        set clock_pin [$gate findITerm CLK]
+        require {[$clock_pin getNet] eq $root_net} "gate [$gate getName] is not on the clk_mc root net"
         move_sink $clock_pin $net
+        lassign [$gate getLocation] gate_x gate_y
+        puts [format "column %d tap at %.0f um: gate %s %.0f um away" $column $tap_x [$gate getName] \
+            [expr {abs([microns $gate_x] - $tap_x) + abs([microns $gate_y] - $spine_y)}]]
     }
 }
 

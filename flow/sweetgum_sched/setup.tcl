@@ -66,17 +66,19 @@ set trunk_spacing 2200.0
 # clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_cluster_size 30
-set cts_cluster_diameter 100
+# Leaves of 33 sinks gave 200 ps of clock-pin slew at tt and 16 about 120, against a limit of
+# 150 (run 014), and a gate drives at most 10.
+set cts_cluster_size 16
+set cts_cluster_diameter 60
 set cts_tree_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_leaf_sinks 34
+set cts_leaf_sinks 16
 set cts_level_one_fanout 6
 # The spine's gates sit 2.8 to 3.3 ns down the tree with their registers one gate delay below,
 # so their tree has small leaves and level-one buffers of few loads, and each gate is copied
 # for every cluster of its registers (run 008).
 set cts_gate_leaf_sinks 6
 set cts_gate_level_one_fanout 3
-set cts_gate_copy_sinks 16
+set cts_gate_copy_sinks 10
 set cts_gate_copy_span 120.0
 # Delay cells pad the spine's leaves and gates, and the root branch, up to the banks' mean
 # arrival; each cell is listed with its delay at ss beside one load, longest first.
@@ -96,7 +98,9 @@ set layer_adjustments {met1 0.30 met2 0.25 met3 0.1 met4 0.1}
 set route_congestion_iterations 50
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
-set antenna_ratio_margin 30
+# With a margin of 30 at global routing, 75 nets came out of detailed routing 1 to 4% over
+# the ratio (run 014).
+set antenna_ratio_margin 50
 set route_end_iteration 64
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
