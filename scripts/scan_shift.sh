@@ -15,7 +15,10 @@ if [ "$(echo "$lengths" | wc -w)" -ne 8 ]; then
   exit 1
 fi
 
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -o "$out/scan_shift.vvp" \
+# Flops and latches get a 1 ns clock-to-Q and every other cell none. With zero delay a flop
+# behind a clock gate and its padding buffers sees its edge a few delta cycles after the
+# flop ahead of it on the chain has already changed, and captures the new bit.
+iverilog -g2012 -DFUNCTIONAL '-DUNIT_DELAY=#1' -o "$out/scan_shift.vvp" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" scripts/sram_model.v \
   "$netlist" scripts/scan_shift_tb.v > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; exit 1; }
 
