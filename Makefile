@@ -225,10 +225,12 @@ early: $(FLOW_DIR)/global.odb
 		tail -1 $(FLOW_DIR)/early.log; tail -1 $(FLOW_DIR)/early.log | grep -q "^SIGNOFF PARTIAL "
 
 # Everything from a clean checkout, then sign-off and the project's own checks
+# A miss in the project's own checks stops neither the others nor sign-off, which then judges
+# the layout as it stands; the target fails if any of them failed.
 signoff:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
-	$(MAKE) flow views check-clock-tree-case
-	$(MAKE) -k own-checks idle-power idle-power-case; own=$$?; \
+	$(MAKE) final gds reports image views
+	$(MAKE) -k check-clock-tree check-clock-tree-case own-checks idle-power idle-power-case; own=$$?; \
 	signoff run $(SIGNOFF_CONFIG) --out $(FLOW_DIR)/signoff > $(FLOW_DIR)/signoff.log 2>&1; status=$$?; \
 		tail -1 $(FLOW_DIR)/signoff.log; [ $$status -eq 0 ] && [ $$own -eq 0 ]
 
