@@ -32,4 +32,3 @@ check_placement -verbose
 eco_reroute eco
 global_connect
 save_stage eco
-eco_antennas eco

@@ -21,9 +21,6 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 detailed_placement
 check_placement -verbose
 
-set changed [eco_reroute eco_shift]
+eco_reroute eco_shift
 global_connect
 save_stage eco_shift
-if {$changed} {
-    eco_antennas eco_shift
-}
