@@ -310,16 +310,28 @@ is the block's open timing item.
 clk_mc insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The clock enters at the southwest corner and the banks' gates sit at the
-spine's center, about 1.6 mm away. Two clkbuf_16 stages take it to the center,
-where the four column taps and the spine taps hang on one net, so the gates'
-clock pins see about 2.1 to 2.2 ns at ss. A bank gate adds about 0.5 ns and its
-two-level leaf tree about 1 ns. The spine's synthesis gates are copied once per
-cluster of at most 16 registers and drive them without a leaf, and every spine
-leaf and gate that comes in early is padded with delay cells up to the banks'
-mean. After the tree of run 014 the sinks lie between 3.39 and 3.78 ns at ss
-with placement parasitics, against 3.8 ns of insertion and 0.6 ns of skew.
-The routed figures are in the clock tree report of the signed-off run.
+The clock enters at the southwest corner and the banks' gates sit beside their SRAMs'
+pin edges, about 230 to 310 um north and south of the spine. Two clkbuf_16 stages take it
+up the west side and along the spine, and on the last stage's net each column tap sits on
+the spine at its two gates' mean x, with the spine taps at the spine's center. The gates'
+clock pins see about 2.2 to 2.3 ns at ss (run 015, placement parasitics). A bank gate adds
+about 0.5 ns and its two-level leaf tree about 1 ns. The spine's synthesis gates are copied
+once per cluster of at most 10 registers and drive them without a leaf, and every spine
+leaf and gate that comes in early is padded with delay cells up to the banks' mean. After
+the tree of run 015 the banks' sinks lie between 3.60 and 4.01 ns at ss with placement
+parasitics, against 3.8 ns of insertion and 0.6 ns of skew. The routed figures are in the
+clock tree report of the signed-off run.
+
+Clock pins must see at most 150 ps of slew at tt, which a clkbuf_16 meets with about 16
+sinks and a clock gate with about 10. Run 014's leaves of up to 34 sinks, and k-means
+clusters of up to 106, reached 526 ps. Leaves now hold at most 16 sinks, which roughly
+triples the banks' leaves (57 a bank, against 19) and costs about 0.2 ns of insertion.
+
+In shift mode scan_clk reaches every register through the three root muxes, so the trees of
+clk_fab and clk_ring meet clk_mc's as one clock. The clk_ring root is padded up to the
+banks' mean and every early clk_fab driver up to its tree's mean, which also keeps the
+requestor port registers within 0.5 ns of that mean. Hold in shift mode is repaired after
+the tree and again after the ECO, each in a session of its own with the shift constraints.
 
 SRAM margin
 ~~~~~~~~~~~

@@ -14,13 +14,19 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
-eco_snapshot
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
-detailed_placement
-check_placement -verbose
-
-eco_reroute eco_shift
+# Any reroute can stop on DRT-1231 at a register whose reset net is laid again, as run 015's
+# did for four hold buffers that only the margin asked for, so the round repairs only real
+# misses and otherwise keeps the first round's database.
+if {[sta::worst_slack -min] < 0} {
+    eco_snapshot
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $eco_hold_margin -verbose
+    detailed_placement
+    check_placement -verbose
+    eco_reroute eco_shift
+} else {
+    puts "eco_shift: no hold miss in shift mode, the first round's database stands"
+}
 global_connect
 save_stage eco_shift
