@@ -53,17 +53,8 @@ if {[file exists $build/route.drc.rpt]} {
     close $channel
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set length 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set length [expr {$length + [$wire getLength]}]
-    }
-}
 puts $report ""
 puts $report [format "router violations       %d" $markers]
-puts $report [format "signal wire length      %.0f um" [expr {$length / double($dbu)}]]
 
 # cells
 set cells 0

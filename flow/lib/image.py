@@ -1,4 +1,4 @@
-"""Picture of the placed layout for the README: python image.py DEF PNG LEF..."""
+"""Picture of the routed layout for the README: python image.py DEF PNG LEF..."""
 
 import os
 import sys
@@ -18,11 +18,11 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(definition, options, True)
-view.max_hier()
 
-# The met4 and met5 straps would hide the cells, so only the lower layers are drawn.
+# Cells and fill would cover the die, so only the top level's met2 to met4 wires and the
+# macro outlines are drawn.
+view.max_hier_levels = 1
 for layer in view.each_layer():
-    if layer.source_name.startswith(("met4", "met5", "via3", "via4")):
-        layer.visible = False
+    layer.visible = layer.source_name in ("met2", "met3", "met4")
 view.zoom_fit()
 view.save_image(picture, 1200, 600)
