@@ -9,6 +9,56 @@ open_stage eco both shift
 read_spef -corner slow $build/eco_ss_100C_1v60.spef
 read_spef -corner fast $build/eco_ff_n40C_1v95.spef
 
+# Detours
+# The first round's reroute sent a few nets around the SRAM columns, up to 0.75 pF where
+# 0.06 had served, and those alone put clk_mc setup at -16.7 ns (run 015). Every net whose
+# capacitance is over 0.15 pF and four times what its pins' bounding box asks for loses its
+# wires, and the router lays it again on guides from a fresh global route.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set detours {}
+foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isSpecial] || [$db_net getSigType] in {POWER GROUND CLOCK} || [$db_net getWire] eq "NULL"} continue
+    set capacitance [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
+    if {$capacitance < 0.15} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$db_net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend xs $x; lappend ys $y }
+    }
+    foreach bterm [$db_net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} { lappend xs $x; lappend ys $y }
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set expected [expr {0.0002 * $span + 0.002 * [llength $xs] + 0.02}]
+    if {$capacitance > 4 * $expected} {
+        lappend detours $db_net
+        puts [format "detour: %s %.3f pF over a %.0f um box" [$db_net getName] $capacitance $span]
+    }
+}
+if {[llength $detours]} {
+    foreach net $detours {
+        odb::dbWire_destroy [$net getWire]
+    }
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+        -congestion_report_file $build/eco_shift.detours.congestion.rpt
+    if {[catch {detailed_route -output_drc $build/eco_shift.detours.drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]} {
+        puts "eco_shift: detours not laid again ($message); the first round's database stands"
+        file copy -force $build/eco.odb $build/eco_shift.odb
+        exit
+    }
+    save_stage eco_shift
+    puts "eco_shift: [llength $detours] detoured nets laid again; timing below is from the first round's parasitics"
+}
+
 puts "before the round"
 report_worst_slack -max
 report_worst_slack -min
