@@ -12,7 +12,7 @@ read_spef -corner fast $build/eco_ff_n40C_1v95.spef
 # Detours
 # The first round's reroute sent a few nets around the SRAM columns, up to 0.75 pF where
 # 0.06 had served, and those alone put clk_mc setup at -16.7 ns (run 015). Every net whose
-# capacitance is over 0.15 pF and four times what its pins' bounding box asks for loses its
+# capacitance is over 0.15 pF and two and a half times what its pins' bounding box asks for loses its
 # wires, and the router lays it again on guides from a fresh global route.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -35,7 +35,7 @@ foreach net [get_nets *] {
     if {[llength $xs] < 2} continue
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
     set expected [expr {0.0002 * $span + 0.002 * [llength $xs] + 0.02}]
-    if {$capacitance > 4 * $expected} {
+    if {$capacitance > 2.5 * $expected} {
         lappend detours $db_net
         puts [format "detour: %s %.3f pF over a %.0f um box" [$db_net getName] $capacitance $span]
     }
