@@ -11,9 +11,9 @@ read_spef -corner fast $build/eco_ff_n40C_1v95.spef
 
 # Detours
 # The first round's reroute sent a few nets around the SRAM columns, up to 0.75 pF where
-# 0.06 had served, and those alone put clk_mc setup at -16.7 ns (run 015). Every net whose
-# capacitance is over 0.15 pF and two and a half times what its pins' bounding box asks for loses its
-# wires, and the router lays it again on guides from a fresh global route.
+# 0.06 had served, and those alone put clk_mc setup at -16.7 ns (run 015). Every net over
+# 0.15 pF and 2.5 times what its pins' bounding box asks for loses its wires, and the router
+# lays it again on guides from a fresh global route.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set detours {}
@@ -50,7 +50,7 @@ if {[llength $detours]} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
         -congestion_report_file $build/eco_shift.detours.congestion.rpt
-    if {[catch {detailed_route -output_drc $build/eco_shift.detours.drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]} {
+    if {[catch {eco_detailed_route eco_shift_detours} message]} {
         puts "eco_shift: detours not laid again ($message); the first round's database stands"
         file copy -force $build/eco.odb $build/eco_shift.odb
         exit
