@@ -54,8 +54,8 @@ proc eco_detailed_route {prefix} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
         set output ""
-        if {![catch {tee -variable output {detailed_route -output_drc $build/$prefix.drc.rpt \
-                -droute_end_iter $route_end_iteration -verbose 1}} message]} {
+        set command [list detailed_route -output_drc $build/$prefix.drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+        if {![catch {tee -variable output $command} message]} {
             return
         }
         set cells {}
