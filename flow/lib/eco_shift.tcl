@@ -55,6 +55,14 @@ if {[llength $detours]} {
         file copy -force $build/eco.odb $build/eco_shift.odb
         exit
     }
+    set channel [open $build/eco_shift_detours.drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    if {$markers} {
+        puts "eco_shift: $markers markers left after the detours were laid again; the first round's database stands"
+        file copy -force $build/eco.odb $build/eco_shift.odb
+        exit
+    }
     save_stage eco_shift
     puts "eco_shift: [llength $detours] detoured nets laid again; timing below is from the first round's parasitics"
 }
