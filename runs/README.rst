@@ -24,6 +24,8 @@ run    stage reached                clk_mc WNS (ns)  clk_mc TNS (ns)   hold (ns)
 013    detailed route, stopped      -0.05            -0.32             +0.07       0           9,787     46,571   46.12%
 014    sign-off, no ECO             -1.65            -533              -1.02 (2)   0           0         46,665   46.17%
 014    sign-off after the ECO       -18.0 (3)        -11,740           -0.49 (2)   0           0         46,665   46.17%
+015    sign-off, no ECO             -1.63            -420              +0.057      0           0         46,665   46.17%
+015    make signoff, after the ECO  -16.7 (4)        -9,650            +0.045      0           0         46,665   46.17%
 =====  ===========================  ===============  ================  ==========  ==========  ========  =======  ===========
 
 Cells are placed cells without taps or fill, counted at placement before the tree. From run
@@ -31,8 +33,8 @@ Cells are placed cells without taps or fill, counted at placement before the tre
 and legalization, and the DRC column of a stopped detailed route is the marker count of its
 last round. (1) Edges listed in the congestion report after the incremental reroute, which
 detailed routing refused. (2) Hold in shift mode at ss; functional hold passes. (3) With the
-clk_mc trunk open after the ECO's reroute. Run 014's figures are sign-off's, with its own
-extraction. Runs 004
-and 005 time both corners in one session; 004 rests on placement parasitics and 005 on
-global-route parasitics after repair. The scan_out[6] path sets the WNS of 005, and its TNS
-counts the 11 endpoints left.
+clk_mc trunk open after the ECO's reroute. (4) From 14 nets that the ECO's reroute laid around
+the SRAM columns. The figures of runs 014 and 015 are sign-off's, with its own extraction,
+and hold is the worst of both modes from run 015 on. Runs 004 and 005 time both corners in
+one session; 004 rests on placement parasitics and 005 on global-route parasitics after
+repair. The scan_out[6] path sets the WNS of 005, and its TNS counts the 11 endpoints left.

@@ -10,29 +10,31 @@ for every column command. A register ring carries the configuration. The block i
 one flat level in sky130hd at 75 MHz (ss, 1.60 V, 100 C), with a planned `clk_mc`
 trunk and one regional clock gate per bank.
 
-![Placed block of run 014: eight SRAMs in two rows, logic in the spine between them](runs/placed.png)
+![Routed block of run 015: met2 to met4 wires over the spine between two rows of four SRAMs](runs/routed.png)
 
-The design is **not signed off**. The block is routed and `signoff` has run on it in both
-modes (run 014); every miss stands in `signoff/pending`. The routed and filled layout is in
-`runs/routed.png`.
+The design is **not signed off**. `make signoff` has rebuilt the block from a clean checkout
+and run `signoff` in both modes on it (run 015); every miss stands in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| `clk_mc` setup at ss | 13.333 ns | -1.65 ns routed, before the ECO; -18.0 ns after it, with the trunk left open by its reroute | runs/014_routed.rst |
-| Hold, shift mode | 0 | -1.02 ns at ss before the ECO, -0.49 ns after; functional hold passes | runs/014_routed.rst |
+| `clk_mc` setup at ss | 13.333 ns | -16.7 ns after the ECO, from 14 nets its reroute detoured; -1.63 ns without the ECO | runs/015_clock_slew_and_eco.rst |
+| Hold, func and shift modes | 0 | +0.045 ns (passes) | runs/015_clock_slew_and_eco.rst |
 | Column commands per cycle, all-row-hit reads | at least 0.9 | 0.937 | bench run `workload` |
 | Latency of a row-hit read | at most 7 cycles | 6 | bench run `latency` |
-| Placed cells | about 38,000 | 46,665 at WINDOW_DEPTH 12 | runs/014_routed.rst |
-| Utilization | 46% | 46.17% (core 3027.26 x 1501.44 um, die 3047.50 x 1523.20 um) | runs/014_routed.rst |
-| `clk_mc` insertion delay at ss | at most 3.8 ns | 3.30 ns at most, per regional gate (extracted, open trunk, so optimistic) | runs/014_routed.rst |
-| `clk_mc` skew | at most 0.6 ns | 0.17 to 0.38 ns per group, 0.54 ns over all (same caveat) | runs/014_routed.rst |
-| Clock pin slew at tt | 150 ps | 526 ps (misses) | runs/014_routed.rst |
-| Idle standard-cell power | at most 18% of full load | 23.6% (misses) | runs/014_routed.rst |
-| Static IR drop | 3% per rail | passes | runs/014_routed.rst |
-| Routing, DRC, LVS | clean | clean before the ECO; two trunk opens after it | runs/014_routed.rst |
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass | runs/014_routed.rst |
+| Placed cells | about 38,000 | 46,665 at WINDOW_DEPTH 12 | runs/015_clock_slew_and_eco.rst |
+| Utilization | 46% | 46.17% (core 3027.26 x 1501.44 um, die 3047.50 x 1523.20 um) | runs/015_clock_slew_and_eco.rst |
+| `clk_mc` insertion delay at ss | at most 3.8 ns | 4.12 ns (misses in six banks and the spine) | runs/015_clock_slew_and_eco.rst |
+| `clk_mc` skew | at most 0.6 ns | at most 0.40 ns per group, 0.626 ns over all (misses) | runs/015_clock_slew_and_eco.rst |
+| Clock pin slew at tt | 150 ps | 263 ps at 60 of 9,721 pins (misses) | runs/015_clock_slew_and_eco.rst |
+| Port skew | 0.5 ns | passes on every clock | runs/015_clock_slew_and_eco.rst |
+| Idle standard-cell power | at most 18% of full load | 24.7% (misses) | runs/015_clock_slew_and_eco.rst |
+| Antenna ratio | 400 | 86 nets over after the ECO, 66 without it (misses) | runs/015_clock_slew_and_eco.rst |
+| Static IR drop | 3% per rail | passes | runs/015_clock_slew_and_eco.rst |
+| Routing, DRC, LVS | clean | clean | runs/015_clock_slew_and_eco.rst |
+| Scan shift through every chain | no wrong bit | passes | runs/015_clock_slew_and_eco.rst |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: antenna, slack, clocks, electrical open | runs/015_clock_slew_and_eco.rst |
 
 SRAM figures rest on the macro's typical-only Liberty view, derated by 2.3 at ss
 and 0.6 at ff, and are estimates.
@@ -81,7 +83,8 @@ RTL freeze: the RTL in `rtl/` is frozen from run 009 on (see the plan, RTL freez
 later change needs a reason from a report, a review or a failing test. Coverage is held in
 CI.
 
-Open: the ECO with the trunk left in place (committed, not run), hold repair in shift mode,
-clock leaf sizes for the 150 ps slew limit, clk_fab port skew, antenna repair after the
-ECO, scan shift on chains 5 and 7, the idle power ratio, and five failing model cases
-(doc/verification.rst).
+Open: the ECO's reroute detours a few nets around the SRAM columns, and any later detailed
+route on the routed database stops on DRT-1231 at registers that abut a tap cell, which also
+blocks antenna repair after routing. The smaller clock leaves put `clk_mc` insertion over
+3.8 ns, the idle power ratio is 24.7%, 60 clock pins are over 150 ps, and five model cases
+fail (doc/verification.rst).
