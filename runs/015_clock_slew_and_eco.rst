@@ -99,7 +99,9 @@ routing, DRC, LVS, parasitics          pass                pass
 =====================================  ==================  ==================
 
 Every other check passed, bench, coverage, mutants, gate simulation, equivalence, crossings,
-power and IR drop among them.
+power and IR drop among them. Once signoff/pending listed run 015's misses, ``signoff run
+--record`` on the make's database gave SIGNOFF OPEN, with 25 checks passing and antenna,
+slack, clocks and electrical open, and recorded its figures in runs/signoff.csv.
 
 Own checks on the make's final netlist and database:
 

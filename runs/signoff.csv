@@ -5,16 +5,16 @@ sweetgum_sched,bench_idle_start_ns,3831.6
 sweetgum_sched,bench_latency_cycles,6
 sweetgum_sched,bench_workload_end_ns,47843.8
 sweetgum_sched,bench_workload_start_ns,7831.5
-sweetgum_sched,cell_area_um2,563094
+sweetgum_sched,cell_area_um2,592286
 sweetgum_sched,core_area_um2,4.54525e+06
 sweetgum_sched,die_area_um2,4.64369e+06
-sweetgum_sched,excepted_endpoints,4094
+sweetgum_sched,excepted_endpoints,4198
 sweetgum_sched,exceptions,19
-sweetgum_sched,hold_slack_ns,-0.487768
+sweetgum_sched,hold_slack_ns,0.045149
 sweetgum_sched,max_delays_ns,13.333
 sweetgum_sched,period_ns,13.333
-sweetgum_sched,power_mw,92.39
-sweetgum_sched,setup_slack_ns,-18.0163
+sweetgum_sched,power_mw,99.0042
+sweetgum_sched,setup_slack_ns,-16.7255
 sweetgum_sched,synth_cells,44602
-sweetgum_sched,timed_endpoints,48531
-sweetgum_sched,wire_length_um,3.80319e+06
+sweetgum_sched,timed_endpoints,48685
+sweetgum_sched,wire_length_um,3.87405e+06
