@@ -84,11 +84,15 @@ set_output_delay {*}$outside -max 20.0 $ring_outputs
 set_output_delay {*}$outside -min 0.0 $ring_outputs
 
 # Scan ports
-# The chain ends carry no data while scan_en is low, and they keep the 10 ns budget of shift mode.
+# The chain ends carry no scan data while scan_en is low: each shows an ordinary register of
+# whichever clock root its chain ends in, and nothing outside samples it in this mode. Like
+# scan_in below, they are taken as asynchronous outputs here and bounded by one clk_mc period.
+# Timed against clk_mc with shift mode's 10 ns budget, the chain that ends on a clk_fab FIFO
+# word fell under the clk_fab to clk_mc crossing bound instead, 3.3 ns for 2 mm to the west
+# edge (run 018). Shift mode times the same pins against scan_clk.
 set scan_outputs [get_ports scan_out*]
-set outside [at_mean_arrival clk_mc]
-set_output_delay {*}$outside -max 10.0 $scan_outputs
-set_output_delay {*}$outside -min 0.0 $scan_outputs
+set_max_delay 13.333 -ignore_clock_latency -to $scan_outputs
+set_false_path -hold -to $scan_outputs
 
 # scan_in only reaches SCD pins, which scan_en low deselects in this mode, and the tester holds
 # it still, so it is taken as an asynchronous input here and bounded by one clk_mc period.

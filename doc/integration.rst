@@ -177,9 +177,10 @@ the block's constraints on the final layout. Since a macro has no registers to
 count from, each delay there counts from the clock pin and includes the mean
 arrival at ss (for example 5.3 ns at the DFI becomes an output delay of
 1.673 ns), as each file's header states. At tt and ff the arrival is smaller,
-so the delays must move with the table above. ``scan_in`` in functional mode,
-the resets and the crossings are bounded by one clk_mc period without a hold
-check.
+so the delays must move with the table above. ``scan_in`` and ``scan_out`` in
+functional mode, the resets and the crossings are bounded by one clk_mc period
+without a hold check; ``scan_out`` then shows whichever register ends its chain
+and is not meant to be sampled.
 
 Scan
 ----

@@ -94,7 +94,7 @@ read_sdc $sdc
 
 # worst slack at each port
 # A port budget is a path between registers and a port on one clock. Ports that reach no cell,
-# and paths that only a set_max_delay bounds (resets, crossings, scan_in in func mode), are
+# and paths that only a set_max_delay bounds (resets, crossings, scan_in and scan_out in func mode), are
 # marked, because the Liberty can hold no delay bound that ignores the clock tree.
 proc port_kind {port direction} {
     set side [expr {$direction eq "input" ? "-from" : "-to"}]

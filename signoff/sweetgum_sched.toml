@@ -31,7 +31,8 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Scan ports, budgeted against scan_clk in shift; in func scan_in is an asynchronous input
+# Scan ports, budgeted against scan_clk in shift; in func both are asynchronous, bounded by
+# one clk_mc period (constraints/func.sdc)
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -39,6 +40,7 @@ input_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 10.0]
 
 # Clock-domain crossings

@@ -61,9 +61,9 @@ puts $channel "# The SRAM derates are those of ss. At ff the SRAM takes 1.1 late
 puts $channel "# 1.1 late and 0.9 early, because the SRAM has a typical Liberty view only."
 puts $channel "#"
 puts $channel [dict get {
-    func "# Resets assert asynchronously and leave through reset synchronizers, and scan_in reaches only
-# deselected scan inputs in this mode, so both are bounded by one clk_mc period without a hold
-# check. Between clocks run only Gray pointers, handshake levels and held words behind two-flop
+    func "# Resets assert asynchronously and leave through reset synchronizers, scan_in reaches only
+# deselected scan inputs in this mode and scan_out carries no scan data in it, so all three are
+# bounded by one clk_mc period without a hold check. Between clocks run only Gray pointers, handshake levels and held words behind two-flop
 # synchronizers, bounded the same way."
     shift "# No functional input is captured and no functional output is read while the chains shift,
 # so those ports are false paths in this mode."

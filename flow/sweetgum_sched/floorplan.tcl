@@ -125,7 +125,7 @@ proc place_row {names edge start pitch} {
 }
 
 # north: requestors 0 to 7 from west to east, the fabric clock and reset at the middle
-set pitch 2.76
+set pitch $north_pin_pitch
 set group_gap 13.8
 set north {}
 for {set requestor 0} {$requestor < 8} {incr requestor} {

@@ -33,6 +33,13 @@ set min_row_width 14.0
 # pins
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+# The requestor pins' nets run along the north strip to the nearest channel. At 2.76 um the
+# pins over one SRAM column sent about 87 nets each way through the strip's 35 um, whose five
+# rows of gcells hold about 18 tracks each, and global routing left 202 edges over capacity
+# there (run 018). At 5.52 um (twelve met2 tracks) the groups span the four columns and send
+# half as many; on run 018's netlist the first global route then left no edge over capacity,
+# and setup before repair read -1.27 ns where it had read -2.48 (run 019 record).
+set north_pin_pitch 5.52
 
 # power grid
 set strap_width 1.6
