@@ -146,6 +146,9 @@ for {set requestor 0} {$requestor < 8} {incr requestor} {
 }
 
 # south, west end: the clk_mc entry at the corner, then the DFI phases in order
+# These keep 2.76 um (six met2 tracks), so that the row ends west of the first SRAM column:
+# at the north edge's 5.52 um it ran on past the column's west edge (check_floorplan).
+set pitch 2.76
 set position [place_row [pin_names {clk_mc rst_mc_n}] south 20.01 $pitch]
 set dfi {}
 foreach phase {p0 p1 p2 p3} {
