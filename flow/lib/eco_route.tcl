@@ -85,7 +85,8 @@ proc wire_length {net} {
     if {$wire eq "NULL"} {
         return 0.0
     }
-    return [ord::dbu_to_microns [$wire getLength]]
+    # getLength returns a 64-bit count, which ord::dbu_to_microns refuses as an int (run 019)
+    return [expr {[$wire getLength] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
 # Nets of every added, resized or moved cell lose their wires, and the router lays them again
