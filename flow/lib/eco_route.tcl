@@ -80,13 +80,17 @@ proc eco_detailed_route {prefix} {
 }
 
 # Routed length of a net's wire in microns, 0 without one
+# dbWire's getLength hands Tcl a pointer to its 64-bit count, and stopped run 019's ECO, so the
+# length is read from the router's own report of the net.
 proc wire_length {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {[$net getWire] eq "NULL"} {
         return 0.0
     }
-    # getLength returns a 64-bit count, which ord::dbu_to_microns refuses as an int (run 019)
-    return [expr {[$wire getLength] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set output ""
+    tee -quiet -variable output [list report_wire_length -net [get_nets [$net getName]] -detailed_route]
+    require {[regexp {detailed route wire length: ([0-9.]+)um} $output -> length]} \
+        "no routed length for net [$net getName]: $output"
+    return $length
 }
 
 # Nets of every added, resized or moved cell lose their wires, and the router lays them again
