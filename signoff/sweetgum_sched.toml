@@ -44,14 +44,8 @@ modes = ["shift"]
 output_ns = [0.0, 10.0]
 
 # Clock-domain crossings
-# The chain ends come first, since a chain can end on a synchroniser's source register.
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "in functional mode scan_en is low and a chain's end is an ordinary register output that nothing reads; a chain may end on any clock root's register"
-
+# scan_out needs no entry: in functional mode it is bounded like scan_in, with no clock, so no
+# crossing reaches it (constraints/func.sdc).
 [[crossing]]
 scheme = "synchroniser"
 from = ["requestor[*].u_request_fifo.fab_ack", "requestor[*].u_request_fifo.fab_request", "requestor[*].u_request_fifo.mc_ack", "requestor[*].u_request_fifo.mc_request", "requestor[*].u_request_fifo.read_gray", "requestor[*].u_request_fifo.write_gray", "u_config_registers.apply_ack", "u_config_registers.apply_request", "u_config_registers.manual_pending", "u_config_registers.mc_reset", "u_dfi_command.init_complete"]
