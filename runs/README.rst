@@ -28,7 +28,9 @@ run    stage reached                clk_mc WNS (ns)  clk_mc TNS (ns)   hold (ns)
 015    make signoff, after the ECO  -16.7 (4)        -9,650            +0.045      0           0         46,665   46.17%
 016    views of run 015 only        (as 015)         (as 015)          (as 015)    not run     not run   46,665   46.17%
 017    global route, stopped        -0.80 (5)        -798              +0.10       517         not run   not read not read
-018    global route (rerunning)     -1.00 (6)        -1.85             +0.08       202         not run   not read 48%
+018    global route, stopped (7)    -1.00 (6)        -1.85             +0.08       202         not run   not read 48%
+019    ECO stopped (8)              +0.08            0                 +0.07       0           0         not read not read
+020    sign-off, after the ECO      +0.035           0                 -0.043 (9)  0           0         48,272   47.21%
 =====  ===========================  ===============  ================  ==========  ==========  ========  =======  ===========
 
 Cells are placed cells without taps or fill, counted at placement before the tree. From run
@@ -41,4 +43,9 @@ the SRAM columns. The figures of runs 014 and 015 are sign-off's, with its own e
 and hold is the worst of both modes from run 015 on. Runs 004 and 005 time both corners in
 one session; 004 rests on placement parasitics and 005 on global-route parasitics after
 repair. The scan_out[6] path sets the WNS of 005, and its TNS counts the 11 endpoints left. (5) Global-route estimate with the fitted wire model, when the repair was stopped. (6) The
-same estimate after repair and before antenna repair; utilization is the design area's.
+same estimate after repair and before antenna repair; utilization is the design area's. (7) The
+detailed route that followed was cut off with its machine and not run again. (8) Routed and
+extracted, before the ECO, which stopped on a fault of its own script; the DFI pins stood at the
+wrong pitch, so no later figure was taken. (9) Hold in shift mode at ff, 3 endpoints from
+scan_in[4]; functional hold passes at every corner. Run 022, the release run, has the layout of
+run 020 (runs/020_release_1_0.rst).
