@@ -14,6 +14,16 @@ proc read_libraries {} {
     read_liberty $::env(PLATFORM_DIR)/${sram_master}_TT_1p8V_25C.lib
 }
 
+# The fast corner alone, for hold: with both corners in one session the fast corner takes the
+# slow corner's delays, as the final report's equal slow and fast rows show (run 020), and the
+# ECO's shift-mode round found none of the three hold misses that sign-off found at ff there.
+proc read_fast_libraries {} {
+    global cell_lib sram_master
+    set ::env(SIGNOFF_ROLE) fast
+    read_liberty $cell_lib(fast)
+    read_liberty $::env(PLATFORM_DIR)/${sram_master}_TT_1p8V_25C.lib
+}
+
 # Slow and fast corners in one session, the SRAM's typical view in both
 proc read_corner_libraries {} {
     global cell_lib sram_master
@@ -56,16 +66,26 @@ proc read_constraints {{mode func}} {
     }
 }
 
-proc open_stage {name {corners slow} {mode func}} {
+# spef: parasitics to read before the constraints, {} or {corner file ...} (a single corner
+# takes the corner name {}). The port budgets count from a register near the clock's mean
+# arrival, which the constraints pick when they are read, so they must see the extracted tree.
+proc open_stage {name {corners slow} {mode func} {spef {}}} {
     global build
-    if {$corners eq "both"} {
-        read_corner_libraries
-    } else {
-        read_libraries
+    switch -- $corners {
+        both {read_corner_libraries}
+        fast {read_fast_libraries}
+        default {read_libraries}
     }
     read_db $build/$name.odb
     set_cell_rules
     set_wire_model
+    foreach {corner file} $spef {
+        if {$corner eq ""} {
+            read_spef $file
+        } else {
+            read_spef -corner $corner $file
+        }
+    }
     read_constraints $mode
 }
 

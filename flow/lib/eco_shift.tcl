@@ -1,13 +1,13 @@
 # Second ECO round, in shift mode
-# Hold in shift mode from the ECO's extracted parasitics at both corners, repaired and routed
-# like the functional round. The shift constraints stand alone in this session.
+# Hold in shift mode from the ECO's extracted parasitics at ff, repaired and routed like the
+# functional round. The shift constraints and the fast corner stand alone in this session,
+# since with both corners loaded the fast corner took the slow delays and the round missed
+# the three hold misses of run 020 at ff. Shift-mode setup has the 40 ns scan_clk period.
 
 source flow/lib/common.tcl
 source flow/lib/eco_route.tcl
 set ::clock_tree_built 1
-open_stage eco both shift
-read_spef -corner slow $build/eco_ss_100C_1v60.spef
-read_spef -corner fast $build/eco_ff_n40C_1v95.spef
+open_stage eco fast shift [list {} $build/eco_ff_n40C_1v95.spef]
 
 # Detours
 # The first round's reroute sent a few nets around the SRAM columns, up to 0.75 pF where
