@@ -9,9 +9,11 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the routed block to
-``build/views/``. The figures in this note are of run 015's final database,
-whose views were built and checked in run 016. That database is not signed
-off: clk_mc setup at ss is -16.7 ns, on paths inside the block.
+``build/views/``. The figures in this note are of the final database of run
+020, whose layout run 022, the release run, rebuilt from a clean checkout
+(``runs/020_release_1_0.rst``). That database is not signed off: hold in
+shift mode misses at three endpoints at ff, and antennas, clock slew, clock
+insertion, idle power and the Liberty's input arcs stay open (``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
@@ -46,10 +48,12 @@ off: clk_mc setup at ss is -16.7 ns, on paths inside the block.
 
 The Liberty arcs carry no derate. The top's late derate must be applied to
 the block's instance, and with it the clock-to-output arcs agree with flat
-timing of the block within 0.16 ns at ss (run 016). The input arcs do not
-yet carry the derate's split between data and clock, and are optimistic by
-up to 0.38 ns for setup and 0.48 ns for hold, so the top should keep that
-margin at the block's inputs. ``make check-views`` repeats this comparison.
+timing of the block within 0.04 ns at ss, except ``req3_ready``, whose setup
+is 0.21 ns optimistic (run 020). The input arcs do not carry the derate's
+split between data and clock, and are optimistic by up to 0.40 ns for setup
+and 0.51 ns for hold, so the top should keep 0.45 ns of setup and 0.55 ns of
+hold margin at the block's inputs and 0.25 ns at ``req3_ready``.
+``make check-views`` repeats this comparison, and fails on these arcs.
 
 Placement at the top
 --------------------
@@ -68,7 +72,7 @@ to north), and ``sweetgum_sched.pins.txt`` has every pin's position.
      - Pins in order
      - Neighbour
    * - north
-     - 1004 to 2044
+     - 419 to 2389
      - for N = 0 to 3: ``reqN_valid``, ``reqN_ready``, ``reqN_data[0:39]``; then ``clk_fab``, ``rst_fab_n``; then the same for N = 4 to 7
      - fabric
    * - south
@@ -89,9 +93,9 @@ Request bits [33:29] and [1:0] are not used by the block and reach no cell.
 Signals use met1 to met4 inside the block. Its supplies are 55 ``VDD`` and 55
 ``VSS`` straps on met5, 1.6 um wide, running east-west over the whole core at a
 27.2 um pitch for each net, and they are the block's supply pins. The chip's grid must join
-them on met5. Sign-off's static IR drop of run 015, at tt with 6 mW taken for
-each SRAM and ideal supplies at the straps, is 0.665 mV on VDD (0.037%) and
-0.451 mV on VSS (0.025%), both at the SRAM of bank 7. The block's budget is
+them on met5. Sign-off's static IR drop of run 020, at tt with 6 mW taken for
+each SRAM and ideal supplies at the straps, is 0.665 mV on VDD (0.037%), at the
+SRAM of bank 7, and 0.492 mV on VSS (0.027%), in the spine. The block's budget is
 3% per rail, and the chip's own drop adds to the block's.
 
 Clocks and resets
@@ -103,42 +107,47 @@ at the southwest corner. ``clk_fab`` (62.5 MHz, north edge) and ``clk_ring``
 crossing inside the block is synchronized.
 
 The PHY's capture clock must match the mean arrival of clk_mc at the block's
-registers, because the DFI budgets count from it. Sign-off measured it on run
-015 from the clk_mc pin with the SDC's buf_4 driving it:
+registers, because the DFI budgets count from it. Sign-off measured the mean
+arrival at the port registers of each clock on run 020, from the clock pin
+with the SDC's buf_4 driving it:
 
 ========  ========  ========  ========
 clock     ss        tt        ff
 ========  ========  ========  ========
-clk_mc    3.631 ns  1.988 ns  1.305 ns
-clk_fab   4.061 ns  2.143 ns  1.343 ns
-clk_ring  3.903 ns  2.056 ns  1.309 ns
-scan_clk  4.113 ns  2.239 ns  1.461 ns
+clk_mc    3.389 ns  1.881 ns  1.226 ns
+clk_fab   4.429 ns  2.301 ns  1.444 ns
+clk_ring  3.378 ns  1.850 ns  1.189 ns
+scan_clk  5.836 ns  3.261 ns  2.126 ns
 ========  ========  ========  ========
 
-The clk_mc registers on the DFI and data path ports lie within 0.13 ns of that
-mean at ss. The clock tree report of run 015 (``make check-clock-tree``) gives
+The PHY's clock must match 3.389 ns at ss (1.881 ns at tt, 1.226 ns at ff).
+The clk_mc registers on the DFI and data path ports lie within 0.16 ns of that
+mean at ss. The clock tree report of run 020 (``make check-clock-tree``) gives
 clk_mc at ss for each regional gate: one gate per bank, and for the spine the
-synthesis gates that its tap drives, 243 in all. Enable slack is at each gate's
-GATE pin against its own CLK arrival. All figures are in ns.
+synthesis gates that its tap drives, 346 in all with their copies. Enable
+slack is at each gate's GATE pin against its own CLK arrival, at ss and at ff
+each from a session of that corner alone. All figures are in ns.
 
 =======  =====  =====  ========  =====  =====  =====  ========  =======  ========  =======
 group    gates  sinks  gate CLK  min    max    skew   ss setup  ss hold  ff setup  ff hold
 =======  =====  =====  ========  =====  =====  =====  ========  =======  ========  =======
-bank0    1      638    2.125     3.493  3.795  0.303  5.676     2.233    10.464    0.719  
-bank1    1      638    2.191     3.611  3.931  0.320  5.795     2.249    10.506    0.732  
-bank2    1      638    2.350     3.797  4.023  0.226  6.005     2.213    10.600    0.718  
-bank3    1      638    2.284     3.726  4.119  0.393  6.767     2.260    10.844    0.737  
-bank4    1      639    2.124     3.577  3.774  0.197  5.614     2.195    10.443    0.715  
-bank5    1      638    2.191     3.619  3.861  0.242  5.763     2.270    10.497    0.727  
-bank6    1      638    2.347     3.828  4.036  0.208  6.850     2.424    10.872    0.788  
-bank7    1      638    2.284     3.679  4.037  0.358  6.866     2.200    10.875    0.713  
-spine    243    1993   3.628     3.680  4.075  0.395  -16.719   1.493    3.641     0.402  
+bank0    1      638    1.829     3.255  3.479  0.224  6.931     2.292    10.882    0.739
+bank1    1      638    1.984     3.449  3.723  0.274  7.148     2.265    10.955    0.734
+bank2    1      638    2.021     3.425  3.687  0.262  6.983     2.333    10.900    0.740
+bank3    1      638    2.017     3.404  3.803  0.399  7.072     2.297    10.926    0.742
+bank4    1      639    1.827     3.191  3.408  0.217  7.392     2.129    11.037    0.685
+bank5    1      638    1.982     3.458  3.723  0.265  7.008     2.351    10.912    0.757
+bank6    1      638    2.020     3.446  3.715  0.270  7.047     2.305    10.921    0.734
+bank7    1      638    2.016     3.444  3.737  0.293  7.060     2.319    10.924    0.743
+spine    346    1993   3.577     3.401  4.026  0.624  0.146     1.205    8.848     0.325
 =======  =====  =====  ========  =====  =====  =====  ========  =======  ========  =======
 
-Six banks and the spine miss the 3.8 ns insertion target, by up to 0.32 ns,
-and the skew over all sinks is 0.63 ns against 0.6. The spine's enables miss at
-ss because of the nets that run 015's ECO reroute sent around the SRAM columns
-(``runs/015_clock_slew_and_eco.rst``).
+Every enable meets setup and hold at both corners. Bank 3 misses the 3.8 ns
+insertion target by 3 ps and the spine by 0.23 ns, and the skew over all
+7,098 sinks is 0.835 ns against 0.6. The spine's late sinks are the registers
+behind its synthesis gates (``runs/020_release_1_0.rst``). In shift mode,
+scan_clk reaches ``u_config_registers.staged_manual_mrw[9]``, the end of
+chain 7, 1.62 ns ahead of its mean at ss.
 
 The three resets are asynchronous and active low, and each asserts at once
 and is released inside the block on the second edge of its own clock. Each
@@ -189,7 +198,7 @@ In shift mode ``scan_mode`` and ``scan_en`` are 1, every clock root selects
 ``scan_clk`` (25 MHz), the reset synchronizers are bypassed, every clock gate
 is open and every reset must be held inactive. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, all on the west edge. In functional use
-``scan_mode`` and ``scan_en`` are held low. The eight chains of run 015 take
+``scan_mode`` and ``scan_en`` are held low. The eight chains of run 020 take
 the clk_fab flops, then clk_mc, then clk_ring, and meet across roots through
 two lockup latches:
 
@@ -206,15 +215,17 @@ chain  flops  clock roots
 7      1215   mc, ring
 =====  =====  =============
 
-``scan_chains.txt`` names each chain's first and last flop. Run 015's scan
-shift simulation on the delivered netlist passed every chain.
+``scan_chains.txt`` names each chain's first and last flop. Run 020's scan
+shift simulation on the delivered netlist passed every chain. Shift-mode hold
+from ``scan_in[4]`` and ``scan_in[6]`` misses by up to 0.043 ns at ff on this
+database, so until it is repaired the tester must hold ``scan_in`` 0.05 ns
+past the 0 ns hold budget under Port budgets.
 
 Performance
 -----------
 
-The testbench gives these figures on the present RTL. Sign-off's gate
-simulation of run 015's final netlist passed the bench of that time, which
-had no critical-head trials.
+The testbench gives these figures on the present RTL, and sign-off's gate
+simulation of run 020's final netlist passed every bench run.
 
 .. list-table::
    :header-rows: 1

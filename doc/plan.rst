@@ -299,13 +299,21 @@ core at 3027.26 by 1501.44 um (46.17%), inside a die of 3047.52 by 1523.76 um
 with margins of 10.12 um east and west and 10.88 um north and south, long side
 east-west.
 
+The RTL changes after freeze (three fixes from failing tests and the spine
+registers' load enables) and the repairs of the present flow raise the count:
+run 020 placed 48,272 cells (570,920 um2) and 49,335 um2 of taps, 47.21% of the
+same core, and the die stays inside the specification's 4,560,000 to
+4,700,000 um2. Routing adds the antenna diodes, 50,385 cells in run 020's final
+report.
+
 WINDOW_DEPTH moves the size most. One step of depth costs about 300 cells per
 bank, so 2,400 in all. At 16 the block placed 53,954 cells (run 001), at 12 it
 places 44,284 (run 003), so 12, the smallest depth allowed, is the one nearest
 the first estimate of 38,000. That estimate left out the eligibility copies, the
 age matrices and the scan flops. The planned size is therefore the measured one,
-about 46,700 placed cells at WINDOW_DEPTH 12 (46,665 in runs 014 and 015), and
-the design is neither padded nor cut to move it.
+about 46,700 placed cells at WINDOW_DEPTH 12 (46,665 in runs 014 and 015; 48,272
+in run 020 after the changes above), and the design is neither padded nor cut to
+move it.
 
 Loop paths
 ~~~~~~~~~~
@@ -316,8 +324,11 @@ setup about 1 ns, which leaves about 11.2 ns of logic and wire. The pick path
 starts at the eligibility copies, which sit beside their bank, and the select
 path at the eight candidate registers, which lie up to 1.3 mm from the
 selector. At placement both met this budget within 0.11 ns (run 003). With the
-wires of global routing they missed it by 0.55 ns after repair (run 005), which
-is the block's open timing item.
+wires of global routing they missed it by 0.55 ns after repair (run 005). With the
+wire model fitted to sign-off's extraction (run 017) and the requestor pins spread
+over the four columns (run 019), the routed block of run 020 meets it at +0.035 ns
+on sign-off's extraction, on a path from the selector's issue register to bank 5's
+picker.
 
 clk_mc insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -335,8 +346,11 @@ and its two-level leaf tree about 1 ns. The spine's synthesis gates are copied o
 cluster of at most 10 registers and drive them without a leaf, and every spine leaf and gate
 that comes in early is padded with delay cells up to the banks' mean. After the tree of run
 018 the clk_mc sinks lie between 3.36 and 3.92 ns at ss by the placement estimate with the
-fitted wire model, against 3.8 ns of insertion and 0.6 ns of skew. The routed figures are in
-the clock tree report of the signed-off run.
+fitted wire model, against 3.8 ns of insertion and 0.6 ns of skew. Routed and extracted
+(run 020), the banks lie between 3.19 and 3.80 ns and the spine between 3.40 and 4.03 ns:
+the spine's gates arrive at the level of its ungated registers and each adds about
+0.45 ns, so the gated registers come late, and this is the block's open clock item
+(``doc/integration.rst`` has the table per gate).
 
 Clock pins must see at most 150 ps of slew at tt, which a clkbuf_16 meets with about 16
 sinks and a clock gate with about 10. Run 014's leaves of up to 34 sinks, and k-means
@@ -362,6 +376,23 @@ and with the derate it left too little of the cycle for the row compares of the
 window write, so refill data is registered first. Every figure on an SRAM path
 rests on this scaled view and is an estimate.
 
+Pins
+~~~~
+
+The requestor pins stand at 5.52 um, twelve met2 tracks, in eight groups that span
+the four SRAM columns (419 to 2389 um), so that each group's nets come down the
+channel nearest it. At 2.76 um over one column, about 87 nets ran each way along
+the 35 um north strip and global routing left 202 edges over capacity there (run
+018). The DFI and clk_mc pins keep 2.76 um at the southwest corner (20 to 285 um),
+west of the first column, and the ring, scan and data path pins 2.72 um on the
+west and east edges.
+
+.. image:: ../runs/routed.png
+
+The routed block of run 020: the two rows of four SRAMs, the spine between them,
+the requestor groups over the columns on the north edge and the DFI corner at the
+southwest.
+
 Reset lengths
 ~~~~~~~~~~~~~
 
@@ -375,7 +406,10 @@ DFI outputs and the FIFO pointers) are cleared while the clock runs.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands in ``rtl/``, unchanged since the write-hold fix
-that run 006 first placed. Runs 009 and later build on it, and from here on an
-RTL change needs a reason from a report, a review or a failing test. The bench's
+The RTL was frozen at the write-hold fix that run 006 first placed, and from
+there an RTL change needs a reason from a report, a review or a failing test.
+Four changes have had one: PREab ahead of an MRW RESET with a bank open, one
+startup PREab rather than two, RANK 0 heads admitted ahead of critical heads
+(each from a failing test) and load enables on the spine registers (from run
+014's idle power breakdown). Runs 018 and later build on them. The bench's
 coverage (90% of lines and branches) is held in CI from the freeze on.

@@ -171,3 +171,26 @@ the ECO, 66 before it): ``net5204`` at ``_67521__copy_5/GATE`` (870 against 400)
 first two are enables of copied spine clock gates, which the router's diodes did not bring
 under the ratio ("Unable to repair antennas on net with diodes"); a layer hop or a buffer near
 the gates on the routed database is the repair still to try.
+
+Shift-mode hold at ff
+---------------------
+
+The ECO's shift-mode round had found no hold miss on this database, where sign-off found three
+at ff. The round's session had two faults. It loaded both corners, and with both in one
+session the fast corner takes the slow corner's delays (the final report's fast rows equal its
+slow ones). And it read the constraints before the parasitics: the port budgets count from
+a register that the constraints pick near the clock's mean arrival when they are read, and
+before the SPEF that pick was not sign-off's. Sign-off's path counts ``scan_in[4]`` from the
+clock of ``bank[4].u_bank_queue.u_window.header_q[161]`` at 2.041 ns at ff; the data reaches
+bank 0's ``header_q[258]`` through two buffers 0.236 ns later, that register's clock arrives
+at 2.330 ns, and with the 0.05 ns uncertainty and the flop's hold time the path misses by
+0.043 ns.
+
+On a copy of run 020's ECO database (4 threads), the round with the fast corner alone but the
+constraints read first still read hold at +0.04 ns, so the order is what hid the misses. Commit
+ec3e6c0 runs the round on the fast corner alone, with its SPEF read before the constraints.
+The round then read hold at -0.042 ns, TNS -0.081 ns, as sign-off did, put in five hold buffers (ten cells changed, 18
+nets laid again, 0 violations after detailed routing), and ``signoff run --only slack`` on the
+result passed every item (setup +0.035 ns, hold +0.056 ns), failing only on the pending row
+that no longer had a miss to cover. Run 023 is ``make signoff`` from a clean checkout of that
+commit.

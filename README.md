@@ -10,33 +10,41 @@ for every column command. A register ring carries the configuration. The block i
 one flat level in sky130hd at 75 MHz (ss, 1.60 V, 100 C), with a planned `clk_mc`
 trunk and one regional clock gate per bank.
 
-![Routed block of run 015: met2 to met4 wires over the spine between two rows of four SRAMs](runs/routed.png)
+![Routed block of run 020: two rows of four SRAMs, the spine between them, the requestor pins over the columns on the north edge](runs/routed.png)
 
-The design is **not signed off**. The figures below come from run 015, a `make signoff`
-from a clean checkout of commit d323296 with `signoff` in both modes on its layout, except
-where a bench run is named. Every miss stands in `signoff/pending`. The flow, constraints and
-RTL have changed since (Status below), and no layout of them has reached sign-off yet.
+The design is **not signed off**. The figures below are of run 020, whose layout run 022
+rebuilt by `make signoff` from a clean checkout (Release 1.0 below). Sign-off leaves
+antenna, slack, clocks and electrical open, and three of the project's own checks
+miss; every miss stands in `signoff/pending` with its best figure and cause. The figures
+below are sign-off's on run 020's database unless a bench run or an own check is named
+(runs/020_release_1_0.rst).
 
 ## Targets and results
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| `clk_mc` setup at ss | 13.333 ns | -16.7 ns after the ECO, from 14 nets its reroute detoured; -1.63 ns without the ECO | runs/015_clock_slew_and_eco.rst |
-| Hold, func and shift modes | 0 | +0.045 ns (passes) | runs/015_clock_slew_and_eco.rst |
+| `clk_mc` setup at ss | 13.333 ns | +0.035 ns (passes) | run 020, sign-off |
+| Hold, func mode | 0 | passes at ss, tt and ff | run 020, sign-off |
+| Hold, shift mode | 0 | -0.043 ns at ff, 3 of 10,492 endpoints from `scan_in[4]` and `scan_in[6]` (misses) | run 020, sign-off |
 | Column commands per cycle, all-row-hit reads | at least 0.9 | 0.937 | bench run `workload` |
-| Latency of a row-hit read | at most 7 cycles | 6; 13 behind seven critical heads (misses) | bench run `latency` |
-| Placed cells | about 46,700 (measured at WINDOW_DEPTH 12, the smallest allowed) | 46,665 | runs/015_clock_slew_and_eco.rst |
-| Utilization | 46% | 46.17% (core 3027.26 x 1501.44 um, die 3047.52 x 1523.76 um) | runs/015_clock_slew_and_eco.rst |
-| `clk_mc` insertion delay at ss | at most 3.8 ns | 4.12 ns (misses in six banks and the spine) | runs/015_clock_slew_and_eco.rst |
-| `clk_mc` skew | at most 0.6 ns | at most 0.40 ns per group, 0.626 ns over all (misses) | runs/015_clock_slew_and_eco.rst |
-| Clock pin slew at tt | 150 ps | 263 ps at 60 of 9,721 pins (misses) | runs/015_clock_slew_and_eco.rst |
-| Port skew | 0.5 ns | passes on every clock | runs/015_clock_slew_and_eco.rst |
-| Idle standard-cell power | at most 18% of full load | 24.7% (misses) | runs/015_clock_slew_and_eco.rst |
-| Antenna ratio | 400 | 86 nets over after the ECO, 66 without it (misses) | runs/015_clock_slew_and_eco.rst |
-| Static IR drop | 3% per rail | passes | runs/015_clock_slew_and_eco.rst |
-| Routing, DRC, LVS | clean | clean | runs/015_clock_slew_and_eco.rst |
-| Scan shift through every chain | no wrong bit | passes | runs/015_clock_slew_and_eco.rst |
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; antenna, slack, clocks and electrical open | runs/015_clock_slew_and_eco.rst |
+| Latency of a row-hit read | at most 7 cycles | 6, also behind seven critical heads | bench runs `latency` |
+| Placed cells | about 46,700 planned (measured at WINDOW_DEPTH 12, the smallest allowed) | 48,272 after the RTL changes since freeze | run 020, placement report |
+| Die area | 4,560,000 to 4,700,000 um2 | 4,643,700 um2 (3047.52 x 1523.76 um) | run 020, sign-off |
+| Utilization | 46% | 47.21% of the 3027.26 x 1501.44 um core | run 020, placement report |
+| `clk_mc` insertion delay at ss | at most 3.8 ns | 4.026 ns in the spine, 3.803 ns in bank 3, the other banks within (misses) | run 020, `make check-clock-tree` |
+| `clk_mc` skew | at most 0.6 ns | at most 0.40 ns in each bank, 0.624 ns in the spine, 0.835 ns over all (misses) | run 020, `make check-clock-tree` |
+| Regional gate enables | positive slack at ss and ff | every gate passes | run 020, `make check-clock-tree` |
+| Clock pin slew at tt | 150 ps | 405 ps at 212 of 9,721 pins (misses) | run 020, sign-off |
+| Port skew | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | passes on clk_mc, clk_fab and clk_ring; scan_clk 1.618 ns at ss (misses) | run 020, sign-off |
+| Idle standard-cell power | at most 18% of full load | 22.3%, 8.903 over 39.972 mW (misses) | run 020, `make idle-power` |
+| Antenna ratio | 400 | 3 nets over, up to 870 (misses) | run 020, sign-off |
+| Slew and capacitance | 1.5 ns, the kit's limits | 208 pins up to 1.834 ns; 3 SRAM outputs up to 87 fF (misses) | run 020, sign-off |
+| Static IR drop | 3% per rail | 0.037% (passes) | run 020, sign-off |
+| Routing, DRC, LVS | clean | clean | run 020, sign-off |
+| Scan shift through every chain | no wrong bit | passes | run 020, `make own-checks` |
+| Four-state reset | no unknown control output | passes | run 020, `make own-checks` |
+| Hand-off Liberty against flat timing | within 0.05 ns | inputs up to 0.40 ns (setup) and 0.51 ns (hold) optimistic (misses) | run 020, `make check-views` |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; crossings (a stale configuration entry, since removed) and record (run without `--record`) fail; antenna, slack, clocks and electrical open | run 020, sign-off |
 
 SRAM figures rest on the macro's typical-only Liberty view, derated by 2.3 at ss
 and 0.6 at ff, and are estimates.
@@ -81,31 +89,59 @@ models need `rumur` (Debian package).
 `build/` is a scratch folder and may be a link to a larger disk. Every result is
 rebuilt from committed files.
 
+## Release 1.0
+
+Release 1.0 has not been cut yet. Its candidates are run 022, `make signoff` from a clean
+checkout of commit 1d8ffd0 at 8 threads, and run 023, the same at commit ec3e6c0, which also
+repairs the shift-mode hold misses below; both were running when this was written, and the
+release is the one that finishes, with `signoff run signoff/sweetgum_sched.toml --release`
+on its database.
+
+Run 022's layout is run 020's: its database after global routing has the same MD5 sum, and
+no stage input differs between the two commits. Open items, each with its best figure
+and cause (`signoff/pending`, `runs/020_release_1_0.rst`):
+
+* Hold in shift mode: -0.043 ns at ff at three endpoints from `scan_in`. The ECO's shift
+  round read the constraints before the parasitics, so their reference register, picked near
+  the clock's mean arrival, was not sign-off's, and it saw no miss.
+* Antennas: 3 nets on met3, two of them the enables of copied spine clock gates, where the
+  router's diodes did not bring the ratio under 400.
+* Clock pin slew at tt: 405 ps at 212 pins; scan_clk port skew in shift mode 1.618 ns at the
+  end of chain 7.
+* Slew at ss: 208 pins up to 1.834 ns, on nets that the last antenna diodes loaded; three SRAM
+  outputs over the typical view's 27.56 fF.
+* Clock tree: the spine's gated registers reach 4.026 ns and bank 3 3.803 ns against 3.8 ns;
+  skew 0.835 ns over all sinks against 0.6 ns. The spine's gates are balanced as sinks and each
+  adds about 0.45 ns.
+* Idle power: 22.3% against 18%, most of it the always-running tree that drives the 346 copies
+  of the spine's synthesis gates.
+* Hand-off Liberty: input arcs up to 0.40 ns (setup) and 0.51 ns (hold) optimistic, since the
+  timer writes the model without the derates; the integration notes give the margin to keep.
+
 ## Status
 
-The last signed-off database is still run 015's (table above). Since then:
+Closed since run 015, the last layout before these, each at its cause:
 
-* Timing estimates were fitted to sign-off's extraction (run 017). The platform's wire model had
-  put global-route slack 0.8 ns above the extracted figure at the median endpoint, and
-  placement 1.6 ns above it. Repair margins now come from the remaining gap.
-* The shift-mode hold repair had put over 1,000 delay cells on functional crossings that
-  scan flops never load in shift mode. The shift SDC now excludes the scan flops' D and DE
-  from hold, and `make check-scan-data` proves from the cells' next state that they load
-  SCD while scan_en is 1 (run 018).
-* The SRAM columns sit 120 um west and the trunk reaches the spine in one clkbuf_16 stage.
-  sdfrtp flops keep a site free beside tap cells, for the pin-access stops (DRT-1231) of
-  runs 014 and 015. Antenna diodes go in at a 10% margin at global route and again after
-  detailed routing, and the ECO reroutes only the nets of the cells it changed and stops on
-  a net that it lengthens.
-* Three RTL faults found by new tests were fixed after freeze: PREab ahead of an MRW RESET
-  with a bank open, one startup PREab rather than two, and RANK 0 heads admitted ahead of
-  critical heads. Spine registers gained load enables for idle power. Every bench run
-  passes, and 11 of 13 model cases pass with two not judged (doc/verification.rst).
-* `make views` writes a self-contained SDC per mode and Liberty per corner, and
-  `make check-views` compares the macro view with flat timing. On run 015's database the
-  outputs agree within 0.16 ns and the inputs are optimistic by up to 0.38 ns for setup and
-  0.48 ns for hold, which fails the check (run 016).
+* Setup: the wire model was fitted to sign-off's extraction (run 017) and the requestor pins
+  spread over the four SRAM columns, which took global routing from 202 edges over capacity
+  to none (run 019). The routed block met setup before the ECO (+0.04 ns), and the ECO changed
+  12 cells and laid 27 nets again (run 020; run 015: 1,425 cells and -16.7 ns).
+* Pin access: sdfrtp flops keep a site free beside tap cells, and no detailed route since has
+  stopped on DRT-1231 (runs 019 and 020).
+* Antennas: diodes at a 10% margin at global route and in rounds after detailed routing took
+  the count from 86 nets to 3 (run 020).
+* Shift-mode hold: the shift SDC takes the scan flops' D and DE out of the hold check, which
+  `make check-scan-data` proves safe from the cells' next state (run 018).
+* Function: three RTL faults found by new tests were fixed after freeze (PREab ahead of an MRW
+  RESET with a bank open, one startup PREab rather than two, RANK 0 heads admitted ahead of
+  critical heads), and the spine registers gained load enables for idle power. Every bench run
+  and sign-off's gate simulation pass, and 11 of 13 model cases pass with two not judged
+  (doc/verification.rst).
+* Views: `make views` writes a self-contained SDC per mode and Liberty per corner, and
+  `make check-views` compares the macro view with flat timing.
 
-Run 018, the first layout with all of this, had not reached sign-off when these figures
-were written. Its record, runs/018_shift_hold_exception.rst, gives how far it got. Release 1.0 has not
-been cut, since sign-off is still open.
+Commit ec3e6c0 makes the ECO's shift-mode round read its parasitics before the constraints
+and time the fast corner alone. On run 020's ECO database it then found sign-off's three
+hold misses (-0.042 ns, TNS -0.081 ns) and repaired them with five buffers and ten changed
+cells, whose 18 nets routed clean, and sign-off's slack check passed on the result
+(runs/020_release_1_0.rst). Run 023 is the first whole run with it.
