@@ -194,3 +194,17 @@ nets laid again, 0 violations after detailed routing), and ``signoff run --only 
 result passed every item (setup +0.035 ns, hold +0.056 ns), failing only on the pending row
 that no longer had a miss to cover. Run 023 is ``make signoff`` from a clean checkout of that
 commit.
+
+Release run 022
+---------------
+
+``make signoff`` from a clean checkout of commit 1d8ffd0 at 8 threads ran uninterrupted from
+06:34 to 09:19 UTC, the views written at 08:28. Its final DEF has the same MD5 sum as run 020's,
+its final report the same figures, and sign-off with ``--record``::
+
+    SIGNOFF OPEN sweetgum_sched (not signed off): 25 passed; open: antenna, slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+with the open items' figures as run 020's above and crossings passing. The own checks gave
+the same figures as on run 020 (clock tree 4 misses, views 3 misses, idle 22.3%; scan shift,
+four-state reset and every damaged case as they must be), so the target exits 1.

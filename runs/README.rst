@@ -31,6 +31,7 @@ run    stage reached                clk_mc WNS (ns)  clk_mc TNS (ns)   hold (ns)
 018    global route, stopped (7)    -1.00 (6)        -1.85             +0.08       202         not run   not read 48%
 019    ECO stopped (8)              +0.08            0                 +0.07       0           0         not read not read
 020    sign-off, after the ECO      +0.035           0                 -0.043 (9)  0           0         48,272   47.21%
+022    make signoff, release 1.0    +0.035           0                 -0.043 (9)  0           0         48,272   47.21%
 =====  ===========================  ===============  ================  ==========  ==========  ========  =======  ===========
 
 Cells are placed cells without taps or fill, counted at placement before the tree. From run
@@ -48,4 +49,4 @@ detailed route that followed was cut off with its machine and not run again. (8)
 extracted, before the ECO, which stopped on a fault of its own script; the DFI pins stood at the
 wrong pitch, so no later figure was taken. (9) Hold in shift mode at ff, 3 endpoints from
 scan_in[4]; functional hold passes at every corner. Run 022, the release run, has the layout of
-run 020 (runs/020_release_1_0.rst).
+run 020 and the same sign-off figures (runs/020_release_1_0.rst).

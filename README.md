@@ -12,8 +12,8 @@ trunk and one regional clock gate per bank.
 
 ![Routed block of run 020: two rows of four SRAMs, the spine between them, the requestor pins over the columns on the north edge](runs/routed.png)
 
-The design is **not signed off**. The figures below are of run 020, whose layout run 022
-rebuilt by `make signoff` from a clean checkout (Release 1.0 below). Sign-off leaves
+The design is **not signed off**. The figures below are of run 020, whose layout run 022,
+the release run, rebuilt by `make signoff` from a clean checkout (Release 1.0 below). Sign-off leaves
 antenna, slack, clocks and electrical open, and three of the project's own checks
 miss; every miss stands in `signoff/pending` with its best figure and cause. The figures
 below are sign-off's on run 020's database unless a bench run or an own check is named
@@ -44,7 +44,7 @@ below are sign-off's on run 020's database unless a bench run or an own check is
 | Scan shift through every chain | no wrong bit | passes | run 020, `make own-checks` |
 | Four-state reset | no unknown control output | passes | run 020, `make own-checks` |
 | Hand-off Liberty against flat timing | within 0.05 ns | inputs up to 0.40 ns (setup) and 0.51 ns (hold) optimistic (misses) | run 020, `make check-views` |
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; crossings (a stale configuration entry, since removed) and record (run without `--record`) fail; antenna, slack, clocks and electrical open | run 020, sign-off |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; antenna, slack, clocks and electrical open | run 022, `make signoff` |
 
 SRAM figures rest on the macro's typical-only Liberty view, derated by 2.3 at ss
 and 0.6 at ff, and are estimates.
@@ -91,11 +91,17 @@ rebuilt from committed files.
 
 ## Release 1.0
 
-Release 1.0 has not been cut yet. Its candidates are run 022, `make signoff` from a clean
-checkout of commit 1d8ffd0 at 8 threads, and run 023, the same at commit ec3e6c0, which also
-repairs the shift-mode hold misses below; both were running when this was written, and the
-release is the one that finishes, with `signoff run signoff/sweetgum_sched.toml --release`
-on its database.
+Release 1.0 is commit 1d8ffd0, the last commit before it that changes what `make signoff`
+builds or judges; later commits add records and documents, and commit ec3e6c0 the
+shift-mode hold fix (Status).
+
+* `make signoff` from a clean checkout of 1d8ffd0 at 8 threads, uninterrupted (run 022,
+  1 h 55 min to the views, then sign-off and the own checks side by side):
+  `SIGNOFF OPEN sweetgum_sched (not signed off): 25 passed; open: antenna, slack, clocks,
+  electrical`. Of the project's own checks, scan shift through every chain, the four-state
+  reset check and every damaged case pass; `check-clock-tree`, `check-views` and
+  `idle-power` miss, so the target exits 1. Its figures are in `runs/signoff.csv`.
+* `signoff run signoff/sweetgum_sched.toml --release` on its database, started when the views were written: still running when this was written; under `--release` every open item fails, and its antenna check had already failed.
 
 Run 022's layout is run 020's: its database after global routing has the same MD5 sum, and
 no stage input differs between the two commits. Open items, each with its best figure
