@@ -208,3 +208,12 @@ its final report the same figures, and sign-off with ``--record``::
 with the open items' figures as run 020's above and crossings passing. The own checks gave
 the same figures as on run 020 (clock tree 4 misses, views 3 misses, idle 22.3%; scan shift,
 four-state reset and every damaged case as they must be), so the target exits 1.
+
+``signoff run signoff/sweetgum_sched.toml --release`` on run 022's database, started after the
+views and run beside the target's own sign-off::
+
+    SIGNOFF FAIL sweetgum_sched (not signed off): 26 passed; failed: antenna, slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults
+
+The four items that the pending list holds open fail under the release bars, with the same
+figures.

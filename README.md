@@ -91,9 +91,8 @@ rebuilt from committed files.
 
 ## Release 1.0
 
-Release 1.0 is commit 1d8ffd0, the last commit before it that changes what `make signoff`
-builds or judges; later commits add records and documents, and commit ec3e6c0 the
-shift-mode hold fix (Status).
+Release 1.0 is commit 1d8ffd0. Later commits add records and documents, and commit ec3e6c0
+the shift-mode hold fix (Status).
 
 * `make signoff` from a clean checkout of 1d8ffd0 at 8 threads, uninterrupted (run 022,
   1 h 55 min to the views, then sign-off and the own checks side by side):
@@ -101,7 +100,9 @@ shift-mode hold fix (Status).
   electrical`. Of the project's own checks, scan shift through every chain, the four-state
   reset check and every damaged case pass; `check-clock-tree`, `check-views` and
   `idle-power` miss, so the target exits 1. Its figures are in `runs/signoff.csv`.
-* `signoff run signoff/sweetgum_sched.toml --release` on its database, started when the views were written: still running when this was written; under `--release` every open item fails, and its antenna check had already failed.
+* `signoff run signoff/sweetgum_sched.toml --release` on its database (run 022, started after the views):
+  `SIGNOFF FAIL sweetgum_sched (not signed off): 26 passed; failed: antenna, slack, clocks,
+  electrical`, the four open items failing under the release bars.
 
 Run 022's layout is run 020's: its database after global routing has the same MD5 sum, and
 no stage input differs between the two commits. Open items, each with its best figure
