@@ -218,8 +218,10 @@ chain  flops  clock roots
 ``scan_chains.txt`` names each chain's first and last flop. Run 020's scan
 shift simulation on the delivered netlist passed every chain. Shift-mode hold
 from ``scan_in[4]`` and ``scan_in[6]`` misses by up to 0.043 ns at ff on this
-database, so until it is repaired the tester must hold ``scan_in`` 0.05 ns
-past the 0 ns hold budget under Port budgets.
+database (release 1.0), so with that database the tester must hold
+``scan_in`` 0.05 ns past the 0 ns hold budget under Port budgets. Release 1.1
+(run 023) adds five hold buffers on these paths and meets shift-mode hold at
+every corner; its other figures in this note are the same.
 
 Performance
 -----------

@@ -217,3 +217,27 @@ views and run beside the target's own sign-off::
 
 The four items that the pending list holds open fail under the release bars, with the same
 figures.
+
+Release run 023
+---------------
+
+``make signoff`` from a clean checkout of commit ec3e6c0 at 8 threads ran uninterrupted from
+07:34 to 10:18 UTC, its views written at 09:34. Its database after global routing has the same MD5
+sum as runs 020 and 022, and its ECO's first round the same 12 cells. The shift round read
+hold at -0.04 ns (TNS -0.08 ns), as sign-off had on run 020, changed 10 cells and laid 18 nets
+again. Sign-off with ``--record``::
+
+    SIGNOFF OPEN sweetgum_sched (not signed off): 26 passed; open: antenna, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Slack passed every item (setup +0.035 ns, hold +0.056 ns). Clocks and electrical are as in run
+020. Antenna has a fourth net, ``net438`` on met3 into
+``bank[4].u_bank_queue.u_window.header_q[292]/SCD`` at 6,265 against 2,956 with its diode,
+one of the nets that the shift round laid again; neither ECO round checks antennas after its
+reroute, and the next change is a diode round on the rerouted nets there. The own checks gave
+run 020's figures (idle 8.903 over 39.973 mW, 22.3%).
+
+``signoff run --release`` on its database::
+
+    SIGNOFF FAIL sweetgum_sched (not signed off): 27 passed; failed: antenna, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults

@@ -32,6 +32,7 @@ run    stage reached                clk_mc WNS (ns)  clk_mc TNS (ns)   hold (ns)
 019    ECO stopped (8)              +0.08            0                 +0.07       0           0         not read not read
 020    sign-off, after the ECO      +0.035           0                 -0.043 (9)  0           0         48,272   47.21%
 022    make signoff, release 1.0    +0.035           0                 -0.043 (9)  0           0         48,272   47.21%
+023    make signoff, release 1.1    +0.035           0                 +0.056      0           0         48,272   47.21%
 =====  ===========================  ===============  ================  ==========  ==========  ========  =======  ===========
 
 Cells are placed cells without taps or fill, counted at placement before the tree. From run

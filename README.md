@@ -12,8 +12,9 @@ trunk and one regional clock gate per bank.
 
 ![Routed block of run 020: two rows of four SRAMs, the spine between them, the requestor pins over the columns on the north edge](runs/routed.png)
 
-The design is **not signed off**. The figures below are of run 020, whose layout run 022,
-the release run, rebuilt by `make signoff` from a clean checkout (Release 1.0 below). Sign-off leaves
+The design is **not signed off**. The figures below are of run 020, whose layout run 022
+rebuilt by `make signoff` from a clean checkout for release 1.0; run 023 rebuilt it for
+release 1.1 with five hold buffers more, which close shift-mode hold (Releases below). Sign-off leaves
 antenna, slack, clocks and electrical open, and three of the project's own checks
 miss; every miss stands in `signoff/pending` with its best figure and cause. The figures
 below are sign-off's on run 020's database unless a bench run or an own check is named
@@ -23,9 +24,9 @@ below are sign-off's on run 020's database unless a bench run or an own check is
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| `clk_mc` setup at ss | 13.333 ns | +0.035 ns (passes) | run 020, sign-off |
+| `clk_mc` setup at ss | 13.333 ns | +0.035 ns (passes) | runs 020 and 023, sign-off |
 | Hold, func mode | 0 | passes at ss, tt and ff | run 020, sign-off |
-| Hold, shift mode | 0 | -0.043 ns at ff, 3 of 10,492 endpoints from `scan_in[4]` and `scan_in[6]` (misses) | run 020, sign-off |
+| Hold, shift mode | 0 | +0.056 ns worst of both modes (passes); release 1.0: -0.043 ns at ff at 3 endpoints | run 023, sign-off |
 | Column commands per cycle, all-row-hit reads | at least 0.9 | 0.937 | bench run `workload` |
 | Latency of a row-hit read | at most 7 cycles | 6, also behind seven critical heads | bench runs `latency` |
 | Placed cells | about 46,700 planned (measured at WINDOW_DEPTH 12, the smallest allowed) | 48,272 after the RTL changes since freeze | run 020, placement report |
@@ -37,14 +38,14 @@ below are sign-off's on run 020's database unless a bench run or an own check is
 | Clock pin slew at tt | 150 ps | 405 ps at 212 of 9,721 pins (misses) | run 020, sign-off |
 | Port skew | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | passes on clk_mc, clk_fab and clk_ring; scan_clk 1.618 ns at ss (misses) | run 020, sign-off |
 | Idle standard-cell power | at most 18% of full load | 22.3%, 8.903 over 39.972 mW (misses) | run 020, `make idle-power` |
-| Antenna ratio | 400 | 3 nets over, up to 870 (misses) | run 020, sign-off |
+| Antenna ratio | 400 | 3 nets over, up to 870 (misses); 4 in run 023, one on a net that its hold ECO laid again | run 020, sign-off |
 | Slew and capacitance | 1.5 ns, the kit's limits | 208 pins up to 1.834 ns; 3 SRAM outputs up to 87 fF (misses) | run 020, sign-off |
 | Static IR drop | 3% per rail | 0.037% (passes) | run 020, sign-off |
 | Routing, DRC, LVS | clean | clean | run 020, sign-off |
 | Scan shift through every chain | no wrong bit | passes | run 020, `make own-checks` |
 | Four-state reset | no unknown control output | passes | run 020, `make own-checks` |
 | Hand-off Liberty against flat timing | within 0.05 ns | inputs up to 0.40 ns (setup) and 0.51 ns (hold) optimistic (misses) | run 020, `make check-views` |
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; antenna, slack, clocks and electrical open | run 022, `make signoff` |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; antenna, clocks and electrical open (release 1.0: 25, and slack open) | run 023, `make signoff` |
 
 SRAM figures rest on the macro's typical-only Liberty view, derated by 2.3 at ss
 and 0.6 at ff, and are estimates.
@@ -104,11 +105,35 @@ the shift-mode hold fix (Status).
   `SIGNOFF FAIL sweetgum_sched (not signed off): 26 passed; failed: antenna, slack, clocks,
   electrical`, the four open items failing under the release bars.
 
-Run 022's layout is run 020's: its database after global routing has the same MD5 sum, and
-no stage input differs between the two commits. Open items, each with its best figure
-and cause (`signoff/pending`, `runs/020_release_1_0.rst`):
+Run 022's layout is run 020's: its final DEF has the same MD5 sum, and no stage input differs
+between the two commits.
 
-* Hold in shift mode: -0.043 ns at ff at three endpoints from `scan_in`. The ECO's shift
+## Release 1.1
+
+Release 1.1 is commit ec3e6c0, whose ECO shift round closes the shift-mode hold misses of
+release 1.0. Later commits add records and documents only.
+
+* `make signoff` from a clean checkout of ec3e6c0 at 8 threads, uninterrupted (run 023,
+  07:34 to 10:18 UTC): `SIGNOFF OPEN sweetgum_sched (not signed off): 26 passed; open:
+  antenna, clocks, electrical`. Slack passes in both modes at every corner (setup +0.035 ns,
+  hold +0.056 ns). The own checks give release 1.0's figures: scan shift, four-state reset
+  and every damaged case pass; `check-clock-tree`, `check-views` and `idle-power` (22.3%)
+  miss, so the target exits 1. Its figures are in `runs/signoff.csv`.
+* `signoff run signoff/sweetgum_sched.toml --release` on its database (run 023):
+  `SIGNOFF FAIL sweetgum_sched (not signed off): 27 passed; failed: antenna, clocks,
+  electrical`.
+
+Its database after global routing has the same MD5 sum as runs 020 and 022. The ECO's shift
+round added five hold buffers and laid 18 nets again, and one of them, `net438` into
+`bank[4].u_bank_queue.u_window.header_q[292]/SCD`, now breaks the antenna rule (6,265 against
+2,956 with its diode): the round checks no antenna after its reroute. The open items below
+stand for both releases, except shift-mode hold, which release 1.1 closes.
+
+## Open items
+
+Each with its best figure and cause (`signoff/pending`, `runs/020_release_1_0.rst`):
+
+* Hold in shift mode (release 1.0 only): -0.043 ns at ff at three endpoints from `scan_in`. The ECO's shift
   round read the constraints before the parasitics, so their reference register, picked near
   the clock's mean arrival, was not sign-off's, and it saw no miss.
 * Antennas: 3 nets on met3, two of them the enables of copied spine clock gates, where the
@@ -127,6 +152,10 @@ and cause (`signoff/pending`, `runs/020_release_1_0.rst`):
 
 ## Status
 
+Release 1.1 is the best layout. The open items, each with its cause, are in the releases'
+lists above and in `signoff/pending`; `runs/020_release_1_0.rst` says what each next attempt
+should change.
+
 Closed since run 015, the last layout before these, each at its cause:
 
 * Setup: the wire model was fitted to sign-off's extraction (run 017) and the requestor pins
@@ -138,7 +167,9 @@ Closed since run 015, the last layout before these, each at its cause:
 * Antennas: diodes at a 10% margin at global route and in rounds after detailed routing took
   the count from 86 nets to 3 (run 020).
 * Shift-mode hold: the shift SDC takes the scan flops' D and DE out of the hold check, which
-  `make check-scan-data` proves safe from the cells' next state (run 018).
+  `make check-scan-data` proves safe from the cells' next state (run 018), and the ECO's shift
+  round times the fast corner alone with its parasitics read before the constraints, which
+  closed the last three misses (run 023).
 * Function: three RTL faults found by new tests were fixed after freeze (PREab ahead of an MRW
   RESET with a bank open, one startup PREab rather than two, RANK 0 heads admitted ahead of
   critical heads), and the spine registers gained load enables for idle power. Every bench run
@@ -146,9 +177,3 @@ Closed since run 015, the last layout before these, each at its cause:
   (doc/verification.rst).
 * Views: `make views` writes a self-contained SDC per mode and Liberty per corner, and
   `make check-views` compares the macro view with flat timing.
-
-Commit ec3e6c0 makes the ECO's shift-mode round read its parasitics before the constraints
-and time the fast corner alone. On run 020's ECO database it then found sign-off's three
-hold misses (-0.042 ns, TNS -0.081 ns) and repaired them with five buffers and ten changed
-cells, whose 18 nets routed clean, and sign-off's slack check passed on the result
-(runs/020_release_1_0.rst). Run 023 is the first whole run with it.
