@@ -99,7 +99,7 @@ $(FLOW_DIR)/trunk.odb: $(FLOW_DIR)/trunk.inputs
 	cat $(FLOW_DIR)/trunk.report.txt
 
 # Leaf trees, padding, setup and hold repair at both corners
-$(eval $(call inputs,cts,flow/lib/cts.tcl flow/lib/clock_groups.tcl $(FLOW_COMMON) $(FLOW_DIR)/trunk.odb,$(FLOW_DIR)/trunk.odb,routing))
+$(eval $(call inputs,cts,flow/lib/cts.tcl flow/lib/clock_groups.tcl flow/lib/clusters.tcl $(FLOW_COMMON) $(FLOW_DIR)/trunk.odb,$(FLOW_DIR)/trunk.odb,routing))
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/cts.tcl,cts)
 
@@ -122,8 +122,14 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
 $(FLOW_DIR)/route_%.spef: $(FLOW_DIR)/route.odb flow/lib/extract.tcl
 	$(call run,$(FLOW_ENV) EXTRACT_DATABASE=$(FLOW_DIR)/route.odb EXTRACT_SPEF=$@ VIEW_CORNER=$* $(OPENROAD) flow/lib/extract.tcl,extract_route_$*)
 
-# ECO: repair from extracted parasitics at both corners, and a new route of the changed nets
-$(eval $(call inputs,eco,flow/lib/eco.tcl flow/lib/eco_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/route.odb,$(FLOW_DIR)/route_ss_100C_1v60.spef $(FLOW_DIR)/route_ff_n40C_1v95.spef,))
+# Scan port registers whose shift-mode clock is early, for the ECO's pad cells
+$(eval $(call inputs,port_skew,flow/lib/port_skew.tcl flow/lib/clock_groups.tcl constraints/shift.sdc $(FLOW_COMMON) $(FLOW_DIR)/route.odb,$(FLOW_DIR)/route_ss_100C_1v60.spef,))
+$(FLOW_DIR)/eco_port_pads.txt: $(FLOW_DIR)/port_skew.inputs
+	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/port_skew.tcl,port_skew)
+
+# ECO: rule repairs and repair from extracted parasitics at both corners, and a new route of
+# the changed nets with antenna rounds
+$(eval $(call inputs,eco,flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_rules.tcl flow/lib/clusters.tcl $(FLOW_COMMON) $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco_port_pads.txt,$(FLOW_DIR)/route_ss_100C_1v60.spef $(FLOW_DIR)/route_ff_n40C_1v95.spef $(FLOW_DIR)/eco_port_pads.txt,))
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/eco.tcl,eco)
 

@@ -17,6 +17,33 @@ proc eco_add_nets {inst} {
     }
 }
 
+# Legalization that moves only added and changed cells
+# Every cell that the snapshot holds unchanged is locked while the placer runs, so that no
+# neighbour moves and only the edited cells' nets are laid again; run 023's rules round moved
+# neighbours with its 21 resized clock buffers and laid 324 nets again, ten of them around
+# congestion at up to 150 times their length. Cells that set_padding pads stay free, since the
+# placer does not keep a locked cell's padding clear (a locked reset flop's free site on its left
+# was taken by a new neighbour seven times in the first trial).
+proc eco_legalize {} {
+    global eco_before
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[regexp {__(sdfrtp_\d|conb_1)$} [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        if {![dict exists $eco_before $name]} continue
+        if {[dict get $eco_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    puts "legalized with [llength $locked] cells locked"
+}
+
 # Nets of every cell within two sites of the given cells, in their rows or the rows next to
 # them
 proc eco_neighbours {cells} {
@@ -79,6 +106,66 @@ proc eco_detailed_route {prefix} {
     error "$prefix: detailed routing stopped on pins without access three times"
 }
 
+# Length of the rectilinear minimum spanning tree over a net's pins, in microns (Prim)
+proc pin_tree {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend points [list $x $y] }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} { lappend points [list $x $y] }
+    }
+    set count [llength $points]
+    if {$count < 2} {
+        return 0.0
+    }
+    set distance [lrepeat $count 1e30]
+    set inside [lrepeat $count 0]
+    lset distance 0 0
+    set total 0
+    for {set step 0} {$step < $count} {incr step} {
+        set best -1
+        for {set index 0} {$index < $count} {incr index} {
+            if {![lindex $inside $index] && ($best < 0 || [lindex $distance $index] < [lindex $distance $best])} {
+                set best $index
+            }
+        }
+        lset inside $best 1
+        set total [expr {$total + [lindex $distance $best]}]
+        lassign [lindex $points $best] bx by
+        for {set index 0} {$index < $count} {incr index} {
+            if {[lindex $inside $index]} continue
+            lassign [lindex $points $index] x y
+            set length [expr {abs($x - $bx) + abs($y - $by)}]
+            if {$length < [lindex $distance $index]} {
+                lset distance $index $length
+            }
+        }
+    }
+    return [ord::dbu_to_microns [expr {round($total)}]]
+}
+
+# Names of the nets in the dict {name length_before} whose route now exceeds the factor and
+# slack over the longer of the old route and the pins' spanning tree
+proc eco_lengthened {prefix length_before} {
+    global eco_length_factor eco_length_slack
+    set block [ord::get_db_block]
+    set longer {}
+    dict for {name before} $length_before {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || $before == 0.0} continue
+        set after [wire_length $net]
+        set tree [pin_tree $net]
+        if {$after > $eco_length_factor * max($before, $tree) + $eco_length_slack} {
+            lappend longer $name
+            puts [format "%s: lengthened %s %.0f -> %.0f um (pins' spanning tree %.0f um)" $prefix $name $before $after $tree]
+        }
+    }
+    return $longer
+}
+
 # Routed length of a net's wire in microns, 0 without one
 # dbWire's getLength hands Tcl a pointer to its 64-bit count, and stopped run 019's ECO, so the
 # length is read from the router's own report of the net.
@@ -102,7 +189,7 @@ proc wire_length {net} {
 # stops if any of them grows by more than eco_length_factor and eco_length_slack microns.
 # Returns the number of changed cells.
 proc eco_reroute {prefix} {
-    global eco_before eco_touched build eco_length_factor eco_length_slack
+    global eco_before eco_touched build eco_length_factor eco_length_slack layer_adjustments route_congestion_iterations
     set block [ord::get_db_block]
     set eco_touched [dict create]
     set changed {}
@@ -137,18 +224,77 @@ proc eco_reroute {prefix} {
     eco_detailed_route $prefix
 
     # lengthened nets
-    set longer {}
-    dict for {name before} $length_before {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || $before == 0.0} continue
-        set after [wire_length $net]
-        if {$after > $eco_length_factor * $before + $eco_length_slack} {
-            lappend longer [format "%s %.0f -> %.0f um" $name $before $after]
+    # A net is measured against the longer of its old route and its pins' spanning tree, since
+    # a net whose loads the edits moved or split spans new ground. Nets over it lose their
+    # wires once and are laid again on a fresh global route of the whole design, whose rounds
+    # spread the spine's congestion where the incremental route only adds to it; a net still
+    # over it then fails the stage.
+    set longer [eco_lengthened $prefix $length_before]
+    if {[llength $longer]} {
+        foreach name $longer {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
         }
+        foreach {layer adjustment} $layer_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+            -congestion_report_file $build/$prefix.relay.congestion.rpt
+        eco_detailed_route ${prefix}_relay
+        set longer [eco_lengthened ${prefix}_relay $length_before]
     }
-    foreach line $longer {
-        puts "$prefix: lengthened $line"
+    if {[llength $longer]} {
+        save_stage $prefix.failed
     }
     require {![llength $longer]} "$prefix: [llength $longer] rerouted nets lengthened by more than $eco_length_factor times and $eco_length_slack um"
+    eco_antennas $prefix
     return [llength $changed]
+}
+
+# Antennas after a reroute
+# A net laid again can break the antenna rule where its first route did not (net438 after run
+# 023's shift round, 6,265 against 2,956), so each reroute is followed by rounds of diodes and
+# detailed routing. Diodes left two enables of spine gate copies over the ratio in run 020:
+# each pin still over it after the rounds gets a buffer of larger gate area beside it, and the
+# nets are laid again once more, with diode rounds but no further buffers.
+proc eco_antennas {prefix} {
+    global build antenna_diode antenna_ratio_margin eco_antenna_rounds eco_antenna_buffer eco_antenna_depth
+    for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
+        set violations [check_antennas -report_file $build/$prefix.antennas.txt]
+        puts "$prefix: antenna round $round: $violations nets over the ratio"
+        if {$violations == 0} return
+        repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin -allow_congestion
+        eco_detailed_route ${prefix}_antenna
+    }
+    set violations [check_antennas -report_file $build/$prefix.antennas.txt]
+    puts "$prefix: $violations nets over the antenna ratio after $eco_antenna_rounds rounds"
+    if {$violations == 0} return
+    if {[info exists eco_antenna_depth]} {
+        puts "$prefix: $violations nets still over the antenna ratio after their buffers, left to sign-off's antenna check"
+        return
+    }
+    set channel [open $build/$prefix.antennas.txt]
+    set text [read $channel]
+    close $channel
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline -line {^\s+Pin:\s+(\S+)} $text] {set pin}]]
+    require {[llength $pins] >= $violations} "$prefix: [llength $pins] pins read from the antenna report for $violations nets"
+    set eco_antenna_depth 1
+    eco_snapshot
+    set_padding
+    global_route -start_incremental
+    set index 0
+    foreach name $pins {
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -net $net -load_pins $pin -buffer_cell $eco_antenna_buffer -buffer_name ${prefix}_antenna_buffer_$index \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        puts "$prefix: antenna buffer beside [get_full_name $pin] on [get_full_name $net]"
+        incr index
+    }
+    eco_legalize
+    eco_reroute ${prefix}_antenna_buffers
+    unset eco_antenna_depth
 }

@@ -63,6 +63,7 @@ if {[llength $detours]} {
         file copy -force $build/eco.odb $build/eco_shift.odb
         exit
     }
+    eco_antennas eco_shift_detours
     save_stage eco_shift
     puts "eco_shift: [llength $detours] detoured nets laid again; timing below is from the first round's parasitics"
 }
@@ -80,8 +81,7 @@ if {[sta::worst_slack -min] < 0} {
     set_padding
     global_route -start_incremental
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
-    detailed_placement
-    check_placement -verbose
+    eco_legalize
     eco_reroute eco_shift
 } else {
     puts "eco_shift: no hold miss in shift mode, the first round's database stands"

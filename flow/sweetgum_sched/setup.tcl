@@ -135,3 +135,29 @@ set eco_setup_margin 0.0
 set eco_hold_margin 0.05
 set eco_length_factor 1.5
 set eco_length_slack 50.0
+# Rule repairs in the ECO's first round, from the routed database's extracted parasitics
+# Run 023's sign-off found data pins over the 1.5 ns slew limit on four nets (two scan enable
+# nets of about 120 loads and 1.1 pF, a logic net with an antenna diode, and SRAM dout0 pins
+# over their 27.56 fF): each such net is split under buffers, the loads in clusters of at most
+# rules_split_loads, and a macro's or a small net's loads under one buffer at its driver.
+set rules_slew_limit 1.5
+set rules_slew_margin 10
+set rules_split_loads 32
+set rules_buffer sky130_fd_sc_hd__buf_8
+set rules_small_buffer sky130_fd_sc_hd__buf_4
+# Clock pins at tt read 1.66 times faster than at ss on run 023's layout (0.154 against 0.254
+# ns on the same leaf), so the 150 ps limit at tt is met by clock nets under 0.235 ns at ss,
+# about 5% inside it. A clkbuf_8 over it becomes a clkbuf_16; a driver that is already the
+# largest of its kind, or a net over 1.5 times the figure, has its loads split over copies.
+set rules_clock_slew_ss 0.235
+set rules_clock_upsize {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Scan port registers (flow/lib/port_skew.tcl): limit (3% of scan_clk's 40 ns), and a guard
+# for the flow's extraction, which read run 023's clk_fab port registers 0.25 ns later against
+# the mean than sign-off did; pad cells with their delays beside one load at ss (run 015)
+set port_skew_limit 1.2
+set port_skew_guard 0.4
+set port_pad_cells {sky130_fd_sc_hd__clkdlybuf4s25_2 0.45 sky130_fd_sc_hd__clkbuf_2 0.18}
+# Antenna rounds after every ECO reroute; a pin that diodes leave over the ratio gets a buffer
+# of larger gate area beside it (buf_8: 0.74 um2 against 0.16 at an sdlclkp_4 GATE)
+set eco_antenna_rounds 3
+set eco_antenna_buffer sky130_fd_sc_hd__buf_8

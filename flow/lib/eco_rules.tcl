@@ -1,0 +1,201 @@
+# Rule repairs on the routed database, for the ECO's first round
+# Each reads the timing of the session's extracted parasitics, so it must run before any edit
+# that leaves a net without them. New buffers and copies are placed where they are wanted and
+# legalized by the round's detailed placement; their nets are laid again by eco_reroute.
+
+proc rules_location {x y} {
+    return [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+}
+
+# Latest slew at a pin over the loaded corners, in ns (an unconstrained pin reads 0)
+proc rules_slew {pin} {
+    set slew [get_property $pin slew_max]
+    return [expr {$slew eq "" ? 0.0 : $slew}]
+}
+
+# Input pins of a net, antenna diodes included
+proc rules_loads {net} {
+    return [get_pins -of_objects $net -filter "direction==input"]
+}
+
+# Data nets with a load pin over the slew limit less the margin, or a driver over its
+# capacitance limit; clock nets are left to rules_clock_slew.
+proc rules_electrical_nets {} {
+    global rules_slew_limit rules_slew_margin
+    set threshold [expr {$rules_slew_limit * (1.0 - $rules_slew_margin / 100.0)}]
+    set nets [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input"} continue
+        if {[rules_slew $pin] <= $threshold} continue
+        set net [get_nets -of_objects $pin]
+        if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        dict set nets [get_full_name $net] [format "slew %.3f ns at %s" [rules_slew $pin] [get_full_name $pin]]
+    }
+    set output ""
+    tee -quiet -variable output {report_check_types -max_capacitance -violators}
+    foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $output] {
+        set pins [get_pins -quiet $pin]
+        if {![llength $pins]} {
+            require {[llength [get_ports -quiet $pin]] == 1} "capacitance violator $pin not found"
+            puts "rules: port $pin over its capacitance limit is left to the port's own buffer"
+            continue
+        }
+        set net [get_nets -of_objects $pins]
+        if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        dict set nets [get_full_name $net] "capacitance at $pin"
+    }
+    return $nets
+}
+
+# Splits every such net under buffers. A net driven by a macro, or with no more loads than
+# one buffer takes, gets one buffer at its driver, so that the driver sees only a short wire;
+# a larger net gets one buffer at the center of each cluster of its loads.
+proc rules_electrical {} {
+    global rules_split_loads rules_buffer rules_small_buffer
+    set nets [rules_electrical_nets]
+    set index 0
+    dict for {name reason} $nets {
+        set net [get_nets $name]
+        set loads [rules_loads $net]
+        set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+        if {$driver eq ""} {
+            puts "rules: net $name ($reason) has no driving pin and is left alone"
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+        set macro [[[[sta::sta_to_db_pin $driver] getInst] getMaster] isBlock]
+        if {$macro || [llength $loads] <= $rules_split_loads} {
+            insert_buffer -net $net -load_pins $loads -buffer_cell $rules_small_buffer \
+                -buffer_name rules_split_$index -location [rules_location $dx $dy]
+            puts "rules: net $name ($reason): [llength $loads] loads under one buffer at the driver"
+            incr index
+            continue
+        }
+        set points [lmap pin $loads {concat [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] [list $pin]}]
+        set count [expr {int(ceil([llength $loads] / double($rules_split_loads)))}]
+        set groups [bounded_clusters $points $count $rules_split_loads]
+        foreach cluster $groups {
+            lassign $cluster center pins
+            insert_buffer -net $net -load_pins $pins -buffer_cell $rules_buffer \
+                -buffer_name rules_split_$index -location [rules_location {*}$center]
+            incr index
+        }
+        puts "rules: net $name ($reason): [llength $loads] loads under [llength $groups] buffers"
+    }
+    return [dict size $nets]
+}
+
+# Clock nets over the clock slew figure at ss
+# A clkbuf_8 becomes a clkbuf_16. A driver that cannot grow, or a net over 1.5 times the
+# figure, keeps part of its loads and hands the rest to copies of itself that share its
+# inputs, one for each further cluster of loads, each at its cluster's center.
+proc rules_clock_slew {} {
+    global rules_clock_slew_ss rules_clock_upsize
+    set worst [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set net [get_nets -of_objects $pin]
+        if {$net eq ""} continue
+        set name [get_full_name $net]
+        set slew [rules_slew $pin]
+        if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+            dict set worst $name $slew
+        }
+    }
+    set block [ord::get_db_block]
+    set resized 0
+    set copies 0
+    dict for {name slew} $worst {
+        if {$slew <= $rules_clock_slew_ss} continue
+        set db_net [sta::sta_to_db_net [get_nets $name]]
+        set driver [$db_net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set action ""
+        if {[dict exists $rules_clock_upsize $master]} {
+            replace_cell [get_cells [$inst getName]] [dict get $rules_clock_upsize $master]
+            incr resized
+            set action "resized to [dict get $rules_clock_upsize $master]"
+        }
+        set parts [expr {int(ceil($slew / $rules_clock_slew_ss))}]
+        if {$action eq ""} {
+            set parts [expr {max(2, $parts)}]
+        } elseif {$slew <= 1.5 * $rules_clock_slew_ss} {
+            set parts 1
+        }
+        if {$parts > 1} {
+            incr copies [rules_copy_driver $inst $parts]
+            append action " split over $parts drivers"
+        }
+        puts [format "rules: clock net %s %.3f ns at ss, driver %s (%s) %s" $name $slew [$inst getName] $master $action]
+    }
+    puts "rules: clock slew: $resized drivers resized, $copies copies"
+}
+
+# Copies of a driver, each taking one cluster of its loads; returns the number of copies
+proc rules_copy_driver {inst parts} {
+    set block [ord::get_db_block]
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $iterm]
+    }
+    set groups [clusters $points [expr {min($parts, [llength $points])}]]
+    set index 0
+    foreach cluster $groups {
+        lassign $cluster center members
+        lassign $center x y
+        if {$index == 0} {
+            $inst setLocation [expr {round($x)}] [expr {round($y)}]
+            $inst setPlacementStatus PLACED
+            incr index
+            continue
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_rules_$index"]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set input [$iterm getNet]
+            if {$input ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect $input
+            }
+        }
+        set copy_net [odb::dbNet_create $block "[$inst getName]_rules_$index.out"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {round($x)}] [expr {round($y)}]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+    return [expr {$index - 1}]
+}
+
+# Pad cells ahead of the clock input of each scan port register that flow/lib/port_skew.tcl
+# listed
+proc rules_port_pads {file} {
+    set block [ord::get_db_block]
+    set channel [open $file]
+    set count 0
+    foreach line [split [read $channel] "\n"] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        require {[regexp {^(\S+)\s+(.+)$} [string trim $line] -> name cells]} "unreadable line in $file: $line"
+        set inst [$block findInst $name]
+        require {$inst ne "NULL"} "port register $name not found"
+        lassign [$inst getLocation] x y
+        foreach cell [split $cells] {
+            set net [[$inst findITerm CLK] getNet]
+            insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins [$inst getName]/CLK] \
+                -buffer_cell $cell -buffer_name rules_port_pad_$count -location [rules_location $x $y]
+            incr count
+        }
+        puts "rules: $name: pad cells $cells ahead of its clock"
+    }
+    close $channel
+    return $count
+}
