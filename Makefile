@@ -20,7 +20,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOM
 LAYOUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
-.PHONY: flow ci-flow synth floorplan place repair detail trunk cts cts-shift groute route eco eco-shift final gds reports image views \
+.PHONY: flow ci-flow synth floorplan place repair detail trunk cts cts-shift groute route rules eco eco-shift final gds reports image views \
 	check-flow check-floorplan check-floorplan-case check-clock-tree check-clock-tree-case check-views check-views-case early signoff FORCE
 .DELETE_ON_ERROR:
 
@@ -35,6 +35,7 @@ cts: $(FLOW_DIR)/cts.odb
 cts-shift: $(FLOW_DIR)/cts_shift.odb
 groute: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
+rules: $(FLOW_DIR)/rules.odb
 eco: $(FLOW_DIR)/eco.odb
 eco-shift: $(FLOW_DIR)/eco_shift.odb
 final: $(FLOW_DIR)/final.odb
@@ -127,9 +128,18 @@ $(eval $(call inputs,port_skew,flow/lib/port_skew.tcl flow/lib/clock_groups.tcl 
 $(FLOW_DIR)/eco_port_pads.txt: $(FLOW_DIR)/port_skew.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/port_skew.tcl,port_skew)
 
-# ECO: rule repairs and repair from extracted parasitics at both corners, and a new route of
-# the changed nets with antenna rounds
-$(eval $(call inputs,eco,flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_rules.tcl flow/lib/clusters.tcl $(FLOW_COMMON) $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco_port_pads.txt,$(FLOW_DIR)/route_ss_100C_1v60.spef $(FLOW_DIR)/route_ff_n40C_1v95.spef $(FLOW_DIR)/eco_port_pads.txt,))
+# Rule repairs from extracted parasitics at both corners, and a new route of the changed nets
+# with antenna rounds
+$(eval $(call inputs,rules,flow/lib/rules.tcl flow/lib/eco_route.tcl flow/lib/eco_rules.tcl flow/lib/clusters.tcl $(FLOW_COMMON) $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco_port_pads.txt,$(FLOW_DIR)/route_ss_100C_1v60.spef $(FLOW_DIR)/route_ff_n40C_1v95.spef $(FLOW_DIR)/eco_port_pads.txt,))
+$(FLOW_DIR)/rules.odb: $(FLOW_DIR)/rules.inputs
+	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/rules.tcl,rules)
+
+$(FLOW_DIR)/rules_%.spef: $(FLOW_DIR)/rules.odb flow/lib/extract.tcl
+	$(call run,$(FLOW_ENV) EXTRACT_DATABASE=$(FLOW_DIR)/rules.odb EXTRACT_SPEF=$@ VIEW_CORNER=$* $(OPENROAD) flow/lib/extract.tcl,extract_rules_$*)
+
+# ECO: repair from the rule round's extracted parasitics at both corners, and a new route of
+# the changed nets
+$(eval $(call inputs,eco,flow/lib/eco.tcl flow/lib/eco_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/rules.odb,$(FLOW_DIR)/rules_ss_100C_1v60.spef $(FLOW_DIR)/rules_ff_n40C_1v95.spef,))
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/eco.tcl,eco)
 

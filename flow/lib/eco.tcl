@@ -1,16 +1,13 @@
 # ECO on the routed database
-# Timing from the routed design's extracted parasitics at both corners, read before the
-# constraints so that the port budgets count from the extracted tree; rule repairs (slew and
-# capacitance, clock-pin slew, scan port registers' clocks) while every net still has its
-# extracted parasitics; then repair of the setup, hold, slew and capacitance misses, and a new
-# route of only the nets whose cells were added, resized or moved, with antenna rounds after it.
+# Timing from the rule round's extracted parasitics at both corners, read before the
+# constraints so that the port budgets count from the extracted tree; repair of the setup,
+# hold, slew and capacitance misses left, and a new route of only the nets whose cells were
+# added, resized or moved, with antenna rounds after it.
 
 source flow/lib/common.tcl
-source flow/lib/clusters.tcl
 source flow/lib/eco_route.tcl
-source flow/lib/eco_rules.tcl
 set ::clock_tree_built 1
-open_stage route both func [list slow $build/route_ss_100C_1v60.spef fast $build/route_ff_n40C_1v95.spef]
+open_stage rules both func [list slow $build/rules_ss_100C_1v60.spef fast $build/rules_ff_n40C_1v95.spef]
 set block [ord::get_db_block]
 
 proc report_state {title} {
@@ -25,11 +22,6 @@ report_state "before the ECO"
 eco_snapshot
 set_padding
 global_route -start_incremental
-# The rules read every pin's slew, so they run while the extracted parasitics stand, clock
-# first, since the data nets' buffers leave their nets without parasitics.
-rules_clock_slew
-rules_electrical
-rules_port_pads $build/eco_port_pads.txt
 repair_design -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose

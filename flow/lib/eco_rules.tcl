@@ -36,8 +36,9 @@ proc rules_electrical_nets {} {
     foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $output] {
         set pins [get_pins -quiet $pin]
         if {![llength $pins]} {
-            require {[llength [get_ports -quiet $pin]] == 1} "capacitance violator $pin not found"
-            puts "rules: port $pin over its capacitance limit is left to the port's own buffer"
+            set ports [get_ports -quiet $pin]
+            require {[llength $ports] == 1} "capacitance violator $pin not found"
+            dict set nets [[[[ord::get_db_block] findBTerm $pin] getNet] getName] "port:$pin"
             continue
         }
         set net [get_nets -of_objects $pins]
@@ -47,24 +48,35 @@ proc rules_electrical_nets {} {
     return $nets
 }
 
-# Splits every such net under buffers. A net driven by a macro, or with no more loads than
-# one buffer takes, gets one buffer at its driver, so that the driver sees only a short wire;
-# a larger net gets one buffer at the center of each cluster of its loads.
+# Splits every such net under buffers. A net driven by a macro or a logic cell gets one buffer
+# at its driver, so that the driver sees only a short wire; a net driven by a repeater, whose
+# slew comes from its wire, gets one buffer at the center of each cluster of its loads, at most
+# rules_split_loads each. An input port over the capacitance that its driving cell allows gets
+# a buffer at the port, a clock buffer on a clock net.
 proc rules_electrical {} {
-    global rules_split_loads rules_buffer rules_small_buffer
+    global rules_split_loads rules_buffer rules_small_buffer rules_clock_buffer
     set nets [rules_electrical_nets]
     set index 0
     dict for {name reason} $nets {
         set net [get_nets $name]
         set loads [rules_loads $net]
-        set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
-        if {$driver eq ""} {
-            puts "rules: net $name ($reason) has no driving pin and is left alone"
+        set db_net [sta::sta_to_db_net $net]
+        if {[string match port:* $reason]} {
+            set port [string range $reason 5 end]
+            lassign [[lindex [$db_net getBTerms] 0] getFirstPinLocation] found px py
+            require {$found} "port $port has no pin location"
+            set cell [expr {[$db_net getSigType] eq "CLOCK" ? $rules_clock_buffer : $rules_buffer}]
+            insert_buffer -net $net -load_pins $loads -buffer_cell $cell -buffer_name rules_split_$index -location [rules_location $px $py]
+            puts "rules: port $port over its capacitance limit: [llength $loads] loads under a $cell at the port"
+            incr index
             continue
         }
+        set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+        require {$driver ne ""} "net $name ($reason) has no driving pin"
+        set driver_inst [[sta::sta_to_db_pin $driver] getInst]
         lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
-        set macro [[[[sta::sta_to_db_pin $driver] getInst] getMaster] isBlock]
-        if {$macro || [llength $loads] <= $rules_split_loads} {
+        set repeater [regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$driver_inst getMaster] getName]]
+        if {!$repeater} {
             insert_buffer -net $net -load_pins $loads -buffer_cell $rules_small_buffer \
                 -buffer_name rules_split_$index -location [rules_location $dx $dy]
             puts "rules: net $name ($reason): [llength $loads] loads under one buffer at the driver"
@@ -80,15 +92,17 @@ proc rules_electrical {} {
                 -buffer_name rules_split_$index -location [rules_location {*}$center]
             incr index
         }
-        puts "rules: net $name ($reason): [llength $loads] loads under [llength $groups] buffers"
+        puts "rules: net $name ($reason): [llength $loads] loads under [llength $groups] buffers at their centers"
     }
     return [dict size $nets]
 }
 
 # Clock nets over the clock slew figure at ss
 # A clkbuf_8 becomes a clkbuf_16. A driver that cannot grow, or a net over 1.5 times the
-# figure, keeps part of its loads and hands the rest to copies of itself that share its
-# inputs, one for each further cluster of loads, each at its cluster's center.
+# figure, keeps one cluster of its loads and hands each further cluster to a copy of itself
+# that shares its inputs. Copies stand beside the driver, so that the net above gains only a
+# short stub: run 023's trial put them at their clusters' centers, and the level-one net above
+# one split leaf grew to 0.62 pF and 0.93 ns of slew, which made every register below it late.
 proc rules_clock_slew {} {
     global rules_clock_slew_ss rules_clock_upsize
     set worst [dict create]
@@ -144,13 +158,11 @@ proc rules_copy_driver {inst parts} {
         lappend points [list $x $y $iterm]
     }
     set groups [clusters $points [expr {min($parts, [llength $points])}]]
+    lassign [$inst getLocation] x y
     set index 0
     foreach cluster $groups {
         lassign $cluster center members
-        lassign $center x y
         if {$index == 0} {
-            $inst setLocation [expr {round($x)}] [expr {round($y)}]
-            $inst setPlacementStatus PLACED
             incr index
             continue
         }
@@ -169,7 +181,7 @@ proc rules_copy_driver {inst parts} {
             $iterm disconnect
             $iterm connect $copy_net
         }
-        $copy setLocation [expr {round($x)}] [expr {round($y)}]
+        $copy setLocation $x $y
         $copy setPlacementStatus PLACED
         incr index
     }

@@ -135,21 +135,25 @@ set eco_setup_margin 0.0
 set eco_hold_margin 0.05
 set eco_length_factor 1.5
 set eco_length_slack 50.0
-# Rule repairs in the ECO's first round, from the routed database's extracted parasitics
+# Rule repairs on the routed database, a round ahead of the timing ECO (flow/lib/rules.tcl)
 # Run 023's sign-off found data pins over the 1.5 ns slew limit on four nets (two scan enable
 # nets of about 120 loads and 1.1 pF, a logic net with an antenna diode, and SRAM dout0 pins
-# over their 27.56 fF): each such net is split under buffers, the loads in clusters of at most
-# rules_split_loads, and a macro's or a small net's loads under one buffer at its driver.
+# over their 27.56 fF), and the clk_fab port over its driving cell's 353 fF: each such net is
+# split under buffers, a repeater's loads in clusters of at most rules_split_loads, and a
+# macro's or a logic cell's loads under one buffer at its driver.
 set rules_slew_limit 1.5
 set rules_slew_margin 10
 set rules_split_loads 32
 set rules_buffer sky130_fd_sc_hd__buf_8
 set rules_small_buffer sky130_fd_sc_hd__buf_4
-# Clock pins at tt read 1.66 times faster than at ss on run 023's layout (0.154 against 0.254
-# ns on the same leaf), so the 150 ps limit at tt is met by clock nets under 0.235 ns at ss,
-# about 5% inside it. A clkbuf_8 over it becomes a clkbuf_16; a driver that is already the
-# largest of its kind, or a net over 1.5 times the figure, has its loads split over copies.
-set rules_clock_slew_ss 0.235
+set rules_clock_buffer sky130_fd_sc_hd__clkbuf_16
+# Clock pins at tt read 1.62 to 1.66 times faster than at ss on run 023's layout (0.154
+# against 0.254 ns on the same leaf), and sign-off's extraction read a trial's remaining
+# clk_ring leaves at 0.255 ns (ss) and 0.158 ns (tt) where the flow's read under 0.235, so clock
+# nets are held to 0.22 ns at ss, about 10% inside the 150 ps limit at tt. A clkbuf_8 over it
+# becomes a clkbuf_16; a driver that is already the largest of its kind, or a net over 1.5
+# times the figure, has its loads split over copies.
+set rules_clock_slew_ss 0.22
 set rules_clock_upsize {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # Scan port registers (flow/lib/port_skew.tcl): limit (3% of scan_clk's 40 ns), and a guard
 # for the flow's extraction, which read run 023's clk_fab port registers 0.25 ns later against
