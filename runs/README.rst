@@ -33,6 +33,8 @@ run    stage reached                clk_mc WNS (ns)  clk_mc TNS (ns)   hold (ns)
 020    sign-off, after the ECO      +0.035           0                 -0.043 (9)  0           0         48,272   47.21%
 022    make signoff, release 1.0    +0.035           0                 -0.043 (9)  0           0         48,272   47.21%
 023    make signoff, release 1.1    +0.035           0                 +0.056      0           0         48,272   47.21%
+024    detailed route, stopped (10) (as 023)         (as 023)          (as 023)    0           not read  48,272   47.21%
+025    make signoff, rule round     +0.022           0                 +0.057      0           0         48,272   47.21%
 =====  ===========================  ===============  ================  ==========  ==========  ========  =======  ===========
 
 Cells are placed cells without taps or fill, counted at placement before the tree. From run
@@ -50,4 +52,7 @@ detailed route that followed was cut off with its machine and not run again. (8)
 extracted, before the ECO, which stopped on a fault of its own script; the DFI pins stood at the
 wrong pitch, so no later figure was taken. (9) Hold in shift mode at ff, 3 endpoints from
 scan_in[4]; functional hold passes at every corner. Run 022, the release run, has the layout of
-run 020 and the same sign-off figures (runs/020_release_1_0.rst).
+run 020 and the same sign-off figures (runs/020_release_1_0.rst). (10) Stopped when trials on
+run 023's routed database showed its commit's faults (runs/024_rule_repairs.rst); run 024's
+database after global routing, and run 025's after global and after detailed routing, have the
+MD5 sums of run 023's.
