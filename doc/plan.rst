@@ -355,7 +355,11 @@ the spine's gates arrive at the level of its ungated registers and each adds abo
 Clock pins must see at most 150 ps of slew at tt, which a clkbuf_16 meets with about 16
 sinks and a clock gate with about 10. Run 014's leaves of up to 34 sinks, and k-means
 clusters of up to 106, reached 526 ps. Leaves now hold at most 16 sinks, which roughly
-triples the banks' leaves (57 a bank, against 19) and costs about 0.2 ns of insertion.
+triples the banks' leaves (57 a bank, against 19) and costs about 0.2 ns of insertion. The
+routed layout still left 212 pins over it (run 023), on leaves whose sinks lie far apart and on
+gate copies; a round of rule repairs on the routed database (``flow/lib/rules.tcl``) resizes
+or copies each clock driver over 0.22 ns at ss, and left 16 pins at 176 ps under one clk_ring
+leaf (run 025, ``runs/024_rule_repairs.rst``).
 
 In shift mode scan_clk reaches every register through the three root muxes, so the trees of
 clk_fab and clk_ring meet clk_mc's as one clock. Only the chains' own paths into SCD matter
@@ -363,7 +367,10 @@ then, since every scan flop loads SCD while scan_en is 1, and the shift constrai
 the scan flops' D and DE out of the hold check. The clk_ring root is padded up to the banks'
 mean and every early clk_fab driver up to its tree's mean, which also keeps the requestor
 port registers within 0.5 ns of that mean. Hold in shift mode is repaired after the tree and
-again after the ECO, each in a session of its own with the shift constraints.
+again after the ECO, each in a session of its own with the shift constraints. The registers at
+the scan ports must clock within 1.2 ns of their mean in shift mode; the chains end in all
+three roots' trees, and the rule round pads the clocks of those more than 0.8 ns ahead of the
+mean (four in run 025), after which the scan_clk port skew passes.
 
 SRAM margin
 ~~~~~~~~~~~

@@ -155,3 +155,37 @@ regional gate's enable meets setup and hold at ss and ff (spine setup at ss +0.1
 023: 22.3%), the rule round's 26 clock driver copies and resized leaves adding to the clock
 tree.
 
+
+Trials 5 and 6, branch rules-trials
+-----------------------------------
+
+Both on run 023's routed database again, with the scripts of the branch ``rules-trials``
+(commits 23a3ff1 and 226a0a7 for trial 5, 51ac343 for trial 6), which main does not carry:
+
+* a clock net over the figure whose sinks span more than 200 um (box half perimeter) is split
+  after its resize, since the resize is timed on the old wires;
+* a repeater's over-slew loads go in clusters within 400 um (150 um put one scan enable net's
+  123 loads under 47 buffers, and that first attempt was stopped);
+* the timing ECO and the shift round start from a fresh global route of the whole design;
+* a setup repair that stops on RSZ-0074 is done again with sizing and pin swaps alone.
+
+Trial 5: the rule round split ``clk_gate_6_leaf_04702`` (296 um) and 13 other resized leaves,
+put the clock mux select net under two buffers and the scan enable nets under 9 and 16, and
+changed 116 cells in all; its parasitics read setup -0.08 ns and hold -0.07 ns. The timing ECO
+stopped on RSZ-0074 in ``repair_timing`` (``rebuffer3949``, net3940, a route reaching 1 of its
+2 pins) with the fresh global route as well, first while buffering and then, in the retry
+without buffering, while removing that buffer; the retry now skips buffer removal too, and
+the ECO then changed 6 cells. ``signoff run --only antenna,electrical,clocks,slack`` on the
+result::
+
+    SIGNOFF FAIL sweetgum_sched (not signed off): 1 passed; failed: antenna, clocks;
+    open: electrical
+
+Antenna and clocks fail only on their pending rows, which cover no miss: clock-pin slew and
+every port skew pass. Slack passes (setup +0.017 ns, hold +0.057 ns). Electrical: 10 pins at
+1.566 ns, the scan enable pins of ``_67523_``, ``_67524_`` and their copies, on a net that had
+read under 1.35 ns before the clock rule added copies' pins to it, pins that carry no extracted
+parasitics when the electrical rule reads it.
+
+Trial 6 holds a net that a clock driver's copy joined to a 25% margin (1.125 ns) in the
+electrical rule. It was still running when this record was written.

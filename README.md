@@ -10,42 +10,42 @@ for every column command. A register ring carries the configuration. The block i
 one flat level in sky130hd at 75 MHz (ss, 1.60 V, 100 C), with a planned `clk_mc`
 trunk and one regional clock gate per bank.
 
-![Routed block of run 020: two rows of four SRAMs, the spine between them, the requestor pins over the columns on the north edge](runs/routed.png)
+![Routed block of run 025: two rows of four SRAMs, the spine between them, the requestor pins over the columns on the north edge](runs/routed.png)
 
-The design is **not signed off**. The figures below are of run 020, whose layout run 022
-rebuilt by `make signoff` from a clean checkout for release 1.0; run 023 rebuilt it for
-release 1.1 with five hold buffers more, which close shift-mode hold (Releases below). Sign-off leaves
-antenna, slack, clocks and electrical open, and three of the project's own checks
-miss; every miss stands in `signoff/pending` with its best figure and cause. The figures
-below are sign-off's on run 020's database unless a bench run or an own check is named
-(runs/020_release_1_0.rst).
+The design is **not signed off**. Release 1.1 (run 023) is the last release. Run 025, `make
+signoff` from a clean checkout of commit 8143113, adds a round of rule repairs on the routed
+database and is the best layout: antennas, slack and every port skew pass there, and sign-off
+leaves clocks (clock-pin slew at 16 pins) and electrical (slew at 2 pins) open; three of the
+project's own checks miss. Every miss stands in `signoff/pending` with its best figure and
+cause. The figures below are sign-off's on run 025's database unless a bench run, an own
+check or another run is named (runs/024_rule_repairs.rst, runs/020_release_1_0.rst).
 
 ## Targets and results
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| `clk_mc` setup at ss | 13.333 ns | +0.035 ns (passes) | runs 020 and 023, sign-off |
-| Hold, func mode | 0 | passes at ss, tt and ff | run 020, sign-off |
-| Hold, shift mode | 0 | +0.056 ns worst of both modes (passes); release 1.0: -0.043 ns at ff at 3 endpoints | run 023, sign-off |
+| `clk_mc` setup at ss | 13.333 ns | +0.022 ns (passes); runs 020 and 023: +0.035 ns | run 025, sign-off |
+| Hold, func mode | 0 | passes at ss, tt and ff | run 025, sign-off |
+| Hold, shift mode | 0 | +0.057 ns worst of both modes (passes); release 1.0: -0.043 ns at ff at 3 endpoints | run 025, sign-off |
 | Column commands per cycle, all-row-hit reads | at least 0.9 | 0.937 | bench run `workload` |
 | Latency of a row-hit read | at most 7 cycles | 6, also behind seven critical heads | bench runs `latency` |
 | Placed cells | about 46,700 planned (measured at WINDOW_DEPTH 12, the smallest allowed) | 48,272 after the RTL changes since freeze | run 020, placement report |
 | Die area | 4,560,000 to 4,700,000 um2 | 4,643,700 um2 (3047.52 x 1523.76 um) | run 020, sign-off |
 | Utilization | 46% | 47.21% of the 3027.26 x 1501.44 um core | run 020, placement report |
-| `clk_mc` insertion delay at ss | at most 3.8 ns | 4.026 ns in the spine, 3.803 ns in bank 3, the other banks within (misses) | run 020, `make check-clock-tree` |
-| `clk_mc` skew | at most 0.6 ns | at most 0.40 ns in each bank, 0.624 ns in the spine, 0.835 ns over all (misses) | run 020, `make check-clock-tree` |
-| Regional gate enables | positive slack at ss and ff | every gate passes | run 020, `make check-clock-tree` |
-| Clock pin slew at tt | 150 ps | 405 ps at 212 of 9,721 pins (misses) | run 020, sign-off |
-| Port skew | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | passes on clk_mc, clk_fab and clk_ring; scan_clk 1.618 ns at ss (misses) | run 020, sign-off |
-| Idle standard-cell power | at most 18% of full load | 22.3%, 8.903 over 39.972 mW (misses) | run 020, `make idle-power` |
-| Antenna ratio | 400 | 3 nets over, up to 870 (misses); 4 in run 023, one on a net that its hold ECO laid again | run 020, sign-off |
-| Slew and capacitance | 1.5 ns, the kit's limits | 208 pins up to 1.834 ns; 3 SRAM outputs up to 87 fF (misses) | run 020, sign-off |
-| Static IR drop | 3% per rail | 0.037% (passes) | run 020, sign-off |
-| Routing, DRC, LVS | clean | clean | run 020, sign-off |
-| Scan shift through every chain | no wrong bit | passes | run 020, `make own-checks` |
-| Four-state reset | no unknown control output | passes | run 020, `make own-checks` |
-| Hand-off Liberty against flat timing | within 0.05 ns | inputs up to 0.40 ns (setup) and 0.51 ns (hold) optimistic (misses) | run 020, `make check-views` |
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; antenna, clocks and electrical open (release 1.0: 25, and slack open) | run 023, `make signoff` |
+| `clk_mc` insertion delay at ss | at most 3.8 ns | 4.032 ns in the spine, 3.808 ns in bank 3, the other banks within (misses) | run 025, `make check-clock-tree` |
+| `clk_mc` skew | at most 0.6 ns | at most 0.40 ns in each bank, 0.691 ns in the spine, 0.837 ns over all (misses) | run 025, `make check-clock-tree` |
+| Regional gate enables | positive slack at ss and ff | every gate passes | run 025, `make check-clock-tree` |
+| Clock pin slew at tt | 150 ps | 176 ps at 16 of 9,721 pins (misses); run 023: 405 ps at 212 pins | run 025, sign-off |
+| Port skew | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | passes on every clock; run 023: scan_clk 1.618 ns | run 025, sign-off |
+| Idle standard-cell power | at most 18% of full load | 22.8%, 9.202 over 40.337 mW (misses) | run 025, `make idle-power` |
+| Antenna ratio | 400 | no net over (passes); run 023: 4 nets | run 025, sign-off |
+| Slew and capacitance | 1.5 ns, the kit's limits | 2 pins at 1.965 ns, the clock mux select net (misses); capacitance passes; run 023: 208 pins, 3 SRAM outputs | run 025, sign-off |
+| Static IR drop | 3% per rail | passes | run 025, sign-off |
+| Routing, DRC, LVS | clean | clean | run 025, sign-off |
+| Scan shift through every chain | no wrong bit | passes | run 025, `make own-checks` |
+| Four-state reset | no unknown control output | passes | run 025, `make own-checks` |
+| Hand-off Liberty against flat timing | within 0.05 ns | inputs up to 0.402 ns (setup) and 0.384 ns (hold) optimistic (misses); outputs within 0.039 ns | run 025, `make check-views` |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; antenna fails only on its stale pending row (no net over the ratio), clocks and electrical open; at commit f4116a3 antenna passes (Run 025 below); release 1.1: SIGNOFF OPEN, 26 pass, antenna, clocks and electrical open | run 025, `make signoff` |
 
 SRAM figures rest on the macro's typical-only Liberty view, derated by 2.3 at ss
 and 0.6 at ff, and are estimates.
@@ -126,35 +126,65 @@ release 1.0. Later commits add records and documents only.
 Its database after global routing has the same MD5 sum as runs 020 and 022. The ECO's shift
 round added five hold buffers and laid 18 nets again, and one of them, `net438` into
 `bank[4].u_bank_queue.u_window.header_q[292]/SCD`, now breaks the antenna rule (6,265 against
-2,956 with its diode): the round checks no antenna after its reroute. The open items below
-stand for both releases, except shift-mode hold, which release 1.1 closes.
+2,956 with its diode): the round checked no antenna after its reroute. Release 1.1's open
+items were antenna (4 nets), clock-pin slew (405 ps at 212 pins), scan_clk port skew (1.618 ns)
+and slew (208 pins), with the own checks' misses (runs/020_release_1_0.rst); run 025 closes the
+antennas and the port skew and narrows the other two.
+
+## Run 025
+
+Run 025 is `make signoff` from a clean checkout of commit 8143113 at 8 threads, uninterrupted
+(12:19 UTC to 15:04 for sign-off and the own checks, the damaged idle-power case after them). Its databases after global and after detailed routing have the MD5 sums of
+run 023's. A round of rule repairs on the routed database (`flow/lib/rules.tcl`) then split
+the nets over the slew and capacitance limits under buffers, resized or copied the clock
+drivers over 0.22 ns at ss, buffered the `clk_fab` port and padded the clocks of four scan
+port registers; it changed 92 cells, laid 212 nets again and ended with no antenna net. The
+timing ECO that follows, on the rule round's own extracted parasitics, changed 4 cells, and
+the shift round 5. Sign-off with `--record`:
+
+    SIGNOFF FAIL sweetgum_sched (not signed off): 26 passed; failed: antenna; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Antenna fails only because `signoff/pending` still held its row at commit 8143113 and no net
+breaks the rule: "nothing fails under the pending row sweetgum_sched:antenna: remove the row".
+Commit f4116a3 changes only `signoff/pending` (and records); `signoff run --only
+antenna,clocks,electrical` at that commit on run 025's database gave
+
+    SIGNOFF PARTIAL sweetgum_sched (not signed off): 1 passed; open: clocks, electrical
+
+Of the own checks, scan shift, four-state reset and every damaged case pass;
+`check-clock-tree`, `check-views` and `idle-power` miss, so the target exits 1. Run 025 is not
+a release, since its own `make signoff` fails on the stale row; release 1.1 stands.
 
 ## Open items
 
-Each with its best figure and cause (`signoff/pending`, `runs/020_release_1_0.rst`):
+Each with its best figure and cause (`signoff/pending`, `runs/024_rule_repairs.rst`):
 
-* Hold in shift mode (release 1.0 only): -0.043 ns at ff at three endpoints from `scan_in`. The ECO's shift
-  round read the constraints before the parasitics, so their reference register, picked near
-  the clock's mean arrival, was not sign-off's, and it saw no miss.
-* Antennas: 3 nets on met3, two of them the enables of copied spine clock gates, where the
-  router's diodes did not bring the ratio under 400.
-* Clock pin slew at tt: 405 ps at 212 pins; scan_clk port skew in shift mode 1.618 ns at the
-  end of chain 7.
-* Slew at ss: 208 pins up to 1.834 ns, on nets that the last antenna diodes loaded; three SRAM
-  outputs over the typical view's 27.56 fF.
-* Clock tree: the spine's gated registers reach 4.026 ns and bank 3 3.803 ns against 3.8 ns;
-  skew 0.835 ns over all sinks against 0.6 ns. The spine's gates are balanced as sinks and each
+* Clock pin slew at tt: 176 ps at 16 pins, the registers
+  `u_config_registers.staged_refill[96..111]` under one clk_ring leaf whose sinks lie 296 um
+  apart; the rule round made it a clkbuf_16, and the flow, timing the resize on the old wires,
+  read 0.187 ns at ss where sign-off read 176 ps at tt once laid again.
+* Slew at ss: 1.965 ns at the two select pins of the clk_mc clock mux: the rule round put the
+  select net's nine loads, which lie at the three clock roots, under one buffer at their
+  center.
+* Clock tree: the spine's gated registers reach 4.032 ns and bank 3 3.808 ns against 3.8 ns;
+  skew 0.837 ns over all sinks against 0.6 ns. The spine's gates are balanced as sinks and each
   adds about 0.45 ns.
-* Idle power: 22.3% against 18%, most of it the always-running tree that drives the 346 copies
-  of the spine's synthesis gates.
-* Hand-off Liberty: input arcs up to 0.40 ns (setup) and 0.51 ns (hold) optimistic, since the
+* Idle power: 22.8%, 9.202 over 40.337 mW against 18%, most of it the always-running tree that drives the
+  copies of the spine's synthesis gates.
+* Hand-off Liberty: input arcs up to 0.402 ns (setup) and 0.384 ns (hold) optimistic, since the
   timer writes the model without the derates; the integration notes give the margin to keep.
+
+The branch `rules-trials` holds the next changes to the rule round, tried once on run 023's
+routed database and not yet through a clean run: a clock net over 200 um is split after its
+resize, a repeater's loads go in clusters within 400 um, the timing ECO starts from a fresh
+global route, and a setup repair that stops on RSZ-0074 is followed by sizing and swaps
+(runs/024_rule_repairs.rst, trial 5).
 
 ## Status
 
-Release 1.1 is the best layout. The open items, each with its cause, are in the releases'
-lists above and in `signoff/pending`; `runs/020_release_1_0.rst` says what each next attempt
-should change.
+Run 025 is the best layout; release 1.1 is the last release. The open items, each with its
+cause, are listed above and in `signoff/pending`; `runs/024_rule_repairs.rst` says what each
+next attempt should change.
 
 Closed since run 015, the last layout before these, each at its cause:
 
@@ -165,7 +195,10 @@ Closed since run 015, the last layout before these, each at its cause:
 * Pin access: sdfrtp flops keep a site free beside tap cells, and no detailed route since has
   stopped on DRT-1231 (runs 019 and 020).
 * Antennas: diodes at a 10% margin at global route and in rounds after detailed routing took
-  the count from 86 nets to 3 (run 020).
+  the count from 86 nets to 3 (run 020), and antenna rounds after every ECO reroute to none
+  (run 025).
+* Scan port skew, SRAM output capacitance, the `clk_fab` port's capacitance and most of the
+  slew misses: the rule round on the routed database, from its extracted parasitics (run 025).
 * Shift-mode hold: the shift SDC takes the scan flops' D and DE out of the hold check, which
   `make check-scan-data` proves safe from the cells' next state (run 018), and the ECO's shift
   round times the fast corner alone with its parasitics read before the constraints, which
