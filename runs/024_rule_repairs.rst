@@ -127,9 +127,9 @@ neither left an antenna net. ``signoff run --only antenna,electrical,clocks,slac
 Run 025
 -------
 
-``make signoff`` from a clean checkout of commit 8143113 at 8 threads, started at 12:19 UTC and
-uninterrupted; sign-off and the own checks ended at 15:04, the damaged idle-power case after
-them. Its databases after global and after detailed routing have the MD5 sums of run 023's, and
+``make signoff`` from a clean checkout of commit 8143113 at 8 threads, uninterrupted from 12:19
+to 15:21 UTC (sign-off ended at 15:04, the last own check, the damaged idle-power case, at
+15:21). Its databases after global and after detailed routing have the MD5 sums of run 023's, and
 its rule round, timing ECO and shift round changed the cells that trial 4 changed (92, 4 and 5).
 Sign-off with ``--record``::
 

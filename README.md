@@ -134,8 +134,8 @@ antennas and the port skew and narrows the other two.
 ## Run 025
 
 Run 025 is `make signoff` from a clean checkout of commit 8143113 at 8 threads, uninterrupted
-(12:19 UTC to 15:04 for sign-off and the own checks, the damaged idle-power case after them). Its databases after global and after detailed routing have the MD5 sums of
-run 023's. A round of rule repairs on the routed database (`flow/lib/rules.tcl`) then split
+(12:19 to 15:21 UTC; sign-off ended at 15:04). Its databases after global and after detailed
+routing have the MD5 sums of run 023's. A round of rule repairs on the routed database (`flow/lib/rules.tcl`) then split
 the nets over the slew and capacitance limits under buffers, resized or copied the clock
 drivers over 0.22 ns at ss, buffered the `clk_fab` port and padded the clocks of four scan
 port registers; it changed 92 cells, laid 212 nets again and ended with no antenna net. The
