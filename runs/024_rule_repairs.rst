@@ -188,4 +188,22 @@ read under 1.35 ns before the clock rule added copies' pins to it, pins that car
 parasitics when the electrical rule reads it.
 
 Trial 6 holds a net that a clock driver's copy joined to a 25% margin (1.125 ns) in the
-electrical rule. It was still running when this record was written.
+electrical rule. Its rule round changed 129 cells, among them three more scan enable nets and
+three gate enable nets under buffers; six nets came back over the length bound and were within
+it after the relay, and the antenna rounds went 9 and 0 nets. The timing ECO read setup -0.08 ns
+and hold -0.07 ns, stopped on RSZ-0074 in its setup repair and changed 5 cells with the retry;
+the shift round changed 5. ``signoff run --only antenna,electrical,clocks,slack`` (at commit
+51ac343, whose pending list still holds the three rows)::
+
+    SIGNOFF FAIL sweetgum_sched (not signed off): 0 passed; failed: antenna, slack, clocks,
+    electrical
+
+Antenna, electrical and clocks fail only on their pending rows, each "nothing fails under the
+pending row": no antenna net, no slew or capacitance miss, no clock-pin slew or port skew miss.
+Slack misses setup by 0.002 ns at one endpoint, ``u_command_selector.issue[62]`` to
+``u_budget_regulator.bank_eligible_miss[47]``, the endpoint that the retry without buffering
+was left with (hold +0.057 ns).
+
+Next: the ECO's setup repair with a margin that covers the flow's extraction against sign-off's
+(it reads 0.0 today), and the pending rows of the items that a run is expected to close narrowed
+in the same commit, since a row with nothing under it fails its check (run 025's antenna row).
