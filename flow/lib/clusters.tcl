@@ -70,3 +70,30 @@ proc bounded_clusters {points count limit} {
     }
     return $found
 }
+
+# Half perimeter of the box around {x y ...} points, in microns
+proc span_of {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Clusters of at most `limit` items, each within `span` microns of box half perimeter: the
+# count grows from the size bound until both hold
+proc spanned_clusters {points limit span} {
+    set count [expr {int(ceil([llength $points] / double($limit)))}]
+    while 1 {
+        set found [bounded_clusters $points $count $limit]
+        set widest 0.0
+        foreach cluster $found {
+            set members [lindex $cluster 1]
+            set inside [lmap point $points {expr {[lindex $point 2] in $members ? $point : [continue]}}]
+            set widest [expr {max($widest, [span_of $inside])}]
+        }
+        if {$widest <= $span || $count >= [llength $points]} {
+            return $found
+        }
+        incr count
+    }
+}

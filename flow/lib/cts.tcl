@@ -85,13 +85,6 @@ foreach pin [get_pins -of_objects $spine_net -filter "direction==input"] {
 # most cts_gate_copy_sinks registers within cts_gate_copy_span um, and each copy sits at its
 # cluster's center and drives it without a leaf buffer. A copy shares the gate's clock, enable
 # and test enable, so the gated function is unchanged.
-proc span_of {points} {
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
 proc copy_gate {inst} {
     global block cts_gate_copy_sinks cts_gate_copy_span
     set gclk [[$inst findITerm GCLK] getNet]

@@ -17,6 +17,20 @@ proc eco_add_nets {inst} {
     }
 }
 
+# A fresh global route of the whole design, with the route stage's adjustments
+# The guides that a routed database keeps are those of its last global route, and nets that
+# antenna rounds or a relay changed since can miss pins there: the timing ECO after the rule
+# round stopped on RSZ-0074 (a global route that reaches 1 of a net's 2 pins) when
+# repair_timing buffered such a net. Detailed routing keeps every wire that stands.
+proc eco_global_routes {prefix} {
+    global build layer_adjustments route_congestion_iterations
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+        -congestion_report_file $build/$prefix.congestion.rpt
+}
+
 # Legalization that moves only added and changed cells
 # Every cell that the snapshot holds unchanged is locked while the placer runs, so that no
 # neighbour moves and only the edited cells' nets are laid again; run 023's rules round moved
@@ -189,7 +203,7 @@ proc wire_length {net} {
 # stops if any of them grows by more than eco_length_factor and eco_length_slack microns.
 # Returns the number of changed cells.
 proc eco_reroute {prefix} {
-    global eco_before eco_touched build eco_length_factor eco_length_slack layer_adjustments route_congestion_iterations
+    global eco_before eco_touched build eco_length_factor eco_length_slack
     set block [ord::get_db_block]
     set eco_touched [dict create]
     set changed {}
@@ -237,11 +251,7 @@ proc eco_reroute {prefix} {
                 odb::dbWire_destroy $wire
             }
         }
-        foreach {layer adjustment} $layer_adjustments {
-            set_global_routing_layer_adjustment $layer $adjustment
-        }
-        global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
-            -congestion_report_file $build/$prefix.relay.congestion.rpt
+        eco_global_routes $prefix.relay
         eco_detailed_route ${prefix}_relay
         set longer [eco_lengthened ${prefix}_relay $length_before]
     }

@@ -51,10 +51,12 @@ proc rules_electrical_nets {} {
 # Splits every such net under buffers. A net driven by a macro or a logic cell gets one buffer
 # at its driver, so that the driver sees only a short wire; a net driven by a repeater, whose
 # slew comes from its wire, gets one buffer at the center of each cluster of its loads, at most
-# rules_split_loads each. An input port over the capacitance that its driving cell allows gets
+# rules_split_loads each and within rules_split_span um: the first trial's one buffer at the
+# center of the clock mux select net's nine loads, which lie at the three clock roots, drove
+# all three branches and left the mux pins at 1.97 ns. An input port over the capacitance that its driving cell allows gets
 # a buffer at the port, a clock buffer on a clock net.
 proc rules_electrical {} {
-    global rules_split_loads rules_buffer rules_small_buffer rules_clock_buffer
+    global rules_split_loads rules_split_span rules_buffer rules_small_buffer rules_clock_buffer
     set nets [rules_electrical_nets]
     set index 0
     dict for {name reason} $nets {
@@ -84,8 +86,7 @@ proc rules_electrical {} {
             continue
         }
         set points [lmap pin $loads {concat [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] [list $pin]}]
-        set count [expr {int(ceil([llength $loads] / double($rules_split_loads)))}]
-        set groups [bounded_clusters $points $count $rules_split_loads]
+        set groups [spanned_clusters $points $rules_split_loads $rules_split_span]
         foreach cluster $groups {
             lassign $cluster center pins
             insert_buffer -net $net -load_pins $pins -buffer_cell $rules_buffer \
@@ -98,13 +99,13 @@ proc rules_electrical {} {
 }
 
 # Clock nets over the clock slew figure at ss
-# A clkbuf_8 becomes a clkbuf_16. A driver that cannot grow, or a net over 1.5 times the
-# figure, keeps one cluster of its loads and hands each further cluster to a copy of itself
-# that shares its inputs. Copies stand beside the driver, so that the net above gains only a
+# A clkbuf_8 becomes a clkbuf_16. A driver that cannot grow, or a net still over the figure
+# after the resize or wider than rules_clock_split_span, keeps one cluster of its loads and
+# hands each further cluster to a copy of itself that shares its inputs. Copies stand beside the driver, so that the net above gains only a
 # short stub: run 023's trial put them at their clusters' centers, and the level-one net above
 # one split leaf grew to 0.62 pF and 0.93 ns of slew, which made every register below it late.
 proc rules_clock_slew {} {
-    global rules_clock_slew_ss rules_clock_upsize
+    global rules_clock_slew_ss rules_clock_upsize rules_clock_split_span
     set worst [dict create]
     foreach pin [all_registers -clock_pins] {
         set net [get_nets -of_objects $pin]
@@ -130,18 +131,31 @@ proc rules_clock_slew {} {
             replace_cell [get_cells [$inst getName]] [dict get $rules_clock_upsize $master]
             incr resized
             set action "resized to [dict get $rules_clock_upsize $master]"
+            # The net keeps its extracted parasitics, so the new slew is read again: a leaf whose
+            # slew comes from its wire keeps it (a clk_ring leaf of 16 registers stood at 176 ps
+            # at tt after the resize in the second trial).
+            set slew [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {rules_slew $pin}]]
+            append action [format " (%.3f ns)" $slew]
         }
-        set parts [expr {int(ceil($slew / $rules_clock_slew_ss))}]
-        if {$action eq ""} {
+        # A net wider than rules_clock_split_span is split whatever the new slew reads: the
+        # resize reads on the old wires, and a clk_ring leaf of 16 registers over 296 um read
+        # 0.187 ns at ss after it, but 176 ps at tt at sign-off once laid again.
+        set db_points {}
+        foreach iterm [$db_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend db_points [list $x $y]
+        }
+        set span [span_of $db_points]
+        set parts [expr {int(ceil(max($slew / $rules_clock_slew_ss, $span / $rules_clock_split_span)))}]
+        if {![dict exists $rules_clock_upsize $master]} {
             set parts [expr {max(2, $parts)}]
-        } elseif {$slew <= 1.5 * $rules_clock_slew_ss} {
-            set parts 1
         }
         if {$parts > 1} {
             incr copies [rules_copy_driver $inst $parts]
             append action " split over $parts drivers"
         }
-        puts [format "rules: clock net %s %.3f ns at ss, driver %s (%s) %s" $name $slew [$inst getName] $master $action]
+        puts [format "rules: clock net %s %.3f ns at ss over %.0f um, driver %s (%s) %s" $name $slew $span [$inst getName] $master $action]
     }
     puts "rules: clock slew: $resized drivers resized, $copies copies"
 }

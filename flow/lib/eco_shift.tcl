@@ -79,6 +79,7 @@ report_tns -min
 if {[sta::worst_slack -min] < 0} {
     eco_snapshot
     set_padding
+    eco_global_routes eco_shift.start
     global_route -start_incremental
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
     eco_legalize

@@ -144,6 +144,10 @@ set eco_length_slack 50.0
 set rules_slew_limit 1.5
 set rules_slew_margin 10
 set rules_split_loads 32
+# A cluster spans at most 400 um (box half perimeter): the clock mux select net's nine loads
+# lie at the three clock roots, further apart than that, and 150 um put a scan enable net's
+# 123 loads under 47 buffers.
+set rules_split_span 400.0
 set rules_buffer sky130_fd_sc_hd__buf_8
 set rules_small_buffer sky130_fd_sc_hd__buf_4
 set rules_clock_buffer sky130_fd_sc_hd__clkbuf_16
@@ -151,9 +155,11 @@ set rules_clock_buffer sky130_fd_sc_hd__clkbuf_16
 # against 0.254 ns on the same leaf), and sign-off's extraction read a trial's remaining
 # clk_ring leaves at 0.255 ns (ss) and 0.158 ns (tt) where the flow's read under 0.235, so clock
 # nets are held to 0.22 ns at ss, about 10% inside the 150 ps limit at tt. A clkbuf_8 over it
-# becomes a clkbuf_16; a driver that is already the largest of its kind, or a net over 1.5
-# times the figure, has its loads split over copies.
+# becomes a clkbuf_16; a driver that is already the largest of its kind, or a net still over
+# the figure after the resize or spanning over 200 um (box half perimeter), has its loads split
+# over copies.
 set rules_clock_slew_ss 0.22
+set rules_clock_split_span 200.0
 set rules_clock_upsize {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # Scan port registers (flow/lib/port_skew.tcl): limit (3% of scan_clk's 40 ns), and a guard
 # for the flow's extraction, which read run 023's clk_fab port registers 0.25 ns later against
