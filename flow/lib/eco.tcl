@@ -26,11 +26,11 @@ global_route -start_incremental
 repair_design -verbose
 # repair_timing stopped on RSZ-0074 (a global route that reaches 1 of a 2-pin net's pins) when
 # it buffered net3940 in a trial after the rule round, so a stop there is followed by sizing
-# and pin swaps alone.
+# and pin swaps alone (buffer removal stopped on the same net).
 if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -verbose} message]} {
     require {[string match *RSZ-0074* $message]} "setup repair stopped: $message"
-    puts "eco: setup repair stopped on RSZ-0074; again without buffering or cloning"
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -verbose
+    puts "eco: setup repair stopped on RSZ-0074; again without buffering, buffer removal or cloning"
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 eco_legalize
