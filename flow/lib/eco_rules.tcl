@@ -20,15 +20,24 @@ proc rules_loads {net} {
 
 # Data nets with a load pin over the slew limit less the margin, or a driver over its
 # capacitance limit; clock nets are left to rules_clock_slew.
+# A net that a clock driver's copy joined (its enables) is held to rules_grown_margin, since its
+# new pins have no extracted parasitics: in trial 5 the scan enable pins of gate copies read
+# 1.566 ns at sign-off on a net that had stood under the 1.35 ns figure before the copies.
 proc rules_electrical_nets {} {
-    global rules_slew_limit rules_slew_margin
+    global rules_slew_limit rules_slew_margin rules_grown_margin rules_grown_nets
     set threshold [expr {$rules_slew_limit * (1.0 - $rules_slew_margin / 100.0)}]
+    set grown_threshold [expr {$rules_slew_limit * (1.0 - $rules_grown_margin / 100.0)}]
+    if {![info exists rules_grown_nets]} {
+        set rules_grown_nets [dict create]
+    }
     set nets [dict create]
     foreach pin [get_pins -hierarchical *] {
         if {[get_property $pin direction] ne "input"} continue
-        if {[rules_slew $pin] <= $threshold} continue
+        set slew [rules_slew $pin]
+        if {$slew <= $grown_threshold} continue
         set net [get_nets -of_objects $pin]
         if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        if {$slew <= $threshold && ![dict exists $rules_grown_nets [[sta::sta_to_db_net $net] getName]]} continue
         dict set nets [get_full_name $net] [format "slew %.3f ns at %s" [rules_slew $pin] [get_full_name $pin]]
     }
     set output ""
@@ -162,6 +171,7 @@ proc rules_clock_slew {} {
 
 # Copies of a driver, each taking one cluster of its loads; returns the number of copies
 proc rules_copy_driver {inst parts} {
+    global rules_grown_nets
     set block [ord::get_db_block]
     set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     set net [$output getNet]
@@ -186,6 +196,7 @@ proc rules_copy_driver {inst parts} {
             set input [$iterm getNet]
             if {$input ne "NULL"} {
                 [$copy findITerm [[$iterm getMTerm] getName]] connect $input
+                dict set rules_grown_nets [$input getName] 1
             }
         }
         set copy_net [odb::dbNet_create $block "[$inst getName]_rules_$index.out"]

@@ -143,6 +143,7 @@ set eco_length_slack 50.0
 # macro's or a logic cell's loads under one buffer at its driver.
 set rules_slew_limit 1.5
 set rules_slew_margin 10
+set rules_grown_margin 25
 set rules_split_loads 32
 # A cluster spans at most 400 um (box half perimeter): the clock mux select net's nine loads
 # lie at the three clock roots, further apart than that, and 150 um put a scan enable net's
