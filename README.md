@@ -174,17 +174,21 @@ Each with its best figure and cause (`signoff/pending`, `runs/024_rule_repairs.r
 * Hand-off Liberty: input arcs up to 0.402 ns (setup) and 0.384 ns (hold) optimistic, since the
   timer writes the model without the derates; the integration notes give the margin to keep.
 
-The branch `rules-trials` holds the next changes to the rule round, tried once on run 023's
-routed database and not yet through a clean run: a clock net over 200 um is split after its
-resize, a repeater's loads go in clusters within 400 um, the timing ECO starts from a fresh
-global route, and a setup repair that stops on RSZ-0074 is followed by sizing and swaps
-(runs/024_rule_repairs.rst, trial 5).
+Commit 9bdadc4 merges the next changes to the rule round, which have not been through a clean
+`make signoff`: a clock net over 200 um is split after its resize, a repeater's loads go in
+clusters within 400 um, a net that clock copies joined is held to a 25% slew margin, the timing
+ECO and the shift round start from a fresh global route, and a setup repair that stops on
+RSZ-0074 (a tool stop on a net whose global route misses a pin) is done again with sizing and
+swaps alone. On run 023's routed database (runs/024_rule_repairs.rst, trial 6) sign-off then
+found no antenna, electrical or clock miss, and setup missed by 0.002 ns at one endpoint. Run
+025's figures stand until a clean run of the flow at the last commit.
 
 ## Status
 
 Run 025 is the best layout; release 1.1 is the last release. The open items, each with its
 cause, are listed above and in `signoff/pending`; `runs/024_rule_repairs.rst` says what each
-next attempt should change.
+next attempt should change. The flow at the last commit adds the rule-round changes of trial
+6, not yet through a clean run.
 
 Closed since run 015, the last layout before these, each at its cause:
 
