@@ -156,6 +156,19 @@ regional gate's enable meets setup and hold at ss and ff (spine setup at ss +0.1
 tree.
 
 
+Worst setup paths of run 025 at ss, func mode, from sign-off's timing (slack, endpoint, startpoint)::
+
+    +0.022  u_budget_regulator.bank_eligible_miss[47]/D       <- u_command_selector.issue[62]/Q
+    +0.025  bank[5].u_bank_queue.u_picker.candidate[15]/D     <- u_command_selector.issue[62]/Q
+    +0.043  bank[5].u_bank_queue.u_picker.candidate[14]/D     <- u_command_selector.issue[62]/Q
+    +0.072  bank[5].u_bank_queue.u_picker.candidate[10]/D     <- u_command_selector.issue[62]/Q
+    +0.101  _67528__copy_8/GATE                               <- u_command_selector.issue[62]/Q
+    +0.102  _67528__copy_7/GATE                               <- u_command_selector.issue[62]/Q
+    +0.127  bank[3].u_bank_queue.u_picker.candidate[11]/D     <- u_config_registers.streak_limit[1]/Q
+    +0.137  bank[3].u_bank_queue.u_picker.candidate[40]/D     <- u_config_registers.streak_limit[1]/Q
+    +0.141  bank[5].u_bank_queue.u_picker.candidate[13]/D     <- u_command_selector.issue[62]/Q
+    +0.158  u_budget_regulator.bank_eligible_miss[2]/D        <- u_command_selector.issue[62]/Q
+
 Trials 5 and 6, branch rules-trials
 -----------------------------------
 
