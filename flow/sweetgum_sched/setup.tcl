@@ -131,7 +131,10 @@ set route_end_iteration 64
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # ECO
-set eco_setup_margin 0.0
+# Trial 6 (the rule round on run 023's routed database) left setup 0.002 ns short at one
+# endpoint at sign-off after a repair to a margin of 0.0, where the flow read -0.08 ns ahead of
+# the repair: the repair aims 0.05 ns inside.
+set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_length_factor 1.5
 set eco_length_slack 50.0
