@@ -131,10 +131,12 @@ set route_end_iteration 64
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # ECO
-# Trial 6 (the rule round on run 023's routed database) left setup 0.002 ns short at one
-# endpoint at sign-off after a repair to a margin of 0.0, where the flow read -0.08 ns ahead of
-# the repair: the repair aims 0.05 ns inside.
-set eco_setup_margin 0.05
+# On run 023's routed database after the rule round, setup repair to a margin of 0.0 left one
+# endpoint 0.002 ns short at sign-off, and to 0.05 left the same endpoint (a 12.3 ns path from
+# u_command_selector.issue[62] to u_budget_regulator.bank_eligible_miss[47]) 0.005 ns short,
+# where the flow read it at +0.078 ns: sign-off's extraction is about 0.7% slower on that path.
+# The repair aims 0.15 ns inside, about 1% of the period.
+set eco_setup_margin 0.15
 set eco_hold_margin 0.05
 set eco_length_factor 1.5
 set eco_length_slack 50.0
