@@ -13,8 +13,13 @@ link_design $design_top
 read_spef $views/${design_top}_$corner.spef
 read_sdc constraints/func.sdc
 
+# Each edge on its own line. The port's slew_max property is its falling slew alone, which at
+# ss gave clk_ring 0.191 ns where its rising edge, the one that clocks the block, has 0.352 ns,
+# and the model's clk_ring tree came out about 0.05 ns early.
 set channel [open $views/port_slew_$corner.sdc w]
 foreach port [all_inputs] {
-    puts $channel [format "set_input_transition %.4f \[get_ports {%s}\]" [get_property $port slew_max] [get_full_name $port]]
+    foreach edge {rise fall} {
+        puts $channel [format "set_input_transition -%s %.4f \[get_ports {%s}\]" $edge [get_property $port slew_max_$edge] [get_full_name $port]]
+    }
 }
 close $channel
