@@ -232,9 +232,11 @@ $(VIEWS_DIR)/port_slew_%.sdc: $(VIEWS_DIR)/$(BLOCK).v $(VIEWS_DIR)/$(BLOCK)_%.sp
 	$(call run,$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* sta -no_splash -exit flow/lib/port_slew.tcl,port_slew_$*)
 
 # Liberty from an SDC without set_driving_cell, since the timing model would count the
-# driver into every arc, and one session for each corner
+# driver into every arc, and one session for each corner. set_load goes too, because the timer
+# counts it into each output's delay while it writes the model and a top that sets the same
+# load adds it again through the table (0.04 ns on dfi_cs_n_p0 at ss).
 $(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEWS_DIR)/$(BLOCK)_%.spef $(VIEWS_DIR)/port_slew_%.sdc flow/lib/timing_model.tcl constraints/func.sdc
-	sed '/set_driving_cell/d' constraints/func.sdc > $(VIEWS_DIR)/func_model.sdc
+	sed '/set_driving_cell/d; /^set_load/d' constraints/func.sdc > $(VIEWS_DIR)/func_model.sdc
 	$(call run,$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(OPENROAD) flow/lib/timing_model.tcl,timing_model_$*)
 	@grep "mean clock arrival" $(FLOW_DIR)/timing_model_$*.log
 
