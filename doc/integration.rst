@@ -46,14 +46,16 @@ insertion, idle power and the Liberty's input arcs stay open (``signoff/pending`
      - ``scan_chains.txt``
      -
 
-The Liberty arcs carry no derate. The top's late derate must be applied to
-the block's instance, and with it the clock-to-output arcs agree with flat
-timing of the block within 0.04 ns at ss, except ``req3_ready``, whose setup
-is 0.21 ns optimistic (run 020). The input arcs do not carry the derate's
-split between data and clock, and are optimistic by up to 0.40 ns for setup
-and 0.51 ns for hold, so the top should keep 0.45 ns of setup and 0.55 ns of
-hold margin at the block's inputs and 0.25 ns at ``req3_ready``.
-``make check-views`` repeats this comparison, and fails on these arcs.
+The clock-to-output arcs carry no derate, so the top's derate must be applied to the block's
+instance. The input setup and hold arcs already carry the block's own 5% early and late
+derates, because the timer writes its models without derates and these arcs come from a second
+model written on copies of the cell Liberty and SPEF scaled by those factors. With the
+delivered SDC, the input setup and hold arcs and the output setup agree with flat timing of the
+block within 0.022 ns at ss (run 029, ``make check-views``), and no input arc is more than
+0.002 ns optimistic. Output hold is listed but not judged, and reads up to 0.046 ns optimistic,
+since the Liberty holds only the late clock-to-output delay, so the top should keep 0.05 ns of
+hold margin at the block's outputs. The tt and ff views are written the same way and are not
+compared.
 
 Placement at the top
 --------------------

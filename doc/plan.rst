@@ -350,7 +350,10 @@ fitted wire model, against 3.8 ns of insertion and 0.6 ns of skew. Routed and ex
 (run 020), the banks lie between 3.19 and 3.80 ns and the spine between 3.40 and 4.03 ns:
 the spine's gates arrive at the level of its ungated registers and each adds about
 0.45 ns, so the gated registers come late, and this is the block's open clock item
-(``doc/integration.rst`` has the table per gate).
+(``doc/integration.rst`` has the table per gate). Run 029 has 3.18 to 3.80 ns in the banks and
+3.36 to 4.02 ns in the spine. Hanging the spine gates' buffers on the trunk net instead of a tap
+of their own brought the gated registers to 3.77 ns by the estimate but cost 0.3 ns of setup
+at global routing (``runs/028_spine_gate_taps.rst``).
 
 Clock pins must see at most 150 ps of slew at tt, which a clkbuf_16 meets with about 16
 sinks and a clock gate with about 10. Run 014's leaves of up to 34 sinks, and k-means
@@ -358,8 +361,8 @@ clusters of up to 106, reached 526 ps. Leaves now hold at most 16 sinks, which r
 triples the banks' leaves (57 a bank, against 19) and costs about 0.2 ns of insertion. The
 routed layout still left 212 pins over it (run 023), on leaves whose sinks lie far apart and on
 gate copies; a round of rule repairs on the routed database (``flow/lib/rules.tcl``) resizes
-or copies each clock driver over 0.22 ns at ss, and left 16 pins at 176 ps under one clk_ring
-leaf (run 025, ``runs/024_rule_repairs.rst``).
+or copies each clock driver over 0.22 ns at ss and splits a driver's loads that lie over 200 um
+apart, after which no clock pin is over the limit (run 029, ``runs/026_eco_setup_margin.rst``).
 
 In shift mode scan_clk reaches every register through the three root muxes, so the trees of
 clk_fab and clk_ring meet clk_mc's as one clock. Only the chains' own paths into SCD matter

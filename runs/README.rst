@@ -35,6 +35,10 @@ run    stage reached                clk_mc WNS (ns)  clk_mc TNS (ns)   hold (ns)
 023    make signoff, release 1.1    +0.035           0                 +0.056      0           0         48,272   47.21%
 024    detailed route, stopped (10) (as 023)         (as 023)          (as 023)    0           not read  48,272   47.21%
 025    make signoff, rule round     +0.022           0                 +0.057      0           0         48,272   47.21%
+026    detailed route, stopped (11) (as 023)         (as 023)          (as 023)    0           not read  48,272   47.21%
+027    make signoff, ECO margin     +0.065           0                 +0.057      0           0         48,272   47.21%
+028    detailed route, stopped (12) -0.18            -0.37             +0.05       0           not read  not read not read
+029    make signoff, release 1.2    +0.065           0                 +0.057      0           0         48,272   47.21%
 =====  ===========================  ===============  ================  ==========  ==========  ========  =======  ===========
 
 Cells are placed cells without taps or fill, counted at placement before the tree. From run
@@ -55,4 +59,7 @@ scan_in[4]; functional hold passes at every corner. Run 022, the release run, ha
 run 020 and the same sign-off figures (runs/020_release_1_0.rst). (10) Stopped when trials on
 run 023's routed database showed its commit's faults (runs/024_rule_repairs.rst); run 024's
 database after global routing, and run 025's after global and after detailed routing, have the
-MD5 sums of run 023's.
+MD5 sums of run 023's. (11) Stopped once trial g on run 023's routed database had shown its commit's setup
+miss (runs/026_eco_setup_margin.rst). (12) A trial of the spine gates' tree on the branch
+tree-trials, stopped to free its cores for run 029; WNS, TNS and hold are the global-route
+estimate after antenna repair (runs/028_spine_gate_taps.rst).

@@ -10,42 +10,42 @@ for every column command. A register ring carries the configuration. The block i
 one flat level in sky130hd at 75 MHz (ss, 1.60 V, 100 C), with a planned `clk_mc`
 trunk and one regional clock gate per bank.
 
-![Routed block of run 025: two rows of four SRAMs, the spine between them, the requestor pins over the columns on the north edge](runs/routed.png)
+![Routed block of run 029: two rows of four SRAMs, the spine between them, the requestor pins over the columns on the north edge](runs/routed.png)
 
-The design is **not signed off**. Release 1.1 (run 023) is the last release. Run 025, `make
-signoff` from a clean checkout of commit 8143113, adds a round of rule repairs on the routed
-database and is the best layout: antennas, slack and every port skew pass there, and sign-off
-leaves clocks (clock-pin slew at 16 pins) and electrical (slew at 2 pins) open; three of the
-project's own checks miss. Every miss stands in `signoff/pending` with its best figure and
-cause. The figures below are sign-off's on run 025's database unless a bench run, an own
-check or another run is named (runs/024_rule_repairs.rst, runs/020_release_1_0.rst).
+The design is **not signed off**: sign-off itself passes, but two of the project's own
+checks miss. Run 029, `make signoff` from a clean checkout of commit 7164c29, gave
+`SIGNOFF PASS sweetgum_sched: 29 passed`, and it is release 1.2. The clk_mc clock tree
+(insertion delay and skew in the spine) and the idle power ratio miss their targets, and each
+stands in `signoff/pending` with its best figure and cause. The figures below are sign-off's on
+run 029's database unless a bench run, an own check or another run is named
+(runs/026_eco_setup_margin.rst).
 
 ## Targets and results
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| `clk_mc` setup at ss | 13.333 ns | +0.022 ns (passes); runs 020 and 023: +0.035 ns | run 025, sign-off |
-| Hold, func mode | 0 | passes at ss, tt and ff | run 025, sign-off |
-| Hold, shift mode | 0 | +0.057 ns worst of both modes (passes); release 1.0: -0.043 ns at ff at 3 endpoints | run 025, sign-off |
+| `clk_mc` setup at ss | 13.333 ns | +0.065 ns (passes); run 025: +0.022 ns | run 029, sign-off |
+| Hold, func mode | 0 | passes at ss, tt and ff | run 029, sign-off |
+| Hold, shift mode | 0 | +0.057 ns worst of both modes (passes); release 1.0: -0.043 ns at ff at 3 endpoints | run 029, sign-off |
 | Column commands per cycle, all-row-hit reads | at least 0.9 | 0.937 | bench run `workload` |
 | Latency of a row-hit read | at most 7 cycles | 6, also behind seven critical heads | bench runs `latency` |
 | Placed cells | about 46,700 planned (measured at WINDOW_DEPTH 12, the smallest allowed) | 48,272 after the RTL changes since freeze | run 020, placement report |
 | Die area | 4,560,000 to 4,700,000 um2 | 4,643,700 um2 (3047.52 x 1523.76 um) | run 020, sign-off |
 | Utilization | 46% | 47.21% of the 3027.26 x 1501.44 um core | run 020, placement report |
-| `clk_mc` insertion delay at ss | at most 3.8 ns | 4.032 ns in the spine, 3.808 ns in bank 3, the other banks within (misses) | run 025, `make check-clock-tree` |
-| `clk_mc` skew | at most 0.6 ns | at most 0.40 ns in each bank, 0.691 ns in the spine, 0.837 ns over all (misses) | run 025, `make check-clock-tree` |
-| Regional gate enables | positive slack at ss and ff | every gate passes | run 025, `make check-clock-tree` |
-| Clock pin slew at tt | 150 ps | 176 ps at 16 of 9,721 pins (misses); run 023: 405 ps at 212 pins | run 025, sign-off |
-| Port skew | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | passes on every clock; run 023: scan_clk 1.618 ns | run 025, sign-off |
-| Idle standard-cell power | at most 18% of full load | 22.8%, 9.202 over 40.337 mW (misses) | run 025, `make idle-power` |
-| Antenna ratio | 400 | no net over (passes); run 023: 4 nets | run 025, sign-off |
-| Slew and capacitance | 1.5 ns, the kit's limits | 2 pins at 1.965 ns, the clock mux select net (misses); capacitance passes; run 023: 208 pins, 3 SRAM outputs | run 025, sign-off |
-| Static IR drop | 3% per rail | passes | run 025, sign-off |
-| Routing, DRC, LVS | clean | clean | run 025, sign-off |
-| Scan shift through every chain | no wrong bit | passes | run 025, `make own-checks` |
-| Four-state reset | no unknown control output | passes | run 025, `make own-checks` |
-| Hand-off Liberty against flat timing | within 0.05 ns | inputs up to 0.402 ns (setup) and 0.384 ns (hold) optimistic (misses); outputs within 0.039 ns | run 025, `make check-views` |
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; antenna fails only on its stale pending row (no net over the ratio), clocks and electrical open; at commit f4116a3 antenna passes (Run 025 below); release 1.1: SIGNOFF OPEN, 26 pass, antenna, clocks and electrical open | run 025, `make signoff` |
+| `clk_mc` insertion delay at ss | at most 3.8 ns | 4.019 ns in the spine (misses); every bank within, bank 3 at 3.795 ns | run 029, `make check-clock-tree` |
+| `clk_mc` skew | at most 0.6 ns | at most 0.40 ns in each bank, 0.661 ns in the spine, 0.837 ns over all (misses) | run 029, `make check-clock-tree` |
+| Regional gate enables | positive slack at ss and ff | every gate passes | run 029, `make check-clock-tree` |
+| Clock pin slew at tt | 150 ps | passes; run 025: 176 ps at 16 pins | run 029, sign-off |
+| Port skew | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | passes on every clock | run 029, sign-off |
+| Idle standard-cell power | at most 18% of full load | 23.1%, 9.341 over 40.481 mW (misses) | run 029, `make idle-power` |
+| Antenna ratio | 400 | no net over (passes) | run 029, sign-off |
+| Slew and capacitance | 1.5 ns, the kit's limits | passes; run 025: 2 pins at 1.965 ns | run 029, sign-off |
+| Static IR drop | 3% per rail | passes | run 029, sign-off |
+| Routing, DRC, LVS | clean | clean | run 029, sign-off |
+| Scan shift through every chain | no wrong bit | passes | run 029, `make own-checks` |
+| Four-state reset | no unknown control output | passes | run 029, `make own-checks` |
+| Hand-off Liberty against flat timing | within 0.05 ns | every port within 0.022 ns (passes); output hold, not judged, 0.046 ns optimistic; run 025: inputs 0.402 ns (setup) and 0.384 ns (hold) optimistic | run 029, `make check-views` |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; run 025: SIGNOFF FAIL | run 029, `make signoff` |
 
 SRAM figures rest on the macro's typical-only Liberty view, derated by 2.3 at ss
 and 0.6 at ff, and are estimates.
@@ -131,64 +131,45 @@ items were antenna (4 nets), clock-pin slew (405 ps at 212 pins), scan_clk port 
 and slew (208 pins), with the own checks' misses (runs/020_release_1_0.rst); run 025 closes the
 antennas and the port skew and narrows the other two.
 
-## Run 025
+## Release 1.2
 
-Run 025 is `make signoff` from a clean checkout of commit 8143113 at 8 threads, uninterrupted
-(12:19 to 15:21 UTC; sign-off ended at 15:04). Its databases after global and after detailed
-routing have the MD5 sums of run 023's. A round of rule repairs on the routed database (`flow/lib/rules.tcl`) then split
-the nets over the slew and capacitance limits under buffers, resized or copied the clock
-drivers over 0.22 ns at ss, buffered the `clk_fab` port and padded the clocks of four scan
-port registers; it changed 92 cells, laid 212 nets again and ended with no antenna net. The
-timing ECO that follows, on the rule round's own extracted parasitics, changed 4 cells, and
-the shift round 5. Sign-off with `--record`:
+Release 1.2 is commit 7164c29. Later commits add records and documents only.
 
-    SIGNOFF FAIL sweetgum_sched (not signed off): 26 passed; failed: antenna; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+* `make signoff` from a clean checkout of 7164c29 at 8 threads, uninterrupted (run 029,
+  17:57 to 20:36 UTC): `SIGNOFF PASS sweetgum_sched: 29 passed; not applicable: frozen, rebuilt,
+  levels, faults, record`. Setup +0.065 ns at ss and hold +0.057 ns. Of the own checks, scan
+  shift through every chain, the four-state reset check, `check-views` and every damaged case
+  pass; `check-clock-tree` and `idle-power` miss, so the target exits 1. Its figures are in
+  `runs/signoff.csv`.
+* `signoff run signoff/sweetgum_sched.toml --release` on its database (run 029): `SIGNOFF PASS
+  sweetgum_sched: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
 
-Antenna fails only because `signoff/pending` still held its row at commit 8143113 and no net
-breaks the rule: "nothing fails under the pending row sweetgum_sched:antenna: remove the row".
-Commit f4116a3 changes only `signoff/pending` (and records); `signoff run --only
-antenna,clocks,electrical` at that commit on run 025's database gave
-
-    SIGNOFF PARTIAL sweetgum_sched (not signed off): 1 passed; open: clocks, electrical
-
-Of the own checks, scan shift, four-state reset and every damaged case pass;
-`check-clock-tree`, `check-views` and `idle-power` miss, so the target exits 1. Run 025 is not
-a release, since its own `make signoff` fails on the stale row; release 1.1 stands.
+Run 029's databases through the ECO have the MD5 sums of run 027's, `make signoff` at commit
+16f9dc8, which gave the same sign-off result (runs/026_eco_setup_margin.rst). Since release
+1.1 the rule round on the routed database splits nets over the slew and capacitance limits,
+resizes or copies clock drivers over 0.22 ns at ss, pads the scan port registers' clocks and
+repairs antennas after every reroute (runs/024_rule_repairs.rst); the timing ECO repairs to a
+setup margin of 0.15 ns; and the Liberty views carry the derates on their input check arcs
+(runs/views_derates_trial.rst).
 
 ## Open items
 
-Each with its best figure and cause (`signoff/pending`, `runs/024_rule_repairs.rst`):
+Each with its best figure and cause (`signoff/pending`):
 
-* Clock pin slew at tt: 176 ps at 16 pins, the registers
-  `u_config_registers.staged_refill[96..111]` under one clk_ring leaf whose sinks lie 296 um
-  apart; the rule round made it a clkbuf_16, and the flow, timing the resize on the old wires,
-  read 0.187 ns at ss where sign-off read 176 ps at tt once laid again.
-* Slew at ss: 1.965 ns at the two select pins of the clk_mc clock mux: the rule round put the
-  select net's nine loads, which lie at the three clock roots, under one buffer at their
-  center.
-* Clock tree: the spine's gated registers reach 4.032 ns and bank 3 3.808 ns against 3.8 ns;
-  skew 0.837 ns over all sinks against 0.6 ns. The spine's gates are balanced as sinks and each
-  adds about 0.45 ns.
-* Idle power: 22.8%, 9.202 over 40.337 mW against 18%, most of it the always-running tree that drives the
-  copies of the spine's synthesis gates.
-* Hand-off Liberty: input arcs up to 0.402 ns (setup) and 0.384 ns (hold) optimistic, since the
-  timer writes the model without the derates; the integration notes give the margin to keep.
-
-Commit 9bdadc4 merges the next changes to the rule round, which have not been through a clean
-`make signoff`: a clock net over 200 um is split after its resize, a repeater's loads go in
-clusters within 400 um, a net that clock copies joined is held to a 25% slew margin, the timing
-ECO and the shift round start from a fresh global route, and a setup repair that stops on
-RSZ-0074 (a tool stop on a net whose global route misses a pin) is done again with sizing and
-swaps alone. On run 023's routed database (runs/024_rule_repairs.rst, trial 6) sign-off then
-found no antenna, electrical or clock miss, and setup missed by 0.002 ns at one endpoint. Run
-025's figures stand until a clean run of the flow at the last commit.
+* Clock tree: the spine's gated registers reach 4.019 ns against 3.8 ns, with 0.661 ns of skew
+  in the spine and 0.837 ns over all clk_mc sinks against 0.6 ns. Each gate adds about 0.45 ns
+  below a tap, a level-one buffer and a leaf of its own. Taking that tap out brought the gated
+  registers' estimate from 3.92 to 3.77 ns but cost 0.3 ns of setup at global route
+  (runs/028_spine_gate_taps.rst); the trunk, 1.4 ns from the root mux to the taps, is where the
+  next attempt has room.
+* Idle power: 23.1%, 9.341 over 40.481 mW against 18%, most of it the always-running tree that
+  drives the copies of the spine's synthesis gates.
 
 ## Status
 
-Run 025 is the best layout; release 1.1 is the last release. The open items, each with its
-cause, are listed above and in `signoff/pending`; `runs/024_rule_repairs.rst` says what each
-next attempt should change. The flow at the last commit adds the rule-round changes of trial
-6, not yet through a clean run.
+Release 1.2 (run 029) is the best layout and passes sign-off. The project's clock tree and
+idle power checks miss, each after the attempts recorded in `runs/`, and stand in
+`signoff/pending`.
 
 Closed since run 015, the last layout before these, each at its cause:
 
@@ -201,8 +182,11 @@ Closed since run 015, the last layout before these, each at its cause:
 * Antennas: diodes at a 10% margin at global route and in rounds after detailed routing took
   the count from 86 nets to 3 (run 020), and antenna rounds after every ECO reroute to none
   (run 025).
-* Scan port skew, SRAM output capacitance, the `clk_fab` port's capacitance and most of the
-  slew misses: the rule round on the routed database, from its extracted parasitics (run 025).
+* Scan port skew, SRAM output capacitance, the `clk_fab` port's capacitance, slew and
+  clock-pin slew: the rule round on the routed database, from its extracted parasitics (runs
+  025 and 027).
+* Setup after the rule round: the timing ECO repairs to 0.15 ns, since sign-off's extraction
+  read the worst path 0.08 ns slower than the flow's (run 027).
 * Shift-mode hold: the shift SDC takes the scan flops' D and DE out of the hold check, which
   `make check-scan-data` proves safe from the cells' next state (run 018), and the ECO's shift
   round times the fast corner alone with its parasitics read before the constraints, which
@@ -212,5 +196,6 @@ Closed since run 015, the last layout before these, each at its cause:
   critical heads), and the spine registers gained load enables for idle power. Every bench run
   and sign-off's gate simulation pass, and 11 of 13 model cases pass with two not judged
   (doc/verification.rst).
-* Views: `make views` writes a self-contained SDC per mode and Liberty per corner, and
-  `make check-views` compares the macro view with flat timing.
+* Views: `make views` writes a self-contained SDC per mode and Liberty per corner, whose input
+  check arcs come from a model written on Liberty and SPEF copies scaled by the derates, and
+  `make check-views` compares the macro view with flat timing (run 029).
