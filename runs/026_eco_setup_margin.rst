@@ -21,14 +21,14 @@ and its retry with sizing and swaps alone read +0.078 ns at the end, and sign-of
             u_command_selector.issue[62]$_SDFF_PN0_/Q to u_budget_regulator.bank_eligible_miss[47]$_DFF_PN0_/D
     PASS  antenna, electrical, clocks
 
-The endpoint is the one that trial 6 left, at the end of a path of about 30 cells and 12.3 ns from its clock pin,
-captured by a gated spine register. Sign-off's extraction reads that path 0.083 ns slower than
-the flow's, about 0.7%, so the repair now aims 0.15 ns inside (about 1% of the period, commit
-16f9dc8). Run 026 was stopped in detailed routing at 16:42, since its result was known from
-trial g. Trial g2, the same ECO at 0.15 ns, changed 15 cells (13 resized, 5 pin swaps, 3 hold
-buffers) and laid 44 nets again, with one antenna round. Its retry read +0.081 ns with one
-endpoint short of the margin, and sign-off passed slack, antenna, electrical and clocks with
-setup +0.065 ns and hold +0.057 ns.
+The endpoint is the one that trial 6 left, at the end of a path of about 30 cells and 12.3 ns
+from its clock pin, captured by a gated spine register. Sign-off's extraction reads that path
+0.083 ns slower than the flow's, about 0.7%, so the repair now aims 0.15 ns inside (about 1% of
+the period, commit 16f9dc8). Run 026 was stopped in detailed routing at 16:42, since its result
+was known from trial g. Trial g2, the same ECO at 0.15 ns, changed 15 cells (13 resized, 5 pin
+swaps, 3 hold buffers) and laid 44 nets again, with one antenna round. Its retry read +0.081 ns
+with one endpoint short of the margin, and sign-off passed slack, antenna, electrical and
+clocks with setup +0.065 ns and hold +0.057 ns.
 
 Run 027
 -------
