@@ -39,6 +39,9 @@ run    stage reached                clk_mc WNS (ns)  clk_mc TNS (ns)   hold (ns)
 027    make signoff, ECO margin     +0.065           0                 +0.057      0           0         48,272   47.21%
 028    detailed route, stopped (12) -0.18            -0.37             +0.05       0           not read  not read not read
 029    make signoff, release 1.2    +0.065           0                 +0.057      0           0         48,272   47.21%
+030    detailed route, stopped (13) -0.08            -0.28             +0.08       0           not read  49,026   not read
+031    rule round, stopped (14)     +0.02            0                 +0.02       0           0         49,026   not read
+032    timing ECO, running (15)     +0.14            0                 +0.06       0           0         49,026   not read
 =====  ===========================  ===============  ================  ==========  ==========  ========  =======  ===========
 
 Cells are placed cells without taps or fill, counted at placement before the tree. From run
@@ -62,4 +65,13 @@ database after global routing, and run 025's after global and after detailed rou
 MD5 sums of run 023's. (11) Stopped once trial g on run 023's routed database had shown its commit's setup
 miss (runs/026_eco_setup_margin.rst). (12) A trial of the spine gates' tree on the branch
 tree-trials, stopped to free its cores for run 029; WNS, TNS and hold are the global-route
-estimate after antenna repair (runs/028_spine_gate_taps.rst).
+estimate after antenna repair (runs/028_spine_gate_taps.rst). (13) Single spine gates with leaves below them and
+the reservation registers' RTL change, stopped in its first detailed-routing iteration for run
+031; WNS, TNS and hold are the global-route estimate after antenna repair, and cells were
+counted on run 031's placement database, which has the same MD5 sum. (14) Detailed routing
+ended clean; the rule round stopped on its length limit (one net at 256 um against 240). The
+figures are the global-route estimate after antenna repair; trial 31 finished this layout with
+the limit at 2.5 times: setup +0.127 ns and hold +0.051 ns at sign-off, clock-pin slew over at
+2 pins, idle power 16.2% (runs/030_single_spine_gates.rst). (15) From a clean checkout of the branch
+idle3 at 516c667, running when this table was written: WNS, TNS and hold are the global-route
+estimate after antenna repair, and DRC the last round of detailed routing.

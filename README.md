@@ -163,7 +163,12 @@ Each with its best figure and cause (`signoff/pending`):
   (runs/028_spine_gate_taps.rst); the trunk, 1.4 ns from the root mux to the taps, is where the
   next attempt has room.
 * Idle power: 23.1%, 9.341 over 40.481 mW against 18%, most of it the always-running tree that
-  drives the copies of the spine's synthesis gates.
+  drives the copies of the spine's synthesis gates. The third attempt, on the branch `idle3`,
+  keeps each spine gate single with leaf buffers below it and lets the admission arbiter's
+  reservations clear only when set; trial 31, a finished layout of it, measured 16.2% (6.220
+  over 38.385 mW) but missed sign-off's clock-pin slew at two pins and needed the ECO length
+  limit relaxed, so it is not released. Run 032 is its release candidate
+  (runs/030_single_spine_gates.rst).
 
 ## Status
 
