@@ -246,8 +246,12 @@ module admission_arbiter
         reserved[requestor] <= released_with_new_kept;
       else if (grant[requestor])
         reserved[requestor] <= reserved_with_new[requestor][15:0];
-      else if (last_done[requestor])
-        reserved[requestor] <= '0;
+      else if (last_done[requestor]) begin
+        // Cleared only when not already clear, so that in idle, where every requestor is
+        // drained, the reservations hold and their clock gates stay closed.
+        if (reserved[requestor] != '0)
+          reserved[requestor] <= '0;
+      end
       else if (issue_requestor_select[requestor])
         reserved[requestor] <= released_kept;
     end

@@ -22,8 +22,11 @@ proc driver_of {pin} {
 }
 
 # Leaf and level-one buffers between a driver's net and the given sink pins
-proc build_tree {net sinks prefix {leaf_sinks ""} {level_one_fanout ""}} {
+proc build_tree {net sinks prefix {leaf_sinks ""} {level_one_fanout ""} {leaf_cell ""} {leaf_at_driver 0}} {
     global cts_leaf_sinks cts_level_one_fanout cts_tree_buffer cts_leaf_buffer
+    if {$leaf_cell eq ""} {
+        set leaf_cell $cts_leaf_buffer
+    }
     if {$leaf_sinks eq ""} {
         set leaf_sinks $cts_leaf_sinks
     }
@@ -37,8 +40,12 @@ proc build_tree {net sinks prefix {leaf_sinks ""} {level_one_fanout ""}} {
     foreach cluster [bounded_clusters $points $leaf_count $leaf_sinks] {
         lassign $cluster center pins
         set name ${prefix}_leaf_$index
-        insert_buffer -net $net -load_pins $pins -buffer_cell $cts_leaf_buffer -buffer_name $name \
-            -location [lmap value $center {ord::dbu_to_microns [expr {round($value)}]}]
+        set place $center
+        if {$leaf_at_driver} {
+            set place [pin_location [lindex [get_pins -of_objects $net -filter "direction==output"] 0]]
+        }
+        insert_buffer -net $net -load_pins $pins -buffer_cell $leaf_cell -buffer_name $name \
+            -location [lmap value $place {ord::dbu_to_microns [expr {round($value)}]}]
         lappend leaves [list {*}$center [get_pins [[driver_of [lindex $pins 0]] getName]/A]]
         incr index
     }
@@ -65,8 +72,8 @@ foreach pin [get_pins bank*.u_bank_queue.u_clock_gate.gate_cell/GCLK] {
     set net [get_nets -of_objects $pin]
     build_tree $net [get_pins -of_objects $net -filter "direction==input"] clk_bank_$bank
 }
-# The spine's synthesis gates get a tap of their own beside the spine tap, so that the
-# registers behind them are not a tap, a tree, a gate and a buffer late.
+# The spine's synthesis gates get a tap of their own on the trunk net beside the spine tap,
+# so that a gate's registers are a tap, a leaf, the gate and at most a leaf below the trunk.
 set spine_net [get_nets -of_objects [get_pins clk_mc_tap_spine/X]]
 set spine_gates {}
 set spine_registers {}
@@ -78,74 +85,76 @@ foreach pin [get_pins -of_objects $spine_net -filter "direction==input"] {
     }
 }
 
-# Gate copies
-# The spine's gates close their enables against clock arrivals of about 2.8 to 3.2 ns, with as
-# little as 0.13 ns to spare at placement (run 007), so they keep their place in the tree and
-# only the stages below them are cut. Each gate is copied once per cluster of its registers, at
-# most cts_gate_copy_sinks registers within cts_gate_copy_span um, and each copy sits at its
-# cluster's center and drives it without a leaf buffer. A copy shares the gate's clock, enable
-# and test enable, so the gated function is unchanged.
-proc copy_gate {inst} {
-    global block cts_gate_copy_sinks cts_gate_copy_span
-    set gclk [[$inst findITerm GCLK] getNet]
-    set points {}
-    foreach iterm [$gclk getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend points [list $x $y $iterm]
+# Gates with leaves
+# Each of the spine's gates drove a copy of itself per cluster of its registers (at most
+# cts_gate_copy_sinks within cts_gate_copy_span um), and the tree that reached the copies,
+# always running, was the largest part of the idle power: 346 copies of 79 gates, whose
+# level-one buffers, leaves, pad cells and gate cells took 4.4 of 9.3 mW in run 029's idle
+# run. A gate whose registers form more than one such cluster now stays single, at their
+# centroid, and drives a leaf buffer at each cluster's center, with level-one buffers beside
+# the gate where it has more than cts_level_one_fanout leaves; the always-running tree then
+# ends at the gates, and the leaves stop with them. The enable also reaches one gate rather
+# than copies spread over up to 800 um. A gate with one cluster drives it directly, as before.
+proc gate_leaves {inst index} {
+    global cts_gate_copy_sinks cts_gate_copy_span cts_leaf_buffer cts_tree_buffer cts_level_one_fanout
+    set net [get_nets [[[$inst findITerm GCLK] getNet] getName]]
+    set sinks [get_pins -of_objects $net -filter "direction==input"]
+    set points [lmap pin $sinks {concat [pin_location $pin] [list $pin]}]
+    set found [spanned_clusters $points $cts_gate_copy_sinks $cts_gate_copy_span]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
     }
-    set count [expr {int(ceil([llength $points] / double($cts_gate_copy_sinks)))}]
-    while 1 {
-        set found [clusters $points $count]
-        set widest 0.0
-        set largest 0
-        foreach cluster $found {
-            set members [lindex $cluster 1]
-            set member_points [lmap point $points {expr {[lindex $point 2] in $members ? $point : [continue]}}]
-            set widest [expr {max($widest, [span_of $member_points])}]
-            set largest [expr {max($largest, [llength $members])}]
-        }
-        if {($widest <= $cts_gate_copy_span && $largest <= $cts_gate_copy_sinks) || $count >= [llength $points]} break
-        incr count
+    set gate_x [expr {round($sum_x / [llength $points])}]
+    set gate_y [expr {round($sum_y / [llength $points])}]
+    $inst setLocation $gate_x $gate_y
+    $inst setPlacementStatus PLACED
+    if {[llength $found] < 2} {
+        return {}
     }
-    set index 0
+    set leaves {}
+    set leaf_index 0
     foreach cluster $found {
-        lassign $cluster center members
-        if {$index == 0} {
-            set copy $inst
-        } else {
-            set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$index"]
-            foreach pin {CLK GATE SCE} {
-                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-            }
-            set net [odb::dbNet_create $block "[$inst getName]_copy_$index.gclk"]
-            $net setSigType CLOCK
-            [$copy findITerm GCLK] connect $net
-            foreach iterm $members {
-                $iterm disconnect
-                $iterm connect $net
-            }
-        }
-        lassign $center x y
-        $copy setLocation [expr {round($x)}] [expr {round($y)}]
-        $copy setPlacementStatus PLACED
-        incr index
+        lassign $cluster center pins
+        insert_buffer -net $net -load_pins $pins -buffer_cell $cts_leaf_buffer -buffer_name clk_spine_gate_${index}_leaf_$leaf_index \
+            -location [lmap value $center {ord::dbu_to_microns [expr {round($value)}]}]
+        lappend leaves [list {*}$center [get_pins [[driver_of [lindex $pins 0]] getName]/A]]
+        incr leaf_index
     }
-    return $index
+    if {[llength $leaves] > $cts_level_one_fanout} {
+        set count [expr {int(ceil([llength $leaves] / double($cts_level_one_fanout)))}]
+        set level_index 0
+        foreach cluster [clusters $leaves $count] {
+            lassign $cluster center pins
+            insert_buffer -net $net -load_pins $pins -buffer_cell $cts_tree_buffer -buffer_name clk_spine_gate_${index}_level_one_$level_index \
+                -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]]
+            incr level_index
+        }
+    }
+    return [lmap leaf $leaves {sta::sta_to_db_inst [get_cells -of_objects [lindex $leaf 2]]}]
 }
 
 set direct_gates [dict create]
-set copies 0
+set leaved_gates [dict create]
+set gate_leaf_units {}
+set leaved 0
+set index 0
 foreach pin $spine_gates {
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    incr copies [expr {[copy_gate $inst] - 1}]
+    dict set direct_gates [$inst getName] 1
+    set leaves [gate_leaves $inst $index]
+    if {[llength $leaves]} {
+        incr leaved
+        dict set leaved_gates [$inst getName] 1
+        foreach leaf $leaves {
+            lappend gate_leaf_units [list $leaf A X]
+        }
+    }
+    incr index
 }
-set spine_gates [get_pins -of_objects $spine_net -filter "direction==input"]
-set spine_gates [lmap pin $spine_gates {expr {[string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}}]
-foreach pin $spine_gates {
-    dict set direct_gates [[[sta::sta_to_db_pin $pin] getInst] getName] 1
-}
-puts "spine gates: [llength $spine_gates] after $copies copies"
+puts "spine gates: [llength $spine_gates], $leaved with [llength $gate_leaf_units] leaves below them"
 
 set trunk_net [get_nets -of_objects [get_pins clk_mc_tap_spine/A]]
 insert_buffer -net $spine_net -load_pins $spine_gates -buffer_cell $cts_tree_buffer -buffer_name clk_mc_tap_spine_gates \
@@ -153,8 +162,10 @@ insert_buffer -net $spine_net -load_pins $spine_gates -buffer_cell $cts_tree_buf
 set gates_tap [driver_of [lindex $spine_gates 0]]
 [$gates_tap findITerm A] disconnect
 [$gates_tap findITerm A] connect [sta::sta_to_db_net $trunk_net]
+# The gates' tap drives leaves beside it, each reaching up to cts_gate_leaf_sinks gates, with
+# level-one buffers between only where the leaves outnumber cts_gate_level_one_fanout.
 build_tree [get_nets -of_objects [get_pins [$gates_tap getName]/X]] $spine_gates clk_spine_gates \
-    $cts_gate_leaf_sinks $cts_gate_level_one_fanout
+    $cts_gate_leaf_sinks $cts_gate_level_one_fanout $cts_gate_leaf_buffer $cts_gate_leaf_at_driver
 build_tree $spine_net $spine_registers clk_spine_registers
 
 # Other synthesis gates
@@ -274,10 +285,11 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match clk_spine_registers_leaf_* $name]} {
         lappend units [list $inst A X]
-    } elseif {[dict exists $direct_gates $name]} {
+    } elseif {[dict exists $direct_gates $name] && ![dict exists $leaved_gates $name]} {
         lappend units [list $inst CLK GCLK]
     }
 }
+lappend units {*}$gate_leaf_units
 pad_units $units $target clk_mc_pad
 set means [group_means]
 if {[dict exists $means root]} {

@@ -95,11 +95,20 @@ set cts_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_leaf_sinks 16
 set cts_level_one_fanout 6
-# The spine's gates sit 2.8 to 3.3 ns down the tree with their registers one gate delay below,
-# so their tree has small leaves and level-one buffers of few loads, and each gate is copied
-# for every cluster of its registers (run 008).
-set cts_gate_leaf_sinks 6
-set cts_gate_level_one_fanout 3
+# The spine's registers behind a gate are clustered, at most cts_gate_copy_sinks within
+# cts_gate_copy_span um (run 008). A gate with one cluster drives it; a gate with more drives a
+# clkbuf_8 leaf at each cluster's center (flow/lib/cts.tcl), where until run 029 it was copied
+# once a cluster and the tree that reached the 346 copies, always running, took 4.4 of run
+# 029's 9.3 mW of idle power. With 79 gates to reach, the gates' tap drives clkbuf_16 leaves
+# beside it, eight gates a leaf, and no level-one buffers (the leaves beside the driver, as in
+# the trials of run 028). On run 029's trunk stage the flow's estimate put the spine's latest
+# register at 4.04 ns at ss (run 029's tree 3.92; leaves at the gates' clusters below level-one
+# buffers 4.26), and setup after the tree's repair at +0.41 ns (+0.06): each enable now drives one
+# gate where it drove up to eleven copies over 800 um.
+set cts_gate_leaf_sinks 8
+set cts_gate_level_one_fanout 32
+set cts_gate_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_gate_leaf_at_driver 1
 set cts_gate_copy_sinks 10
 set cts_gate_copy_span 120.0
 # Delay cells pad the spine's leaves and gates, and the root branch, up to the banks' mean
