@@ -171,7 +171,8 @@ $(FLOW_DIR)/placed.report.txt: $(FLOW_DIR)/report.inputs
 # Timing at both corners, routing and cells after routing
 $(FLOW_DIR)/final.report.txt: $(FLOW_DIR)/final.odb flow/lib/final_report.tcl \
 	$(VIEWS_DIR)/$(BLOCK)_ss_100C_1v60.spef $(VIEWS_DIR)/$(BLOCK)_ff_n40C_1v95.spef
-	$(call run,$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/lib/final_report.tcl,final_report)
+	$(call run,$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) REPORT_CORNER=fast $(OPENROAD) flow/lib/final_report.tcl,final_report_fast)
+	$(call run,$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) REPORT_CORNER=slow $(OPENROAD) flow/lib/final_report.tcl,final_report)
 	cat $@
 
 # clk_mc insertion delay and skew per regional gate at ss, the gates' enable slack at ss and ff,
