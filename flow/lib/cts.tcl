@@ -96,7 +96,7 @@ foreach pin [get_pins -of_objects $spine_net -filter "direction==input"] {
 # ends at the gates, and the leaves stop with them. The enable also reaches one gate rather
 # than copies spread over up to 800 um. A gate with one cluster drives it directly, as before.
 proc gate_leaves {inst index} {
-    global cts_gate_copy_sinks cts_gate_copy_span cts_leaf_buffer cts_tree_buffer cts_level_one_fanout
+    global cts_gate_copy_sinks cts_gate_copy_span cts_leaf_buffer cts_tree_buffer cts_level_one_fanout cts_gate_direct_span
     set net [get_nets [[[$inst findITerm GCLK] getNet] getName]]
     set sinks [get_pins -of_objects $net -filter "direction==input"]
     set points [lmap pin $sinks {concat [pin_location $pin] [list $pin]}]
@@ -123,7 +123,10 @@ proc gate_leaves {inst index} {
         lappend leaves [list {*}$center [get_pins [[driver_of [lindex $pins 0]] getName]/A]]
         incr leaf_index
     }
-    if {[llength $leaves] > $cts_level_one_fanout} {
+    # A gate drives its leaves itself only where they lie close together: on run 030's tree a
+    # gate with leaves 150 um apart put 0.25 ns of slew on them at ss, and one with leaves
+    # 900 um apart 1.13 ns, against 0.22, so wider leaves get level-one buffers beside the gate.
+    if {[llength $leaves] > $cts_level_one_fanout || [span_of [concat $leaves [list [list $gate_x $gate_y {}]]]] > $cts_gate_direct_span} {
         set count [expr {int(ceil([llength $leaves] / double($cts_level_one_fanout)))}]
         set level_index 0
         foreach cluster [clusters $leaves $count] {
