@@ -22,7 +22,7 @@ proc driver_of {pin} {
 }
 
 # Leaf and level-one buffers between a driver's net and the given sink pins
-proc build_tree {net sinks prefix {leaf_sinks ""} {level_one_fanout ""} {leaf_cell ""} {leaf_at_driver 0}} {
+proc build_tree {net sinks prefix {leaf_sinks ""} {level_one_fanout ""} {leaf_cell ""} {leaf_at_driver 0} {leaf_span ""}} {
     global cts_leaf_sinks cts_level_one_fanout cts_tree_buffer cts_leaf_buffer
     if {$leaf_cell eq ""} {
         set leaf_cell $cts_leaf_buffer
@@ -37,7 +37,12 @@ proc build_tree {net sinks prefix {leaf_sinks ""} {level_one_fanout ""} {leaf_ce
     set leaf_count [expr {max(1, int(ceil([llength $sinks] / double($leaf_sinks))))}]
     set leaves {}
     set index 0
-    foreach cluster [bounded_clusters $points $leaf_count $leaf_sinks] {
+    if {$leaf_span eq ""} {
+        set found [bounded_clusters $points $leaf_count $leaf_sinks]
+    } else {
+        set found [spanned_clusters $points $leaf_sinks $leaf_span]
+    }
+    foreach cluster $found {
         lassign $cluster center pins
         set name ${prefix}_leaf_$index
         set place $center
@@ -169,7 +174,10 @@ set gates_tap [driver_of [lindex $spine_gates 0]]
 # level-one buffers between only where the leaves outnumber cts_gate_level_one_fanout.
 build_tree [get_nets -of_objects [get_pins [$gates_tap getName]/X]] $spine_gates clk_spine_gates \
     $cts_gate_leaf_sinks $cts_gate_level_one_fanout $cts_gate_leaf_buffer $cts_gate_leaf_at_driver
-build_tree $spine_net $spine_registers clk_spine_registers
+# The spine's ungated registers lie along the whole spine, and leaves of 16 of them spanned up
+# to 903 um, which the rule round then split over four or five copies each in the routed
+# database (run 031), so their leaves are bounded by span as well.
+build_tree $spine_net $spine_registers clk_spine_registers "" "" "" 0 $cts_spine_leaf_span
 
 # Other synthesis gates
 # Each gate outside the spine drives one register group, which gets leaves of its own and

@@ -112,6 +112,8 @@ set cts_gate_leaf_at_driver 1
 set cts_gate_copy_sinks 10
 set cts_gate_copy_span 120.0
 set cts_gate_direct_span 120.0
+# Leaves of the spine's ungated registers span at most the rule round's clock split span
+set cts_spine_leaf_span 200.0
 # Delay cells pad the spine's leaves and gates, and the root branch, up to the banks' mean
 # arrival. Each cell is listed with its delay at ss in place, longest first. The clkdlybuf4s25_2
 # gave 0.54 ns a cell on the clk_ring root (run 015), against 0.45 beside one load.
