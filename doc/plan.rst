@@ -299,8 +299,8 @@ core at 3027.26 by 1501.44 um (46.17%), inside a die of 3047.52 by 1523.76 um
 with margins of 10.12 um east and west and 10.88 um north and south, long side
 east-west.
 
-The RTL changes after freeze (three fixes from failing tests and the spine
-registers' load enables) and the repairs of the present flow raise the count:
+The RTL changes after freeze (three fixes from failing tests and the load
+enables for idle power) and the repairs of the present flow raise the count:
 run 020 placed 48,272 cells (570,920 um2) and 49,335 um2 of taps, 47.21% of the
 same core, and the die stays inside the specification's 4,560,000 to
 4,700,000 um2. Routing adds the antenna diodes, 50,385 cells in run 020's final
@@ -342,9 +342,13 @@ therefore sit 120 um west of center. The path is then about 2,100 um and one sta
 it, and the gates see 1.8 to 1.9 ns (run 018). The DFI pins still lie west of the first
 column, which starts at 294 um. On the stage's net each column tap sits on the spine at its
 two gates' mean x, with the spine taps at the spine's center. A bank gate adds about 0.5 ns
-and its two-level leaf tree about 1 ns. The spine's synthesis gates are copied once per
-cluster of at most 10 registers and drive them without a leaf, and every spine leaf and gate
-that comes in early is padded with delay cells up to the banks' mean. After the tree of run
+and its two-level leaf tree about 1 ns. Up to run 029 the spine's synthesis gates were copied
+once per cluster of at most 10 registers and drove them without a leaf; the tree that reached
+the 346 copies ran in idle and was nearly half of the idle power. From run 030 on a gate whose
+registers form more than one cluster stays single and drives a clkbuf_8 leaf at each cluster,
+through level-one buffers beside it where the leaves lie more than 120 um apart, and the gates'
+tap drives clkbuf_16 leaves beside it (``runs/030_single_spine_gates.rst``). Every spine leaf
+and gate that comes in early is padded with delay cells up to the banks' mean. After the tree of run
 018 the clk_mc sinks lie between 3.36 and 3.92 ns at ss by the placement estimate with the
 fitted wire model, against 3.8 ns of insertion and 0.6 ns of skew. Routed and extracted
 (run 020), the banks lie between 3.19 and 3.80 ns and the spine between 3.40 and 4.03 ns:
@@ -418,8 +422,11 @@ RTL freeze
 
 The RTL was frozen at the write-hold fix that run 006 first placed, and from
 there an RTL change needs a reason from a report, a review or a failing test.
-Four changes have had one: PREab ahead of an MRW RESET with a bank open, one
+Five changes have had one: PREab ahead of an MRW RESET with a bank open, one
 startup PREab rather than two, RANK 0 heads admitted ahead of critical heads
-(each from a failing test) and load enables on the spine registers (from run
-014's idle power breakdown). Runs 018 and later build on them. The bench's
+(each from a failing test), load enables on the spine registers (from run
+014's idle power breakdown), and reservations that clear only when set, so that
+their gates stay closed in idle (from run 029's idle power breakdown,
+``runs/030_single_spine_gates.rst``). Runs 018 and later build on the first four,
+runs 030 and later on all five. The bench's
 coverage (90% of lines and branches) is held in CI from the freeze on.

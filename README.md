@@ -193,7 +193,8 @@ Closed since run 015, the last layout before these, each at its cause:
   closed the last three misses (run 023).
 * Function: three RTL faults found by new tests were fixed after freeze (PREab ahead of an MRW
   RESET with a bank open, one startup PREab rather than two, RANK 0 heads admitted ahead of
-  critical heads), and the spine registers gained load enables for idle power. Every bench run
+  critical heads), and the spine registers gained load enables for idle power, the reservation
+  registers of the admission arbiter too (run 030). Every bench run
   and sign-off's gate simulation pass, and 11 of 13 model cases pass with two not judged
   (doc/verification.rst).
 * Views: `make views` writes a self-contained SDC per mode and Liberty per corner, whose input
