@@ -1,5 +1,5 @@
-Single spine gates with leaves below them (runs 030 to 032)
-===========================================================
+Single spine gates with leaves below them (runs 030 to 032, release 1.3)
+========================================================================
 
 The idle power check misses: run 029 measured 9.341 mW of standard-cell power in the bench's
 idle window against 40.481 mW in its workload window, 23.1% against 18%
@@ -171,18 +171,26 @@ one came back long (``rules: lengthened budget\[56\] 257 -> 707 um (pins' spanni
 um)``) and the relay route laid it within the limit, so the round passed, with antenna rounds
 of 3, 2 and 0 nets.
 
-At this record's first commit (02:04 UTC) run 032 had passed its rule round and was starting
-its timing ECO, and none of its later figures is in this record.
+The timing ECO began at setup +0.14 ns and hold +0.02 ns in the flow's view and changed five
+cells (12 nets laid again, no antenna over the ratio). Sign-off on the final database, in the
+same ``make signoff``: ``SIGNOFF PASS sweetgum_sched: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record``, setup +0.159 ns, hold +0.059 ns, every clock pin within 150
+ps at tt (clocks 16 of 16). The final report, each corner in a session of its own, reads
+clk_mc setup +0.163 ns and hold +0.393 ns at ss, hold +0.068 ns at ff.
 
-What stays open
----------------
+Own checks of run 032:
 
-The changes are on the branch ``idle3`` (commits 6e80d9c, e5491e7, f1b7435 and 516c667; the
-second also times the final report's corners in sessions of their own), not on main, whose
-flow and RTL remain those of release 1.2 (run 029): ``make signoff`` at main still gives run
-029's figures, with the idle power check at 23.1%. Trial 31 measured 16.2% on a finished layout
-of the single-gate tree, the third attempt at the idle power target and the first within it,
-but that layout was finished with the length limit relaxed and missed sign-off on clock-pin
-slew at two pins, so it is no release. Run 032, from a clean checkout of the branch's head,
-bounds the leaves whose split caused that miss; the branch is merged only with a ``make
-signoff`` from a clean checkout that passes.
+* ``make idle-power``: ``standard-cell power: idle 6.563 mW, workload 38.774 mW, ratio 16.9%
+  (limit 18.0%)``, ``IDLE_POWER PASS`` (run 029: 23.1%).
+* ``make check-clock-tree``: spine insertion 4.110 ns, spine skew 0.711 ns, skew over all
+  7,098 sinks 0.850 ns (run 029: 4.019, 0.661 and 0.837 ns); every bank within (latest 3.779
+  ns, bank 3; skew at most 0.390 ns); every gate's enable passes (spine: 0.233 ns setup at ss,
+  0.442 ns hold at ff); 3 failures.
+* ``make check-views``: every port within 0.023 ns of flat timing; output hold, not judged, up
+  to 0.074 ns optimistic. Scan shift through all 8 chains and the four-state reset check pass,
+  and each damaged case is rejected.
+
+Run 032 is release 1.3. The clock tree is a little later than run 029's: the gated spine
+registers are a leaf below their gates where run 029's copies drove them directly, which the
+trials put at about 0.1 ns on the latest sink. That target stays in ``signoff/pending`` after
+the attempts of runs 017, 018/020, 028 and this one.

@@ -41,7 +41,7 @@ run    stage reached                clk_mc WNS (ns)  clk_mc TNS (ns)   hold (ns)
 029    make signoff, release 1.2    +0.065           0                 +0.057      0           0         48,272   47.21%
 030    detailed route, stopped (13) -0.08            -0.28             +0.08       0           not read  49,026   not read
 031    rule round, stopped (14)     +0.02            0                 +0.02       0           0         49,026   not read
-032    timing ECO, running (15)     +0.14            0                 +0.06       0           0         49,026   not read
+032    make signoff, release 1.3    +0.159           0                 +0.059      0           0         49,026   47.27%
 =====  ===========================  ===============  ================  ==========  ==========  ========  =======  ===========
 
 Cells are placed cells without taps or fill, counted at placement before the tree. From run
@@ -72,6 +72,5 @@ counted on run 031's placement database, which has the same MD5 sum. (14) Detail
 ended clean; the rule round stopped on its length limit (one net at 256 um against 240). The
 figures are the global-route estimate after antenna repair; trial 31 finished this layout with
 the limit at 2.5 times: setup +0.127 ns and hold +0.051 ns at sign-off, clock-pin slew over at
-2 pins, idle power 16.2% (runs/030_single_spine_gates.rst). (15) From a clean checkout of the branch
-idle3 at 516c667, running when this table was written: WNS, TNS and hold are the global-route
-estimate after antenna repair, and DRC the last round of detailed routing.
+2 pins, idle power 16.2% (runs/030_single_spine_gates.rst). (15) From a clean checkout of the
+branch idle3 at 516c667; sign-off's figures (runs/030_single_spine_gates.rst).

@@ -6,16 +6,16 @@ sweetgum_sched,bench_latency_critical_cycles,6
 sweetgum_sched,bench_latency_cycles,6
 sweetgum_sched,bench_workload_end_ns,47843.8
 sweetgum_sched,bench_workload_start_ns,7831.5
-sweetgum_sched,cell_area_um2,618230
+sweetgum_sched,cell_area_um2,617356
 sweetgum_sched,core_area_um2,4.54525e+06
 sweetgum_sched,die_area_um2,4.64369e+06
-sweetgum_sched,excepted_endpoints,17827
+sweetgum_sched,excepted_endpoints,17653
 sweetgum_sched,exceptions,22
-sweetgum_sched,hold_slack_ns,0.056834
+sweetgum_sched,hold_slack_ns,0.058907
 sweetgum_sched,max_delays_ns,13.333
 sweetgum_sched,period_ns,13.333
-sweetgum_sched,power_mw,96.9894
-sweetgum_sched,setup_slack_ns,0.06496
-sweetgum_sched,synth_cells,44280
-sweetgum_sched,timed_endpoints,48900
-sweetgum_sched,wire_length_um,3.97524e+06
+sweetgum_sched,power_mw,95.2811
+sweetgum_sched,setup_slack_ns,0.159465
+sweetgum_sched,synth_cells,45041
+sweetgum_sched,timed_endpoints,48293
+sweetgum_sched,wire_length_um,3.94952e+06

@@ -10,42 +10,42 @@ for every column command. A register ring carries the configuration. The block i
 one flat level in sky130hd at 75 MHz (ss, 1.60 V, 100 C), with a planned `clk_mc`
 trunk and one regional clock gate per bank.
 
-![Routed block of run 029: two rows of four SRAMs, the spine between them, the requestor pins over the columns on the north edge](runs/routed.png)
+![Routed block of run 032: two rows of four SRAMs, the spine between them, the requestor pins over the columns on the north edge](runs/routed.png)
 
-The design is **not signed off**: sign-off itself passes, but two of the project's own
-checks miss. Run 029, `make signoff` from a clean checkout of commit 7164c29, gave
-`SIGNOFF PASS sweetgum_sched: 29 passed`, and it is release 1.2. The clk_mc clock tree
-(insertion delay and skew in the spine) and the idle power ratio miss their targets, and each
-stands in `signoff/pending` with its best figure and cause. The figures below are sign-off's on
-run 029's database unless a bench run, an own check or another run is named
-(runs/026_eco_setup_margin.rst).
+The design is **not signed off**: sign-off itself passes, but one of the project's own
+checks misses. Run 032, `make signoff` from a clean checkout of commit 516c667, gave
+`SIGNOFF PASS sweetgum_sched: 29 passed`, and it is release 1.3; later commits change records
+and documents only. The clk_mc clock tree (insertion delay and skew in the spine) misses its
+targets and stands in `signoff/pending` with its best figure and cause. The figures below are
+sign-off's on run 032's database unless a bench run, an own check or another run is named
+(runs/030_single_spine_gates.rst).
 
 ## Targets and results
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| `clk_mc` setup at ss | 13.333 ns | +0.065 ns (passes); run 025: +0.022 ns | run 029, sign-off |
-| Hold, func mode | 0 | passes at ss, tt and ff | run 029, sign-off |
-| Hold, shift mode | 0 | +0.057 ns worst of both modes (passes); release 1.0: -0.043 ns at ff at 3 endpoints | run 029, sign-off |
+| `clk_mc` setup at ss | 13.333 ns | +0.159 ns (passes); run 029: +0.065 ns | run 032, sign-off |
+| Hold, func mode | 0 | passes at ss, tt and ff | run 032, sign-off |
+| Hold, shift mode | 0 | +0.059 ns worst of both modes (passes); release 1.0: -0.043 ns at ff at 3 endpoints | run 032, sign-off |
 | Column commands per cycle, all-row-hit reads | at least 0.9 | 0.937 | bench run `workload` |
 | Latency of a row-hit read | at most 7 cycles | 6, also behind seven critical heads | bench runs `latency` |
-| Placed cells | about 46,700 planned (measured at WINDOW_DEPTH 12, the smallest allowed) | 48,272 after the RTL changes since freeze | run 020, placement report |
-| Die area | 4,560,000 to 4,700,000 um2 | 4,643,700 um2 (3047.52 x 1523.76 um) | run 020, sign-off |
-| Utilization | 46% | 47.21% of the 3027.26 x 1501.44 um core | run 020, placement report |
-| `clk_mc` insertion delay at ss | at most 3.8 ns | 4.019 ns in the spine (misses); every bank within, bank 3 at 3.795 ns | run 029, `make check-clock-tree` |
-| `clk_mc` skew | at most 0.6 ns | at most 0.40 ns in each bank, 0.661 ns in the spine, 0.837 ns over all (misses) | run 029, `make check-clock-tree` |
-| Regional gate enables | positive slack at ss and ff | every gate passes | run 029, `make check-clock-tree` |
-| Clock pin slew at tt | 150 ps | passes; run 025: 176 ps at 16 pins | run 029, sign-off |
-| Port skew | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | passes on every clock | run 029, sign-off |
-| Idle standard-cell power | at most 18% of full load | 23.1%, 9.341 over 40.481 mW (misses) | run 029, `make idle-power` |
-| Antenna ratio | 400 | no net over (passes) | run 029, sign-off |
-| Slew and capacitance | 1.5 ns, the kit's limits | passes; run 025: 2 pins at 1.965 ns | run 029, sign-off |
-| Static IR drop | 3% per rail | passes | run 029, sign-off |
-| Routing, DRC, LVS | clean | clean | run 029, sign-off |
-| Scan shift through every chain | no wrong bit | passes | run 029, `make own-checks` |
-| Four-state reset | no unknown control output | passes | run 029, `make own-checks` |
-| Hand-off Liberty against flat timing | within 0.05 ns | every port within 0.022 ns (passes); output hold, not judged, 0.046 ns optimistic; run 025: inputs 0.402 ns (setup) and 0.384 ns (hold) optimistic | run 029, `make check-views` |
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; run 025: SIGNOFF FAIL | run 029, `make signoff` |
+| Placed cells | about 46,700 planned (measured at WINDOW_DEPTH 12, the smallest allowed) | 49,026 after the RTL changes since freeze (run 020: 48,272) | run 032, placement report |
+| Die area | 4,560,000 to 4,700,000 um2 | 4,643,700 um2 (3047.52 x 1523.76 um) | run 032, sign-off |
+| Utilization | 46% | 47.27% of the 3027.26 x 1501.44 um core | run 032, placement report |
+| `clk_mc` insertion delay at ss | at most 3.8 ns | 4.110 ns in the spine (misses; run 029: 4.019 ns); every bank within, bank 3 at 3.779 ns | run 032, `make check-clock-tree` |
+| `clk_mc` skew | at most 0.6 ns | at most 0.39 ns in each bank, 0.711 ns in the spine, 0.850 ns over all (misses; run 029: 0.661 and 0.837 ns) | run 032, `make check-clock-tree` |
+| Regional gate enables | positive slack at ss and ff | every gate passes (spine: 0.233 ns setup at ss) | run 032, `make check-clock-tree` |
+| Clock pin slew at tt | 150 ps | passes; trial 31: 155 ps at 2 pins | run 032, sign-off |
+| Port skew | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | passes on every clock | run 032, sign-off |
+| Idle standard-cell power | at most 18% of full load | 16.9%, 6.563 over 38.774 mW (passes); run 029: 23.1% | run 032, `make idle-power` |
+| Antenna ratio | 400 | no net over (passes) | run 032, sign-off |
+| Slew and capacitance | 1.5 ns, the kit's limits | passes; run 025: 2 pins at 1.965 ns | run 032, sign-off |
+| Static IR drop | 3% per rail | passes | run 032, sign-off |
+| Routing, DRC, LVS | clean | clean | run 032, sign-off |
+| Scan shift through every chain | no wrong bit | passes | run 032, `make own-checks` |
+| Four-state reset | no unknown control output | passes | run 032, `make own-checks` |
+| Hand-off Liberty against flat timing | within 0.05 ns | every port within 0.023 ns (passes); output hold, not judged, up to 0.074 ns optimistic; run 025: inputs 0.402 ns (setup) and 0.384 ns (hold) optimistic | run 032, `make check-views` |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; run 025: SIGNOFF FAIL | run 032, `make signoff` |
 
 SRAM figures rest on the macro's typical-only Liberty view, derated by 2.3 at ss
 and 0.6 at ff, and are estimates.
@@ -131,6 +131,26 @@ items were antenna (4 nets), clock-pin slew (405 ps at 212 pins), scan_clk port 
 and slew (208 pins), with the own checks' misses (runs/020_release_1_0.rst); run 025 closes the
 antennas and the port skew and narrows the other two.
 
+## Release 1.3
+
+Release 1.3 is the flow and RTL of commit 516c667 (branch idle3, merged). Later commits add
+records and documents only.
+
+* `make signoff` from a clean checkout of 516c667 at 8 threads, uninterrupted (run 032, from
+  00:13 UTC): `SIGNOFF PASS sweetgum_sched: 29 passed; not applicable: frozen, rebuilt, levels,
+  faults, record`. Setup +0.159 ns at ss and hold +0.059 ns. Of the own checks, scan shift
+  through every chain, the four-state reset check, `check-views`, `idle-power` (16.9%) and the
+  damaged cases of the first three pass; `check-clock-tree` misses, so the target exits 1. Its
+  figures are in `runs/signoff.csv`. The idle-power damaged case had not ended when this
+  section was written.
+* `signoff run --release` was not run on its database.
+
+Since release 1.2 the spine's synthesis gates stay single with leaf buffers below them, the
+leaves of the spine's ungated registers span at most 200 um, the admission arbiter's
+reservations clear only when set (an RTL change after freeze, proved equivalent register by
+register), and the final report times each corner in a session of its own
+(runs/030_single_spine_gates.rst).
+
 ## Release 1.2
 
 Release 1.2 is commit 7164c29. Later commits add records and documents only.
@@ -156,25 +176,17 @@ setup margin of 0.15 ns; and the Liberty views carry the derates on their input 
 
 Each with its best figure and cause (`signoff/pending`):
 
-* Clock tree: the spine's gated registers reach 4.019 ns against 3.8 ns, with 0.661 ns of skew
-  in the spine and 0.837 ns over all clk_mc sinks against 0.6 ns. Each gate adds about 0.45 ns
-  below a tap, a level-one buffer and a leaf of its own. Taking that tap out brought the gated
-  registers' estimate from 3.92 to 3.77 ns but cost 0.3 ns of setup at global route
-  (runs/028_spine_gate_taps.rst); the trunk, 1.4 ns from the root mux to the taps, is where the
-  next attempt has room.
-* Idle power: 23.1%, 9.341 over 40.481 mW against 18%, most of it the always-running tree that
-  drives the copies of the spine's synthesis gates. The third attempt, on the branch `idle3`,
-  keeps each spine gate single with leaf buffers below it and lets the admission arbiter's
-  reservations clear only when set; trial 31, a finished layout of it, measured 16.2% (6.220
-  over 38.385 mW) but missed sign-off's clock-pin slew at two pins and needed the ECO length
-  limit relaxed, so it is not released. Run 032 is its release candidate
-  (runs/030_single_spine_gates.rst).
+* Clock tree: the spine's gated registers reach 4.110 ns against 3.8 ns, with 0.711 ns of skew
+  in the spine and 0.850 ns over all clk_mc sinks against 0.6 ns (run 032; run 029: 4.019,
+  0.661 and 0.837 ns). Each spine gate now drives leaf buffers below it, which took idle power
+  within its limit and put the gated registers a leaf later; taking the gates' tap out (run 028)
+  cost setup at global route, and the trunk, 1.4 ns from the root mux to the taps, is where the
+  next attempt has room (runs/028_spine_gate_taps.rst, runs/030_single_spine_gates.rst).
 
 ## Status
 
-Release 1.2 (run 029) is the best layout and passes sign-off. The project's clock tree and
-idle power checks miss, each after the attempts recorded in `runs/`, and stand in
-`signoff/pending`.
+Release 1.3 (run 032) is the best layout and passes sign-off. The project's clock tree check
+misses, after the attempts recorded in `runs/`, and stands in `signoff/pending`.
 
 Closed since run 015, the last layout before these, each at its cause:
 
@@ -202,6 +214,9 @@ Closed since run 015, the last layout before these, each at its cause:
   registers of the admission arbiter too (run 030). Every bench run
   and sign-off's gate simulation pass, and 11 of 13 model cases pass with two not judged
   (doc/verification.rst).
+* Idle power: each spine gate stays single with leaf buffers below it, where the always-running
+  tree used to reach 346 copies of 79 gates, and the admission arbiter's reservations clear only
+  when set: 16.9% against 18% (run 032; run 029: 23.1%, runs/030_single_spine_gates.rst).
 * Views: `make views` writes a self-contained SDC per mode and Liberty per corner, whose input
   check arcs come from a model written on Liberty and SPEF copies scaled by the derates, and
   `make check-views` compares the macro view with flat timing (run 029).
