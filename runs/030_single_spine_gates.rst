@@ -188,7 +188,8 @@ Own checks of run 032:
   0.442 ns hold at ff); 3 failures.
 * ``make check-views``: every port within 0.023 ns of flat timing; output hold, not judged, up
   to 0.074 ns optimistic. Scan shift through all 8 chains and the four-state reset check pass,
-  and each damaged case is rejected.
+  and each damaged case is rejected (idle power too: the workload as idle run fails).
+  ``make signoff`` ended at 03:00 UTC with exit 2, from the clock tree check.
 
 Run 032 is release 1.3. The clock tree is a little later than run 029's: the gated spine
 registers are a leaf below their gates where run 029's copies drove them directly, which the

@@ -136,13 +136,12 @@ antennas and the port skew and narrows the other two.
 Release 1.3 is the flow and RTL of commit 516c667 (branch idle3, merged). Later commits add
 records and documents only.
 
-* `make signoff` from a clean checkout of 516c667 at 8 threads, uninterrupted (run 032, from
-  00:13 UTC): `SIGNOFF PASS sweetgum_sched: 29 passed; not applicable: frozen, rebuilt, levels,
-  faults, record`. Setup +0.159 ns at ss and hold +0.059 ns. Of the own checks, scan shift
-  through every chain, the four-state reset check, `check-views`, `idle-power` (16.9%) and the
-  damaged cases of the first three pass; `check-clock-tree` misses, so the target exits 1. Its
-  figures are in `runs/signoff.csv`. The idle-power damaged case had not ended when this
-  section was written.
+* `make signoff` from a clean checkout of 516c667 at 8 threads, uninterrupted (run 032, 00:13
+  to 03:00 UTC): `SIGNOFF PASS sweetgum_sched: 29 passed; not applicable: frozen, rebuilt,
+  levels, faults, record`. Setup +0.159 ns at ss and hold +0.059 ns. Of the own checks, scan
+  shift through every chain, the four-state reset check, `check-views`, `idle-power` (16.9%)
+  and every damaged case pass; `check-clock-tree` misses, so the target exits 2. Its figures
+  are in `runs/signoff.csv`.
 * `signoff run --release` was not run on its database.
 
 Since release 1.2 the spine's synthesis gates stay single with leaf buffers below them, the
