@@ -30,20 +30,29 @@ set_timing_derate -late 1.05
 
 # SRAM margin
 # The macro has a typical view only, so its arcs are scaled by the kit cells' own corner
-# ratio to typical: 2.3 late at ss, 0.6 early at ff, and 10% elsewhere.
+# ratio to typical: 2.3 late at ss, 0.6 early at ff, and 10% elsewhere. The check arcs take
+# the same factors (-cell_check; -cell_delay leaves them as they are): the macro's setup times
+# are positive and its hold times negative, so the late factor lengthens every setup check and
+# the early one brings the negative hold times toward zero, the pessimistic direction of each.
 set sram [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 switch -- $corner_role {
     slow {
         set_timing_derate -cell_delay -late 2.3 $sram
+        set_timing_derate -cell_check -late 2.3 $sram
         set_timing_derate -cell_delay -early 0.9 $sram
+        set_timing_derate -cell_check -early 0.9 $sram
     }
     fast {
         set_timing_derate -cell_delay -late 1.1 $sram
+        set_timing_derate -cell_check -late 1.1 $sram
         set_timing_derate -cell_delay -early 0.6 $sram
+        set_timing_derate -cell_check -early 0.6 $sram
     }
     default {
         set_timing_derate -cell_delay -late 1.1 $sram
+        set_timing_derate -cell_check -late 1.1 $sram
         set_timing_derate -cell_delay -early 0.9 $sram
+        set_timing_derate -cell_check -early 0.9 $sram
     }
 }
 

@@ -63,6 +63,7 @@ proc read_constraints {{mode func}} {
     # With both corners in one session, the SRAM gets the fast corner's early derate too.
     if {[sta::multi_scene]} {
         set_timing_derate -cell_delay -early 0.6 [get_lib_cells */$sram_master]
+        set_timing_derate -cell_check -early 0.6 [get_lib_cells */$sram_master]
     }
 }
 

@@ -57,8 +57,9 @@ dict for {clock mean} $means {
 puts $channel "# At another corner the registers' mean arrival differs (see the Liberty views' clock tree"
 puts $channel "# paths), and the delays move with it."
 puts $channel "#"
-puts $channel "# The SRAM derates are those of ss. At ff the SRAM takes 1.1 late and 0.6 early, and at tt"
-puts $channel "# 1.1 late and 0.9 early, because the SRAM has a typical Liberty view only."
+puts $channel "# The SRAM derates, on its delays and its check arcs alike, are those of ss. At ff the SRAM"
+puts $channel "# takes 1.1 late and 0.6 early, and at tt 1.1 late and 0.9 early, because the SRAM has a"
+puts $channel "# typical Liberty view only."
 puts $channel "#"
 puts $channel [dict get {
     func "# Resets assert asynchronously and leave through reset synchronizers, scan_in reaches only
