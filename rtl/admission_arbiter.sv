@@ -1,6 +1,7 @@
 // Admits at most one FIFO head per cycle into the admission register, which every bank sees.
 // A head is eligible while the scheduler is enabled, its bank has a credit, and its budget less
-// the reservations of its waiting requests covers one more request at the worst cost. RANK 0
+// the reservations of its waiting requests covers one more request at the worst cost, unless
+// the budget was raised above REFILL for requests admitted before an apply. RANK 0
 // heads go first, then critical heads, then the lower RANK, then the lower requestor number,
 // so that a RANK 0 read keeps its latency bound against other requestors' critical traffic.
 // Credits, reservations and the counts of waiting requests are given back as commands pass
@@ -26,6 +27,8 @@ module admission_arbiter
   input  logic [8:0]       cost_total,
   input  logic [7:0][2:0]  rank,
   input  logic [7:0][15:0] budget,
+  input  logic [7:0]       budget_raised,
+  output logic [7:0][15:0] reserved,
 
   // Banks and selector
   input  logic [7:0]       bank_empty,
@@ -64,7 +67,6 @@ module admission_arbiter
   logic [8:0]       release_amount;
   logic [7:0]       column_done;
   logic [7:0]       last_done;
-  logic [7:0][15:0] reserved;
   logic [7:0][16:0] reserved_with_new;
   logic [15:0]      releasing_reserved;
   logic [17:0]      released_difference;
@@ -257,7 +259,7 @@ module admission_arbiter
     end
 
     assign reserved_with_new[requestor] = {1'b0, reserved[requestor]} + {8'd0, cost_total};
-    assign headroom[requestor] = {1'b0, budget[requestor]} >= reserved_with_new[requestor];
+    assign headroom[requestor] = ~budget_raised[requestor] & ({1'b0, budget[requestor]} >= reserved_with_new[requestor]);
   end
 
 endmodule

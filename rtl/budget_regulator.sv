@@ -1,6 +1,7 @@
 // Bandwidth budgets of the eight requestors and the regulation period.
-// Every budget is set to its REFILL at each period boundary and at an apply, and a charge from
-// the selector is written at the same edge as the issue register. Both charged values are
+// Every budget is set to its REFILL at each period boundary and at an apply, unless requests
+// admitted before an apply need more, and a charge from the selector is written at the same
+// edge as the issue register. Both charged values are
 // computed ahead for every requestor, so the selector's one-hot charges only have to select one,
 // and the eligibility bits, which are exact for the budget register as it stands, likewise.
 module budget_regulator
@@ -15,9 +16,11 @@ module budget_regulator
   input  logic [7:0]       cost_hit,
   input  logic [7:0]       charge_act,
   input  logic [7:0]       charge_hit,
+  input  logic [7:0][15:0] reserved,
+  input  logic [7:0]       requestor_drained,
   output logic [7:0][15:0] budget,
+  output logic [7:0]       budget_raised,
   output logic [8:0]       cost_total,
-  output logic [7:0]       eligible_act,
   output logic [7:0]       eligible_hit,
   output logic [7:0]       eligible_miss,
   output logic [7:0][7:0]  bank_eligible_hit,
@@ -27,13 +30,13 @@ module budget_regulator
   logic [15:0]     period_left;
   logic [15:0]     period_restart;
   logic            period_end;
-  logic [8:0]      two_act;
+  logic [8:0]      new_cost_total;
   logic [8:0]      two_hit;
   logic [9:0]      two_act_hit;
   logic [9:0]      act_two_hit;
-  logic [3:0][9:0] threshold;
-  logic [7:0][2:0] eligible;
-  logic [7:0][2:0] eligible_next;
+  logic [2:0][9:0] threshold;
+  logic [7:0][1:0] eligible;
+  logic [7:0][1:0] eligible_next;
   logic [7:0]      account_load;
 
   // Period counter
@@ -67,16 +70,16 @@ module budget_regulator
   // the single costs. A charge is never taken in that cycle, so a stale sum is never used.
   // The sums load only at a period boundary. Every apply and the first cycle after a reset are
   // boundaries, and the costs change at no other time.
+  assign new_cost_total = {1'b0, cost_act} + {1'b0, cost_hit};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cost_total <= 9'd0;
-      two_act <= 9'd0;
       two_hit <= 9'd0;
       two_act_hit <= 10'd0;
       act_two_hit <= 10'd0;
     end else if (period_end) begin
-      cost_total <= {1'b0, cost_act} + {1'b0, cost_hit};
-      two_act <= {cost_act, 1'b0};
+      cost_total <= new_cost_total;
       two_hit <= {cost_hit, 1'b0};
       two_act_hit <= {1'b0, cost_act, 1'b0} + {2'b00, cost_hit};
       act_two_hit <= {2'b00, cost_act} + {1'b0, cost_hit, 1'b0};
@@ -85,11 +88,10 @@ module budget_regulator
 
   // Compare thresholds
   // A charged budget covers a cost exactly when the budget before the charge covers both costs.
-  // At a boundary the same compares take the REFILL value and the costs of one command.
-  assign threshold[0] = period_end ? {2'b00, cost_act} : {1'b0, two_act};
-  assign threshold[1] = period_end ? {2'b00, cost_hit} : {1'b0, two_hit};
-  assign threshold[2] = period_end ? {1'b0, {1'b0, cost_act} + {1'b0, cost_hit}} : two_act_hit;
-  assign threshold[3] = act_two_hit;
+  // At a boundary the same compares take the starting budget and the costs of one command.
+  assign threshold[0] = period_end ? {2'b00, cost_hit} : {1'b0, two_hit};
+  assign threshold[1] = period_end ? {1'b0, new_cost_total} : two_act_hit;
+  assign threshold[2] = act_two_hit;
 
   // Budgets and eligibility
   // The eligibility bits are registers, so the overdraft guard and the banks' picks start from
@@ -97,38 +99,56 @@ module budget_regulator
   for (genvar requestor = 0; requestor < REQUESTORS; requestor++) begin : account
     logic [15:0]     after_act;
     logic [15:0]     after_hit;
+    logic [15:0]     owed;
+    logic            raised;
+    logic [15:0]     start_value;
     logic [15:0]     compared;
-    logic [3:0]      covered;
-    logic [2:0]      charged_act;
-    logic [2:0]      charged_hit;
+    logic [2:0]      covered;
+    logic [1:0]      charged_act;
+    logic [1:0]      charged_hit;
 
     assign after_act = budget[requestor] - {8'd0, cost_act};
     assign after_hit = budget[requestor] - {8'd0, cost_hit};
 
-    assign compared = period_end ? refill[requestor] : budget[requestor];
+    // Budget at a boundary
+    // An apply that lowers a REFILL or raises a cost while requests wait would leave them in
+    // their windows with no budget, holding the windows and a write hold against the other
+    // requestors. So the waiting requests keep their reservation, and at least the cost of one
+    // request, and the requestor is not admitted while its budget is above its REFILL.
+    always_comb begin
+      owed = '0;
+      if (!requestor_drained[requestor])
+        owed = reserved[requestor] > 16'(new_cost_total) ? reserved[requestor] : 16'(new_cost_total);
+    end
+
+    assign raised = owed > refill[requestor];
+    assign start_value = raised ? owed : refill[requestor];
+    assign compared = period_end ? start_value : budget[requestor];
 
     // The cost sums fit in 10 bits, so the upper bits only need an OR.
-    for (genvar index = 0; index < 4; index++) begin : compare
+    for (genvar index = 0; index < 3; index++) begin : compare
       assign covered[index] = (|compared[15:10]) | (compared[9:0] >= threshold[index]);
     end
 
-    // Bits from high to low: covers ACT and column command, covers a column command, covers ACT
-    assign charged_act = {covered[2], eligible_miss[requestor], covered[0]};
-    assign charged_hit = {covered[3], covered[1], eligible_miss[requestor]};
+    // Bits from high to low: covers ACT and column command, covers a column command
+    assign charged_act = {covered[1], eligible_miss[requestor]};
+    assign charged_hit = {covered[2], covered[0]};
 
     // A charge in the boundary cycle belongs to the period that ends, so the refill wins. The
     // charged values are an AND-OR of the precomputed ones, because a select between them lets
     // synthesis share one subtractor behind the late charge.
     assign account_load[requestor] = period_end | charge_act[requestor] | charge_hit[requestor];
-    assign eligible_next[requestor] = period_end ? covered[2:0]
-                                    : ({3{charge_act[requestor]}} & charged_act) | ({3{charge_hit[requestor]}} & charged_hit);
+    assign eligible_next[requestor] = period_end ? covered[1:0]
+                                    : ({2{charge_act[requestor]}} & charged_act) | ({2{charge_hit[requestor]}} & charged_hit);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         budget[requestor] <= 16'd0;
-        eligible[requestor] <= 3'b000;
+        budget_raised[requestor] <= 1'b0;
+        eligible[requestor] <= 2'b00;
       end else if (period_end) begin
-        budget[requestor] <= refill[requestor];
+        budget[requestor] <= start_value;
+        budget_raised[requestor] <= raised;
         eligible[requestor] <= eligible_next[requestor];
       end else if (charge_act[requestor] | charge_hit[requestor]) begin
         budget[requestor] <= ({16{charge_act[requestor]}} & after_act) | ({16{charge_hit[requestor]}} & after_hit);
@@ -136,9 +156,8 @@ module budget_regulator
       end
     end
 
-    assign eligible_act[requestor] = eligible[requestor][0];
-    assign eligible_hit[requestor] = eligible[requestor][1];
-    assign eligible_miss[requestor] = eligible[requestor][2];
+    assign eligible_hit[requestor] = eligible[requestor][0];
+    assign eligible_miss[requestor] = eligible[requestor][1];
   end
 
   // Copies of the eligibility for the banks
@@ -154,8 +173,8 @@ module budget_regulator
       end else begin
         for (int requestor = 0; requestor < REQUESTORS; requestor++) begin
           if (account_load[requestor]) begin
-            bank_eligible_hit[bank][requestor] <= eligible_next[requestor][1];
-            bank_eligible_miss[bank][requestor] <= eligible_next[requestor][2];
+            bank_eligible_hit[bank][requestor] <= eligible_next[requestor][0];
+            bank_eligible_miss[bank][requestor] <= eligible_next[requestor][1];
           end
         end
       end

@@ -2,9 +2,9 @@
 // A manual command goes first, then the refresh engine and the PREab owed after a reset, and
 // only while none of these waits are the bank candidates considered. A candidate is refused
 // when its bank was granted in the previous cycle, when its requestor's budget register does
-// not cover it, when it is a write without a credit or during a write hold, or when the rank
-// timers push it past phase 3, and among the rest the lower RANK of the requestor wins, then
-// the lower bank. The charge leaves as one-hot ACT and column vectors, so that the regulator
+// not cover it (for an ACT, together with one column command), when it is a write without a
+// credit or during a write hold, or when the rank timers push it past phase 3, and among the
+// rest the lower RANK of the requestor wins, then the lower bank. The charge leaves as one-hot ACT and column vectors, so that the regulator
 // writes the budget at the same edge as the issue register.
 module command_selector
   import sweetgum_pkg::*;
@@ -31,8 +31,8 @@ module command_selector
   output logic [7:0]       hold_bank,
 
   // Regulator and arbiter
-  input  logic [7:0]       eligible_act,
   input  logic [7:0]       eligible_hit,
+  input  logic [7:0]       eligible_miss,
   output logic [7:0]       charge_act,
   output logic [7:0]       charge_hit,
   input  logic             hold_set,
@@ -128,7 +128,9 @@ module command_selector
     .earliest(earliest)
   );
 
-  assign refresh_allowed = refresh_enable & cke & init_complete;
+  // The count runs while dfi_init_complete is low, so that refreshes keep their grid, and a
+  // refresh that falls due then waits in commands_allowed like any other command.
+  assign refresh_allowed = refresh_enable & cke;
   assign refresh_issued = issue.valid & (issue.kind == CMD_REFAB);
 
   refresh_engine u_refresh_engine (
@@ -248,8 +250,11 @@ module command_selector
     assign offer_requestor[bank] = 8'd1 << offered.requestor;
 
     // Overdraft guard on the budget register as it stands
+    // An ACT must leave a column command's cost. A row that a refresh closed takes a second ACT
+    // with no reservation behind it, and two such ACTs could otherwise spend the budget that the
+    // column commands need in every period.
     assign budget_ok = is_pre
-                     | (is_act & |(offer_requestor[bank] & eligible_act))
+                     | (is_act & |(offer_requestor[bank] & eligible_miss))
                      | ((is_read | is_write) & |(offer_requestor[bank] & eligible_hit));
 
     assign timing_ok = ~((is_act & blocked[CMD_ACT]) | (is_pre & blocked[CMD_PRE])

@@ -115,8 +115,9 @@ module dfi_command
       init_complete <= dfi_init_complete;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  // dfi_init_start is a DFI output like the others, so it takes the reset at an edge too
+  always_ff @(posedge clk) begin
+    if (!outputs_enabled)
       dfi_init_start <= 1'b1;
     else if (init_complete)
       dfi_init_start <= 1'b0;

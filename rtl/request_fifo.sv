@@ -8,6 +8,7 @@ module request_fifo
 (
   input  logic        clk_fab,
   input  logic        rst_fab_n,
+  input  logic        rst_port_n,
   input  logic        write_valid,
   output logic        write_ready,
   input  logic [39:0] write_data,
@@ -145,8 +146,10 @@ module request_fifo
   assign write_full_next = write_gray_next == {~read_gray_fab[3:2], read_gray_fab[1:0]};
   assign write_ready_next = fab_quiet & ~write_full_next;
 
-  always_ff @(posedge clk_fab or negedge rst_fab_n) begin
-    if (!rst_fab_n)
+  // The port closes at once on a reset of either side. The clk_mc reset reaches it through a
+  // synchronizer of its own on clk_fab, as the handshake would only close it a few edges later.
+  always_ff @(posedge clk_fab or negedge rst_port_n) begin
+    if (!rst_port_n)
       write_ready <= 1'b0;
     else
       write_ready <= write_ready_next;

@@ -72,6 +72,8 @@ module sweetgum_sched
   logic rst_mc_sync_n;
   logic rst_fab_sync_n;
   logic rst_ring_sync_n;
+  logic rst_mc_fab_n;
+  logic rst_port_n;
 
   logic [7:0]       request_valid;
   logic [7:0]       request_ready;
@@ -99,8 +101,9 @@ module sweetgum_sched
   logic             init_complete;
 
   logic [7:0][15:0] budget;
+  logic [7:0]       budget_raised;
+  logic [7:0][15:0] reserved;
   logic [8:0]       cost_total;
-  logic [7:0]       eligible_act;
   logic [7:0]       eligible_hit;
   logic [7:0]       eligible_miss;
   logic [7:0][7:0]  bank_eligible_hit;
@@ -161,6 +164,16 @@ module sweetgum_sched
     .rst_out_n(rst_fab_sync_n)
   );
 
+  // The requestor ports close on either reset, so the clk_mc reset also enters on clk_fab
+  reset_sync u_reset_sync_mc_fab (
+    .clk      (clk_fab_root),
+    .rst_in_n (rst_mc_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(rst_mc_fab_n)
+  );
+
+  assign rst_port_n = rst_fab_sync_n & rst_mc_fab_n;
+
   reset_sync u_reset_sync_ring (
     .clk      (clk_ring_root),
     .rst_in_n (rst_ring_n),
@@ -184,6 +197,7 @@ module sweetgum_sched
     request_fifo u_request_fifo (
       .clk_fab          (clk_fab_root),
       .rst_fab_n        (rst_fab_sync_n),
+      .rst_port_n       (rst_port_n),
       .write_valid      (request_valid[index]),
       .write_ready      (request_ready[index]),
       .write_data       (request_data[index]),
@@ -212,6 +226,8 @@ module sweetgum_sched
     .cost_total       (cost_total),
     .rank             (rank),
     .budget           (budget),
+    .budget_raised    (budget_raised),
+    .reserved         (reserved),
     .bank_empty       (bank_empty),
     .issue            (issue),
     .admit_valid      (admit_valid),
@@ -231,9 +247,11 @@ module sweetgum_sched
     .cost_hit        (cost_hit),
     .charge_act      (charge_act),
     .charge_hit      (charge_hit),
+    .reserved        (reserved),
+    .requestor_drained(requestor_drained),
     .budget          (budget),
+    .budget_raised   (budget_raised),
     .cost_total      (cost_total),
-    .eligible_act    (eligible_act),
     .eligible_hit    (eligible_hit),
     .eligible_miss   (eligible_miss),
     .bank_eligible_hit (bank_eligible_hit),
@@ -280,8 +298,8 @@ module sweetgum_sched
     .candidate       (candidate),
     .bank_empty      (bank_empty),
     .hold_bank       (hold_bank),
-    .eligible_act    (eligible_act),
     .eligible_hit    (eligible_hit),
+    .eligible_miss   (eligible_miss),
     .charge_act      (charge_act),
     .charge_hit      (charge_hit),
     .hold_set        (hold_set),
