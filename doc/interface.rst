@@ -188,8 +188,8 @@ Every cycle at most one request is admitted from the heads of the eight FIFOs.
 A head can be admitted when all of the following hold:
 
 * CONTROL.SCHED_ENABLE is 1,
-* its bank has room (each bank holds 256 + WINDOW_DEPTH requests, 272 at the
-  planned depth of 16),
+* its bank has room (each bank holds 256 + WINDOW_DEPTH requests, 268 at the
+  built default of 12),
 * the requestor's budget, less what its admitted and not yet issued requests
   have reserved, is at least COST_ACT + COST_HIT.
 
