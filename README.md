@@ -29,7 +29,7 @@ sign-off's on run 032's database unless a bench run, an own check or another run
 | Hold, shift mode | 0 | +0.059 ns worst of both modes (passes); release 1.0: -0.043 ns at ff at 3 endpoints | run 032, sign-off |
 | Column commands per cycle, all-row-hit reads | at least 0.9 | 0.937 | bench run `workload` |
 | Latency of a row-hit read | at most 7 cycles | 6, also behind seven critical heads | bench runs `latency` |
-| Placed cells | about 46,700 planned (measured at WINDOW_DEPTH 12, the smallest allowed) | 49,026 after the RTL changes since freeze (run 020: 48,272) | run 032, placement report |
+| Placed cells | about 38,000 | 49,026 at WINDOW_DEPTH 12, the smallest allowed (misses, because the early estimate left out the eligibility copies, the age matrices and the scan flops) | run 032, placement report |
 | Die area | 4,560,000 to 4,700,000 um2 | 4,643,700 um2 (3047.52 x 1523.76 um) | run 032, sign-off |
 | Utilization | 46% | 47.27% of the 3027.26 x 1501.44 um core | run 032, placement report |
 | `clk_mc` insertion delay at ss | at most 3.8 ns | 4.110 ns in the spine (misses; run 029: 4.019 ns); every bank within, bank 3 at 3.779 ns | run 032, `make check-clock-tree` |
