@@ -310,10 +310,10 @@ WINDOW_DEPTH moves the size most. One step of depth costs about 300 cells per
 bank, so 2,400 in all. At 16 the block placed 53,954 cells (run 001), at 12 it
 places 44,284 (run 003), so 12, the smallest depth allowed, is the one nearest
 the first estimate of 38,000. That estimate left out the eligibility copies, the
-age matrices and the scan flops. The planned size is therefore the measured one,
-about 46,700 placed cells at WINDOW_DEPTH 12 (46,665 in runs 014 and 015; 48,272
-in run 020 after the changes above), and the design is neither padded nor cut to
-move it.
+age matrices and the scan flops, so the block misses the specification's figure.
+The outline is sized from the measured count, about 46,700 placed cells at
+WINDOW_DEPTH 12 (46,665 in runs 014 and 015; 48,272 in run 020 after the changes
+above), and the design is neither padded nor cut to move it.
 
 Loop paths
 ~~~~~~~~~~
