@@ -46,8 +46,10 @@ Clocks and resets
      - Resets the ring nodes. Minimum length 3 ``clk_ring`` periods (150 ns).
 
 Every clock must run while its reset is asserted. Each reset asserts at once
-and is released inside the block on the second edge of its own clock. What
-each reset does alone is described under `Resets`_.
+and is released inside the block on the second edge of its own clock. The ring
+takes the access sampled at the third rising edge of ``clk_ring`` after
+``rst_ring_n`` rises, and drops those sampled at the first two. What each reset
+does alone is described under `Resets`_.
 
 Ports
 -----
@@ -89,10 +91,10 @@ DFI command (``clk_mc``, south edge), for P = 0 to 3:
      - The CKE bit of the CONTROL register, in every phase.
    * - ``dfi_init_start``
      - out
-     - High from a ``clk_mc`` reset until ``dfi_init_complete`` is seen high.
+     - High from a ``clk_mc`` reset (see `Resets`_) until the ``clk_mc`` edge after the one that first samples ``dfi_init_complete`` high.
    * - ``dfi_init_complete``
      - in
-     - The PHY is initialized. It is registered at the pin, so no command is sent from the second cycle after it falls until it is high again.
+     - The PHY is initialized. It is registered at the pin. A command can still reach the DFI outputs at the first ``clk_mc`` edge after the edge that first samples it low, none does from the second such edge on, and commands resume at the second edge after the edge that samples it high.
 
 Data path (``clk_mc``, east edge):
 
@@ -516,7 +518,7 @@ After a ``clk_mc`` reset the block does not know which rows are open in the
 device, so every bank may be open. Its first command is therefore one PREab,
 sent ahead of any ACT, REFab or MRW, the RESET MRW included. At power-up the
 device sees PREab and, tRPab later, the RESET MRW. No command is sent while
-CKE is 0 or ``dfi_init_complete`` is low.
+CKE is 0, or while ``dfi_init_complete`` is low as given under `Ports`_.
 
 Register ring
 -------------
