@@ -607,6 +607,11 @@ read as zero.
      - [7:0] MA, [15:8] OP
      - 0
 
+SCHED_ENABLE 0 stops admission and bank commands. Admitted requests wait in
+their banks, and refresh goes on. Software changes CKE only in an apply made
+while SCHED_ENABLE and REFRESH_ENABLE are already 0 and no manual command is
+pending, and keeps the LPDDR2 power-down timing and refresh itself.
+
 An apply starts with a write of 1 to APPLY. STATUS.APPLY_BUSY is then 1 until
 the ``clk_mc`` domain has taken the staged values and acknowledged. While it is
 1, writes to staged registers and further writes to APPLY are ignored. At one ``clk_mc`` edge the new values
@@ -619,8 +624,11 @@ with MANUAL_CMD of 0 cancels it.
 
 STATUS.MC_RESET is 1 from a ``clk_mc`` reset until the next apply has taken
 effect. STATUS.INIT_COMPLETE follows ``dfi_init_complete``. The status bits
-reach the ring through synchronizers and so lag by up to three ``clk_ring``
-cycles.
+reach the ring through synchronizers, so a STATUS read shows each bit as it
+was up to three ``clk_ring`` cycles before the read leaves the ring, and
+INIT_COMPLETE one ``clk_mc`` cycle more for its pin register. Once a STATUS
+read shows APPLY_BUSY 0 after an apply with a manual command, MANUAL_BUSY
+reads 0 only when that command has been sent.
 
 Where requests meet
 -------------------
