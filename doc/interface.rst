@@ -236,6 +236,10 @@ open and ACT when the bank is closed. After STREAK_LIMIT column commands for
 hits in a row while an older miss waits, the bank picks oldest first until
 that miss has had its column command. STREAK_LIMIT of 0 turns this off.
 
+When a request leaves a full window, the oldest backlog request takes part in
+the picks from the third cycle after that request's column command is on the
+DFI outputs. Commands picked before then, a PRE among them, still go out.
+
 At most one command is sent per cycle. The choice among the candidates of the
 eight banks goes to the requestor with the lower RANK value, then to the lower
 bank number. A manual command goes before a refresh, and a refresh before bank
@@ -494,8 +498,11 @@ is high, a refresh falls due every REFRESH_INTERVAL cycles, counted from the
 apply that enabled it. When one is due, no further bank command is chosen. The
 block sends PREab if any bank may be open, then REFab, within 8 cycles of the
 refresh falling due (later only while a manual command is being sent), and
-then waits tRFCab. The default interval of 292 cycles
-is the nominal 3.9 us. Software shortens it for high temperature.
+then waits tRFCab. An apply that changes REFRESH_INTERVAL while refresh stays
+on lets the running count end and uses the new interval from the next
+refresh. A manual REFab does not move the refresh grid. The default interval
+of 292 cycles is the nominal 3.9 us. Software shortens it for high
+temperature.
 
 Manual commands and the first command after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -697,8 +704,10 @@ synchronized output is seen two edges later, and the latency in cycles is
 N - 2. A row-hit read from a RANK 0 requestor with budget left, to a bank with
 no request waiting, has a latency of at most 7 cycles, also while other banks
 are busy, writes are in flight and other requestors offer critical requests.
-The bound does not hold while a refresh sequence (PREab, REFab and tRFCab,
-about 14 cycles) is running.
+The bound holds for one RANK 0 requestor, and not while a refresh sequence
+(PREab, REFab and tRFCab, about 14 cycles) is running or a manual command is
+being sent. For a read behind older requests in its own FIFO, the count
+starts when it reaches the FIFO's synchronized output.
 
 With reads that all hit their open rows, spread over the eight banks, budgets
 that do not bind and refresh at the default interval, the block sends at least
