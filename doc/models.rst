@@ -265,8 +265,10 @@ stated here.
    Register Write). The first form of this decision sent MRW RESET without a
    PREab, which the testbench's device model flagged in
    ``model_gated_bank_keeps_row`` with bank 0 open.
-#. Whether a bank may be open is a selector flag, set by every ACT and by a
-   ``clk_mc`` reset and cleared by PREab.
+#. The selector keeps one flag per bank for whether it may be open, set by
+   that bank's ACT and by a ``clk_mc`` reset, and cleared by that bank's PRE
+   and by every command on all banks. No PREab is sent ahead of a REFab or
+   MRW when PREs have closed every bank.
 #. The ``reqN_ready`` hold after a ``clk_fab`` reset waits for admitted reads
    as well as writes. A reused read ID gives two tags with one requestor and
    ID (seeded fault ``READY_BEFORE_DRAIN``).
