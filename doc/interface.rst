@@ -192,8 +192,9 @@ A head can be admitted when all of the following hold:
 * CONTROL.SCHED_ENABLE is 1,
 * its bank has room (each bank holds 256 + WINDOW_DEPTH requests, 268 at the
   built default of 12),
-* the requestor's budget, less what its admitted and not yet issued requests
-  have reserved, is at least COST_ACT + COST_HIT.
+* the requestor's budget, less its reservation, is at least COST_ACT +
+  COST_HIT,
+* the requestor's budget was set to its REFILL at the last period boundary.
 
 Among the heads that can be admitted, the heads of RANK 0 requestors go
 first, then critical requests, then the lower RANK value, then the lower
@@ -203,26 +204,40 @@ requests first, seven critical heads of requestors 1 to 7 offered in the same
 cycle as a RANK 0 read would admit that read in the eighth cycle and put it on
 the DFI outputs 13 cycles after its FIFO's synchronized output.
 
-Each requestor has a 16-bit budget. At every regulation period boundary the
-budget is set to REFILL (not added to it, so nothing accumulates). An ACT
-charges COST_ACT to the requestor whose request it was sent for, a column
-command charges COST_HIT, and a PRE charges nothing. A command is sent only if
-the budget, as it stands in the cycle the command is chosen, covers its cost,
-so a budget never goes below zero and a requestor never receives more than
-REFILL worth of commands in one regulation period. A command chosen in the last
-cycle of a period is charged to that period, and the next period starts with
-the full REFILL.
+Each requestor has a 16-bit budget, which is set at every regulation period
+boundary and not added to, so nothing accumulates. An ACT charges COST_ACT to
+the requestor whose request it was sent for, a column command charges
+COST_HIT, and a PRE charges nothing. A command is sent only if the budget, as
+it stands in the cycle the command is chosen, covers it. A column command
+needs COST_HIT and an ACT needs COST_ACT + COST_HIT, so an ACT never leaves
+the budget short of one column command, and a budget never goes below zero. A
+command chosen in the last cycle of a period is charged to that period and
+does not reduce the next period's budget.
 
-Admission reserves COST_ACT + COST_HIT for the request. The reservation is
-released as the request's commands are sent: COST_ACT with its first ACT and
-the rest with its column command. A requestor whose budget is used up therefore
-has nothing waiting in a bank, and cannot hold a bank against others. Note that
-a requestor whose REFILL is below COST_ACT + COST_HIT is never admitted.
+A request *waits* from its admission until its column command is sent.
+Admission adds COST_ACT + COST_HIT to the requestor's reservation. The
+request's first ACT takes COST_ACT off it, and its column command takes
+COST_HIT, or COST_ACT + COST_HIT if the request had no ACT. Admission and
+each command use the costs in force at the time. The reservation never goes
+below zero, and it is cleared when the requestor has no request waiting.
 
-The regulation period is PERIOD cycles long. It restarts, with every budget
-set to its REFILL, at the edge at which an apply takes effect. That edge cannot
-be seen at the ports, so a check of the bound must try every phase of the
-period.
+At a boundary the budget is set to the largest of the requestor's REFILL, its
+reservation and, while a request of the requestor waits, COST_ACT + COST_HIT.
+This is REFILL unless an apply lowered the REFILL or raised a cost while
+requests of the requestor waited. A requestor whose budget was set above its
+REFILL is not admitted until the next boundary at which its budget is its
+REFILL, so its waiting requests drain and its bandwidth returns to REFILL. A
+requestor therefore receives at most REFILL worth of commands in a regulation
+period that starts with its budget at REFILL. In a period that starts above
+it, the requestor receives at most that budget, and only for requests that
+already waited at the period's start. Because a requestor with requests
+waiting has the budget for an ACT and a column command at every boundary, its
+requests cannot hold a bank against other requestors for good. Note that a
+requestor whose REFILL is below COST_ACT + COST_HIT is not admitted.
+
+The regulation period is PERIOD cycles long. The edge at which an apply takes
+effect is a boundary, and the period restarts there. That edge cannot be seen
+at the ports, so a check of the bound must try every phase of the period.
 
 Command scheduling
 ------------------
@@ -256,8 +271,9 @@ request waiting (counting requests admitted but not yet in the bank), write
 column commands are held back in every bank until that read's column command
 is sent. While it is held, that read's bank picks oldest first, and its
 candidate goes before the candidates of the other banks, whatever their rank.
-The read is then its bank's oldest request and its budget is reserved, so the
-hold always ends. This keeps write to read turnaround out of the read's way.
+The read is then its bank's oldest request, and its requestor has budget for
+it at every boundary, so the hold always ends. This keeps write to read
+turnaround out of the read's way.
 
 Timing rules obeyed
 ~~~~~~~~~~~~~~~~~~~
@@ -596,7 +612,7 @@ read as zero.
    * - 0x010 + N
      - REFILL N
      - staged
-     - [15:0] budget of requestor N at each period boundary
+     - [15:0] budget of requestor N per regulation period
      - 0xFFFF
    * - 0x020 + N
      - RANK N
@@ -622,8 +638,8 @@ pending, and keeps the LPDDR2 power-down timing and refresh itself.
 An apply starts with a write of 1 to APPLY. STATUS.APPLY_BUSY is then 1 until
 the ``clk_mc`` domain has taken the staged values and acknowledged. While it is
 1, writes to staged registers and further writes to APPLY are ignored. At one ``clk_mc`` edge the new values
-take effect together, the regulation period restarts with every budget at its
-new REFILL, and a manual command in MANUAL_CMD is queued. Queues, reservations
+take effect together, the regulation period restarts with a boundary, and a
+manual command in MANUAL_CMD is queued. Queues, reservations
 and open rows are kept. An apply with MANUAL_CMD not 0 sends the command again,
 so software writes MANUAL_CMD to 0 before an apply that only changes settings.
 An apply replaces a manual command that has not been sent yet, and an apply
@@ -662,9 +678,9 @@ Where requests meet
    * - PREab, REFab or MRW while banks have no work and their clocks are stopped
      - Every bank takes the closed state and the timing of the command. A RD or WR picked before it is not sent, and the bank picks again.
    * - A refill and a charge in the same cycle
-     - The charge belongs to the period that ends. The new period starts with the full REFILL.
+     - The charge belongs to the period that ends and does not reduce the new period's budget.
    * - An apply while requests wait
-     - The requests stay. New ranks, costs and budgets apply from the apply's edge.
+     - The requests stay. New ranks, costs and REFILL values apply from the apply's edge, which is a period boundary, so the budgets are set there as given under `Admission and budgets`_.
    * - A write column command and a RANK 0 read admitted to an empty bank
      - Writes are held back as described under `Command scheduling`_.
    * - A write credit and a write in the same cycle
