@@ -509,16 +509,20 @@ DFI outputs.
 Refresh
 ~~~~~~~
 
-While CONTROL.REFRESH_ENABLE and CONTROL.CKE are 1 and ``dfi_init_complete``
-is high, a refresh falls due every REFRESH_INTERVAL cycles, counted from the
-apply that enabled it. When one is due, no further bank command is chosen. The
-block sends PREab if any bank may be open, then REFab, within 8 cycles of the
-refresh falling due (later only while a manual command is being sent), and
-then waits tRFCab. An apply that changes REFRESH_INTERVAL while refresh stays
-on lets the running count end and uses the new interval from the next
-refresh. A manual REFab does not move the refresh grid. The default interval
-of 292 cycles is the nominal 3.9 us. Software shortens it for high
-temperature.
+While CONTROL.REFRESH_ENABLE and CONTROL.CKE are 1, a refresh falls due every
+REFRESH_INTERVAL cycles, counted from the apply that enabled it, whatever
+``dfi_init_complete`` does. When one is due, no further bank command is
+chosen. The block sends PREab if any bank may be open, then REFab, within 8
+cycles of the refresh falling due, and then waits tRFCab. These come later
+only while a manual command is being sent or while ``dfi_init_complete``
+stops commands. A refresh that is due while ``dfi_init_complete`` stops
+commands stays due, and it is sent as soon as commands are allowed again,
+ahead of any bank command.
+
+An apply that changes REFRESH_INTERVAL while refresh stays on lets the running
+count end and uses the new interval from the next refresh. A manual REFab does
+not move the refresh grid. The default interval of 292 cycles is the nominal
+3.9 us. Software shortens it for high temperature.
 
 Manual commands and the first command after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
