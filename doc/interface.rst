@@ -704,7 +704,7 @@ while the logic behind it is in reset.
    * - ``rst_fab_n``
      - The requests still in the FIFOs are dropped. Requests already admitted are served as usual. ``reqN_ready`` is low from the reset until the FIFO's flush handshake with the ``clk_mc`` side has finished and requestor N has no admitted request still waiting for its column command, so a restarted requestor cannot reuse an ID or write data that an old request still refers to.
    * - ``rst_mc_n``
-     - Every request in the block is dropped without a command or a tag, and the FIFOs are flushed. Every ``reqN_ready`` falls as the reset asserts, without waiting for a ``clk_fab`` edge, and stays low until the reset has ended and the flush handshake has finished. The DFI outputs change only at ``clk_mc`` edges, so the PHY never sees half a command. A command that was already chosen when the reset asserts may still be put on the outputs, whole, with its tag and with CKE as it was, at the first edge after the assertion. From the second edge on, every ``dfi_cs_n_pP`` is high, every ``dfi_address_pP`` is zero, every ``dfi_cke_pP`` is low and ``dp_tag_valid`` is low. ``dfi_init_start`` goes high. The ``clk_mc`` copies of the configuration take their defaults, so SCHED_ENABLE, REFRESH_ENABLE and CKE are 0, write credits are zero, and STATUS.MC_RESET is set. The staged registers keep their values, and an apply request already seen by the ``clk_mc`` side when the reset asserts does not take effect when the reset ends. A request that rises within 2 ``clk_mc`` cycles before the reset ends may or may not take effect, and one that rises later does. An apply whose request rises while ``rst_mc_n`` is asserted, before those last 2 cycles, is ignored, so APPLY_BUSY returns to 0 and STATUS.MC_RESET stays 1. The first command afterwards is PREab, as described above.
+     - Every request in the block is dropped without a command or a tag, and the FIFOs are flushed. Every ``reqN_ready`` falls as the reset asserts, without waiting for a ``clk_fab`` edge, and stays low until the reset has ended and the flush handshake has finished. The DFI outputs change only at ``clk_mc`` edges, so the PHY never sees half a command. A command that was already chosen when the reset asserts may still be put on the outputs, whole, with its tag and with CKE as it was, at the first edge after the assertion. From the second edge on, every ``dfi_cs_n_pP`` is high, every ``dfi_address_pP`` is zero, every ``dfi_cke_pP`` is low, ``dp_tag_valid`` is low and ``dfi_init_start`` is high. The ``clk_mc`` copies of the configuration take their defaults, so SCHED_ENABLE, REFRESH_ENABLE and CKE are 0, write credits are zero, and STATUS.MC_RESET is set. The staged registers keep their values, and an apply request already seen by the ``clk_mc`` side when the reset asserts does not take effect when the reset ends. A request that rises within 2 ``clk_mc`` cycles before the reset ends may or may not take effect, and one that rises later does. An apply whose request rises while ``rst_mc_n`` is asserted, before those last 2 cycles, is ignored, so APPLY_BUSY returns to 0 and STATUS.MC_RESET stays 1. The first command afterwards is PREab, as described above.
    * - ``rst_ring_n``
      - Accesses in the ring are dropped and ``ring_out_valid`` is low. The staged registers keep their values. An apply in progress either takes effect in full or not at all, and the reset itself never causes an apply. Traffic is not disturbed.
 
