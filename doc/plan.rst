@@ -152,14 +152,15 @@ The loop has two register stages. In the pick cycle each bank masks its
 window with the eligibility bits, picks and registers its candidate. In the
 select cycle the selector checks each candidate against the exact budget of
 its requestor (the overdraft guard: the budget register as it stands covers
-the cost), against the rank timers and the write credits, chooses one, and
-writes the issue register and the charged budget at the same edge. The charged
-budget ``budget - cost`` is precomputed for every requestor and both costs, so
-only a select follows the choice, and wide selects are written as AND-OR
-rather than mux trees. A charge therefore shapes the next pick one cycle
-after the issue, and the guard makes an overdraft impossible even when a
-candidate was picked with eligibility that is one issue old. A candidate that
-fails the guard is not sent, and its bank picks again.
+the cost, and for an ACT also one column command), against the rank timers
+and the write credits, chooses one, and writes the issue register and the
+charged budget at the same edge. The charged budget ``budget - cost`` is
+precomputed for every requestor and both costs, so only a select follows the
+choice, and wide selects are written as AND-OR rather than mux trees. A charge
+therefore shapes the next pick one cycle after the issue, and the guard makes
+an overdraft impossible even when a candidate was picked with eligibility that
+is one issue old. A candidate that fails the guard is not sent, and its bank
+picks again.
 
 A bank picks and offers a candidate in every cycle in which it has one that its
 own timers allow. It learns whether its last candidate was granted one cycle
