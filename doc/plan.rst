@@ -267,6 +267,10 @@ the other side's sampling window.
    admitted request waiting for its column command.
 #. Each side resumes when neither side has a request or an acknowledge up.
 
+The requestor port does not wait for step 2 when ``rst_mc_n`` asserts. The
+reset closes it at once, as ``rst_fab_n`` does, so no request is taken while
+the ``clk_mc`` side is in reset.
+
 With both resets together, each side acknowledges the other's request. Both
 pointers are zero when either side resumes, and every stage of the handshake
 waits for the other side, so no minimum reset length is needed by the
