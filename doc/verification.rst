@@ -246,9 +246,9 @@ fails when it is empty or when a refresh is overdue (Refresh). The runs send
 no manual command while refresh is enabled, so the 8 cycles are never
 extended. A REFab is
 allowed only while REFRESH_ENABLE and CKE may be set, or for a manual REFab.
-The specification does not say whether an apply that keeps refresh enabled
-restarts the count, so after such an apply the next REFab sets the schedule
-again.
+After an apply that keeps refresh enabled the next REFab sets the schedule
+again, so the bench does not check that the running count ends there
+(Refresh).
 
 Budget account
 ~~~~~~~~~~~~~~
