@@ -308,8 +308,7 @@ edge the bench checks that ``reqN_ready`` is known, low while ``rst_fab_n`` is
 low and on the two edges that release it, and that it changes only at a
 ``clk_fab`` edge or when ``rst_fab_n`` asserts, since it comes from a
 register. After ``rst_mc_n`` every port must be seen low by the fourth
-``clk_fab`` edge, since it falls within three. After any reset every port must
-open again (Resets).
+``clk_fab`` edge. After any reset every port must open again (Resets).
 
 Runs
 ----
