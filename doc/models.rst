@@ -174,7 +174,7 @@ first). The pipeline model keeps the earlier text of each as a seeded fault
 
    * - Case
      - What happens
-     - Resolution in the model
+     - Resolution
      - Test
    * - Hold set from the registered ``bank_empty``
      - The flag lags the arbiter by two cycles. A write of requestor 1 to
@@ -218,17 +218,19 @@ first). The pipeline model keeps the earlier text of each as a seeded fault
        and other requests of the same requestor, can then be masked until
        the period ends. With reservations in place this is the only case in
        which the overdraft guard refuses a candidate.
-     - As specified: the second ACT is charged and the guard keeps the
-       budget from going below zero. The R3 check allows masked entries only
-       for a cut request, or in a period in which its requestor was charged
-       such an ACT. Both end at the next boundary, where the budget is set
-       to REFILL, which is at least the reservation.
+     - The guard passes an ACT only when the budget covers
+       ``COST_ACT + COST_HIT``, so an ACT never leaves the budget short of
+       one column command. Masked entries end at the next boundary, where
+       the budget is at least the reservation, and at least
+       ``COST_ACT + COST_HIT`` while requests wait. The model's guard passes an ACT on ``COST_ACT`` alone.
+       Its R3 check allows masked entries only for a cut request, or in a
+       period in which its requestor was charged such an ACT, and both end at
+       the next boundary, where the model sets the budget to REFILL, which is
+       at least the reservation.
      - ``model_refresh_cut``
 
 Note that the latency bound of the interface specification (Latency and
-throughput) therefore also depends on the second and third rows, and that
-the statement under Admission and budgets that a requestor whose budget is
-used up has nothing waiting in a bank holds only up to the fourth row.
+throughput) therefore also depends on the second and third rows.
 
 Decisions
 ---------
