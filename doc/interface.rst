@@ -46,8 +46,10 @@ Clocks and resets
      - Resets the ring nodes. Minimum length 3 ``clk_ring`` periods (150 ns).
 
 Every clock must run while its reset is asserted. Each reset asserts at once
-and is released inside the block on the second edge of its own clock. What
-each reset does alone is described under `Resets`_.
+and is released inside the block on the second edge of its own clock. The ring
+takes the access sampled at the third rising edge of ``clk_ring`` after
+``rst_ring_n`` rises, and drops those sampled at the first two. What each reset
+does alone is described under `Resets`_.
 
 Ports
 -----
@@ -89,10 +91,10 @@ DFI command (``clk_mc``, south edge), for P = 0 to 3:
      - The CKE bit of the CONTROL register, in every phase.
    * - ``dfi_init_start``
      - out
-     - High from a ``clk_mc`` reset until ``dfi_init_complete`` is seen high.
+     - High from a ``clk_mc`` reset (see `Resets`_) until the ``clk_mc`` edge after the one that first samples ``dfi_init_complete`` high.
    * - ``dfi_init_complete``
      - in
-     - The PHY is initialized. It is registered at the pin, so no command is sent from the second cycle after it falls until it is high again.
+     - The PHY is initialized. It is registered at the pin. A command can still reach the DFI outputs at the first ``clk_mc`` edge after the edge that first samples it low, none does from the second such edge on, and commands resume at the second edge after the edge that samples it high.
 
 Data path (``clk_mc``, east edge):
 
@@ -188,10 +190,11 @@ Every cycle at most one request is admitted from the heads of the eight FIFOs.
 A head can be admitted when all of the following hold:
 
 * CONTROL.SCHED_ENABLE is 1,
-* its bank has room (each bank holds 256 + WINDOW_DEPTH requests, 272 at the
-  planned depth of 16),
-* the requestor's budget, less what its admitted and not yet issued requests
-  have reserved, is at least COST_ACT + COST_HIT.
+* its bank has room (each bank holds 256 + WINDOW_DEPTH requests, 268 at the
+  built default of 12),
+* the requestor's budget, less its reservation, is at least COST_ACT +
+  COST_HIT,
+* the requestor's budget was set to its REFILL at the last period boundary.
 
 Among the heads that can be admitted, the heads of RANK 0 requestors go
 first, then critical requests, then the lower RANK value, then the lower
@@ -201,26 +204,40 @@ requests first, seven critical heads of requestors 1 to 7 offered in the same
 cycle as a RANK 0 read would admit that read in the eighth cycle and put it on
 the DFI outputs 13 cycles after its FIFO's synchronized output.
 
-Each requestor has a 16-bit budget. At every regulation period boundary the
-budget is set to REFILL (not added to it, so nothing accumulates). An ACT
-charges COST_ACT to the requestor whose request it was sent for, a column
-command charges COST_HIT, and a PRE charges nothing. A command is sent only if
-the budget, as it stands in the cycle the command is chosen, covers its cost,
-so a budget never goes below zero and a requestor never receives more than
-REFILL worth of commands in one regulation period. A command chosen in the last
-cycle of a period is charged to that period, and the next period starts with
-the full REFILL.
+Each requestor has a 16-bit budget, which is set at every regulation period
+boundary and not added to, so nothing accumulates. An ACT charges COST_ACT to
+the requestor whose request it was sent for, a column command charges
+COST_HIT, and a PRE charges nothing. A command is sent only if the budget, as
+it stands in the cycle the command is chosen, covers it. A column command
+needs COST_HIT and an ACT needs COST_ACT + COST_HIT, so an ACT never leaves
+the budget short of one column command, and a budget never goes below zero. A
+command chosen in the last cycle of a period is charged to that period and
+does not reduce the next period's budget.
 
-Admission reserves COST_ACT + COST_HIT for the request. The reservation is
-released as the request's commands are sent: COST_ACT with its first ACT and
-the rest with its column command. A requestor whose budget is used up therefore
-has nothing waiting in a bank, and cannot hold a bank against others. Note that
-a requestor whose REFILL is below COST_ACT + COST_HIT is never admitted.
+A request *waits* from its admission until its column command is sent.
+Admission adds COST_ACT + COST_HIT to the requestor's reservation. The
+request's first ACT takes COST_ACT off it, and its column command takes
+COST_HIT, or COST_ACT + COST_HIT if the request had no ACT. Admission and
+each command use the costs in force at the time. The reservation never goes
+below zero, and it is cleared when the requestor has no request waiting.
 
-The regulation period is PERIOD cycles long. It restarts, with every budget
-set to its REFILL, at the edge at which an apply takes effect. That edge cannot
-be seen at the ports, so a check of the bound must try every phase of the
-period.
+At a boundary the budget is set to the largest of the requestor's REFILL, its
+reservation and, while a request of the requestor waits, COST_ACT + COST_HIT.
+This is REFILL unless an apply lowered the REFILL or raised a cost while
+requests of the requestor waited. A requestor whose budget was set above its
+REFILL is not admitted until the next boundary at which its budget is its
+REFILL, so its waiting requests drain and its bandwidth returns to REFILL. A
+requestor therefore receives at most REFILL worth of commands in a regulation
+period that starts with its budget at REFILL. In a period that starts above
+it, the requestor receives at most that budget, and only for requests that
+already waited at the period's start. Because a requestor with requests
+waiting has the budget for an ACT and a column command at every boundary, its
+requests cannot hold a bank against other requestors for good. Note that a
+requestor whose REFILL is below COST_ACT + COST_HIT is not admitted.
+
+The regulation period is PERIOD cycles long. The edge at which an apply takes
+effect is a boundary, and the period restarts there. That edge cannot be seen
+at the ports, so a check of the bound must try every phase of the period.
 
 Command scheduling
 ------------------
@@ -233,6 +250,10 @@ COST_ACT + COST_HIT for a miss). For a miss it sends PRE when another row is
 open and ACT when the bank is closed. After STREAK_LIMIT column commands for
 hits in a row while an older miss waits, the bank picks oldest first until
 that miss has had its column command. STREAK_LIMIT of 0 turns this off.
+
+When a request leaves a full window, the oldest backlog request takes part in
+the picks from the third cycle after that request's column command is on the
+DFI outputs. Commands picked before then, a PRE among them, still go out.
 
 At most one command is sent per cycle. The choice among the candidates of the
 eight banks goes to the requestor with the lower RANK value, then to the lower
@@ -250,8 +271,9 @@ request waiting (counting requests admitted but not yet in the bank), write
 column commands are held back in every bank until that read's column command
 is sent. While it is held, that read's bank picks oldest first, and its
 candidate goes before the candidates of the other banks, whatever their rank.
-The read is then its bank's oldest request and its budget is reserved, so the
-hold always ends. This keeps write to read turnaround out of the read's way.
+The read is then its bank's oldest request, and its requestor has budget for
+it at every boundary, so the hold always ends. This keeps write to read
+turnaround out of the read's way.
 
 Timing rules obeyed
 ~~~~~~~~~~~~~~~~~~~
@@ -487,13 +509,20 @@ DFI outputs.
 Refresh
 ~~~~~~~
 
-While CONTROL.REFRESH_ENABLE and CONTROL.CKE are 1 and ``dfi_init_complete``
-is high, a refresh falls due every REFRESH_INTERVAL cycles, counted from the
-apply that enabled it. When one is due, no further bank command is chosen. The
-block sends PREab if any bank may be open, then REFab, within 8 cycles of the
-refresh falling due (later only while a manual command is being sent), and
-then waits tRFCab. The default interval of 292 cycles
-is the nominal 3.9 us. Software shortens it for high temperature.
+While CONTROL.REFRESH_ENABLE and CONTROL.CKE are 1, a refresh falls due every
+REFRESH_INTERVAL cycles, counted from the apply that enabled it, whatever
+``dfi_init_complete`` does. When one is due, no further bank command is
+chosen. The block sends PREab if any bank may be open, then REFab, within 8
+cycles of the refresh falling due, and then waits tRFCab. These come later
+only while a manual command is being sent or while ``dfi_init_complete``
+stops commands. A refresh that is due while ``dfi_init_complete`` stops
+commands stays due, and it is sent as soon as commands are allowed again,
+ahead of any bank command.
+
+An apply that changes REFRESH_INTERVAL while refresh stays on lets the running
+count end and uses the new interval from the next refresh. A manual REFab does
+not move the refresh grid. The default interval of 292 cycles is the nominal
+3.9 us. Software shortens it for high temperature.
 
 Manual commands and the first command after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -516,7 +545,7 @@ After a ``clk_mc`` reset the block does not know which rows are open in the
 device, so every bank may be open. Its first command is therefore one PREab,
 sent ahead of any ACT, REFab or MRW, the RESET MRW included. At power-up the
 device sees PREab and, tRPab later, the RESET MRW. No command is sent while
-CKE is 0 or ``dfi_init_complete`` is low.
+CKE is 0, or while ``dfi_init_complete`` is low as given under `Ports`_.
 
 Register ring
 -------------
@@ -587,7 +616,7 @@ read as zero.
    * - 0x010 + N
      - REFILL N
      - staged
-     - [15:0] budget of requestor N at each period boundary
+     - [15:0] budget of requestor N per regulation period
      - 0xFFFF
    * - 0x020 + N
      - RANK N
@@ -605,11 +634,16 @@ read as zero.
      - [7:0] MA, [15:8] OP
      - 0
 
+SCHED_ENABLE 0 stops admission and bank commands. Admitted requests wait in
+their banks, and refresh goes on. Software changes CKE only in an apply made
+while SCHED_ENABLE and REFRESH_ENABLE are already 0 and no manual command is
+pending, and keeps the LPDDR2 power-down timing and refresh itself.
+
 An apply starts with a write of 1 to APPLY. STATUS.APPLY_BUSY is then 1 until
 the ``clk_mc`` domain has taken the staged values and acknowledged. While it is
 1, writes to staged registers and further writes to APPLY are ignored. At one ``clk_mc`` edge the new values
-take effect together, the regulation period restarts with every budget at its
-new REFILL, and a manual command in MANUAL_CMD is queued. Queues, reservations
+take effect together, the regulation period restarts with a boundary, and a
+manual command in MANUAL_CMD is queued. Queues, reservations
 and open rows are kept. An apply with MANUAL_CMD not 0 sends the command again,
 so software writes MANUAL_CMD to 0 before an apply that only changes settings.
 An apply replaces a manual command that has not been sent yet, and an apply
@@ -617,8 +651,11 @@ with MANUAL_CMD of 0 cancels it.
 
 STATUS.MC_RESET is 1 from a ``clk_mc`` reset until the next apply has taken
 effect. STATUS.INIT_COMPLETE follows ``dfi_init_complete``. The status bits
-reach the ring through synchronizers and so lag by up to three ``clk_ring``
-cycles.
+reach the ring through synchronizers, so a STATUS read shows each bit as it
+was up to three ``clk_ring`` cycles before the read leaves the ring, and
+INIT_COMPLETE one ``clk_mc`` cycle more for its pin register. Once a STATUS
+read shows APPLY_BUSY 0 after an apply with a manual command, MANUAL_BUSY
+reads 0 only when that command has been sent.
 
 Where requests meet
 -------------------
@@ -645,9 +682,9 @@ Where requests meet
    * - PREab, REFab or MRW while banks have no work and their clocks are stopped
      - Every bank takes the closed state and the timing of the command. A RD or WR picked before it is not sent, and the bank picks again.
    * - A refill and a charge in the same cycle
-     - The charge belongs to the period that ends. The new period starts with the full REFILL.
+     - The charge belongs to the period that ends and does not reduce the new period's budget.
    * - An apply while requests wait
-     - The requests stay. New ranks, costs and budgets apply from the apply's edge.
+     - The requests stay. New ranks, costs and REFILL values apply from the apply's edge, which is a period boundary, so the budgets are set there as given under `Admission and budgets`_.
    * - A write column command and a RANK 0 read admitted to an empty bank
      - Writes are held back as described under `Command scheduling`_.
    * - A write credit and a write in the same cycle
@@ -657,8 +694,7 @@ Resets
 ------
 
 A reset of one domain alone does the following. No port accepts a transfer
-while the logic behind it is in reset, except that a requestor port learns of
-a ``clk_mc`` reset through a synchronizer.
+while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -668,7 +704,7 @@ a ``clk_mc`` reset through a synchronizer.
    * - ``rst_fab_n``
      - The requests still in the FIFOs are dropped. Requests already admitted are served as usual. ``reqN_ready`` is low from the reset until the FIFO's flush handshake with the ``clk_mc`` side has finished and requestor N has no admitted request still waiting for its column command, so a restarted requestor cannot reuse an ID or write data that an old request still refers to.
    * - ``rst_mc_n``
-     - Every request in the block is dropped without a command or a tag, and the FIFOs are flushed. ``reqN_ready`` falls within 3 ``clk_fab`` edges of the reset asserting, because the reset reaches the ``clk_fab`` side through a synchronizer, and requests taken in that time are dropped with the rest. It stays low until the flush handshake has finished. The DFI outputs change only at ``clk_mc`` edges, so the PHY never sees half a command. A command that was already chosen when the reset asserts may still be put on the outputs, whole, with its tag and with CKE as it was, at the first edge after the assertion. From the second edge on, every ``dfi_cs_n_pP`` is high, every ``dfi_address_pP`` is zero, every ``dfi_cke_pP`` is low and ``dp_tag_valid`` is low. ``dfi_init_start`` goes high. The ``clk_mc`` copies of the configuration take their defaults, so SCHED_ENABLE, REFRESH_ENABLE and CKE are 0, write credits are zero, and STATUS.MC_RESET is set. The staged registers keep their values, and an apply request already seen by the ``clk_mc`` side when the reset asserts does not take effect when the reset ends. A request that rises within 2 ``clk_mc`` cycles before the reset ends may or may not take effect, and one that rises later does. The first command afterwards is PREab, as described above.
+     - Every request in the block is dropped without a command or a tag, and the FIFOs are flushed. Every ``reqN_ready`` falls as the reset asserts, without waiting for a ``clk_fab`` edge, and stays low until the reset has ended and the flush handshake has finished. The DFI outputs change only at ``clk_mc`` edges, so the PHY never sees half a command. A command that was already chosen when the reset asserts may still be put on the outputs, whole, with its tag and with CKE as it was, at the first edge after the assertion. From the second edge on, every ``dfi_cs_n_pP`` is high, every ``dfi_address_pP`` is zero, every ``dfi_cke_pP`` is low, ``dp_tag_valid`` is low and ``dfi_init_start`` is high. The ``clk_mc`` copies of the configuration take their defaults, so SCHED_ENABLE, REFRESH_ENABLE and CKE are 0, write credits are zero, and STATUS.MC_RESET is set. The staged registers keep their values, and an apply request already seen by the ``clk_mc`` side when the reset asserts does not take effect when the reset ends. A request that rises within 2 ``clk_mc`` cycles before the reset ends may or may not take effect, and one that rises later does. An apply whose request rises while ``rst_mc_n`` is asserted, before those last 2 cycles, is ignored, so APPLY_BUSY returns to 0 and STATUS.MC_RESET stays 1. The first command afterwards is PREab, as described above.
    * - ``rst_ring_n``
      - Accesses in the ring are dropped and ``ring_out_valid`` is low. The staged registers keep their values. An apply in progress either takes effect in full or not at all, and the reset itself never causes an apply. Traffic is not disturbed.
 
@@ -687,8 +723,10 @@ synchronized output is seen two edges later, and the latency in cycles is
 N - 2. A row-hit read from a RANK 0 requestor with budget left, to a bank with
 no request waiting, has a latency of at most 7 cycles, also while other banks
 are busy, writes are in flight and other requestors offer critical requests.
-The bound does not hold while a refresh sequence (PREab, REFab and tRFCab,
-about 14 cycles) is running.
+The bound holds for one RANK 0 requestor, and not while a refresh sequence
+(PREab, REFab and tRFCab, about 14 cycles) is running or a manual command is
+being sent. For a read behind older requests in its own FIFO, the count
+starts when it reaches the FIFO's synchronized output.
 
 With reads that all hit their open rows, spread over the eight banks, budgets
 that do not bind and refresh at the default interval, the block sends at least

@@ -152,14 +152,15 @@ The loop has two register stages. In the pick cycle each bank masks its
 window with the eligibility bits, picks and registers its candidate. In the
 select cycle the selector checks each candidate against the exact budget of
 its requestor (the overdraft guard: the budget register as it stands covers
-the cost), against the rank timers and the write credits, chooses one, and
-writes the issue register and the charged budget at the same edge. The charged
-budget ``budget - cost`` is precomputed for every requestor and both costs, so
-only a select follows the choice, and wide selects are written as AND-OR
-rather than mux trees. A charge therefore shapes the next pick one cycle
-after the issue, and the guard makes an overdraft impossible even when a
-candidate was picked with eligibility that is one issue old. A candidate that
-fails the guard is not sent, and its bank picks again.
+the cost, and for an ACT also one column command), against the rank timers
+and the write credits, chooses one, and writes the issue register and the
+charged budget at the same edge. The charged budget ``budget - cost`` is
+precomputed for every requestor and both costs, so only a select follows the
+choice, and wide selects are written as AND-OR rather than mux trees. A charge
+therefore shapes the next pick one cycle after the issue, and the guard makes
+an overdraft impossible even when a candidate was picked with eligibility that
+is one issue old. A candidate that fails the guard is not sent, and its bank
+picks again.
 
 A bank picks and offers a candidate in every cycle in which it has one that its
 own timers allow. It learns whether its last candidate was granted one cycle
@@ -266,6 +267,10 @@ the other side's sampling window.
    admitted request waiting for its column command.
 #. Each side resumes when neither side has a request or an acknowledge up.
 
+The requestor port does not wait for step 2 when ``rst_mc_n`` asserts. The
+reset closes it at once, as ``rst_fab_n`` does, so no request is taken while
+the ``clk_mc`` side is in reset.
+
 With both resets together, each side acknowledges the other's request. Both
 pointers are zero when either side resumes, and every stage of the handshake
 waits for the other side, so no minimum reset length is needed by the
@@ -310,10 +315,10 @@ WINDOW_DEPTH moves the size most. One step of depth costs about 300 cells per
 bank, so 2,400 in all. At 16 the block placed 53,954 cells (run 001), at 12 it
 places 44,284 (run 003), so 12, the smallest depth allowed, is the one nearest
 the first estimate of 38,000. That estimate left out the eligibility copies, the
-age matrices and the scan flops. The planned size is therefore the measured one,
-about 46,700 placed cells at WINDOW_DEPTH 12 (46,665 in runs 014 and 015; 48,272
-in run 020 after the changes above), and the design is neither padded nor cut to
-move it.
+age matrices and the scan flops, so the block misses the specification's figure.
+The outline is sized from the measured count, about 46,700 placed cells at
+WINDOW_DEPTH 12 (46,665 in runs 014 and 015; 48,272 in run 020 after the changes
+above), and the design is neither padded nor cut to move it.
 
 Loop paths
 ~~~~~~~~~~

@@ -246,9 +246,9 @@ fails when it is empty or when a refresh is overdue (Refresh). The runs send
 no manual command while refresh is enabled, so the 8 cycles are never
 extended. A REFab is
 allowed only while REFRESH_ENABLE and CKE may be set, or for a manual REFab.
-The specification does not say whether an apply that keeps refresh enabled
-restarts the count, so after such an apply the next REFab sets the schedule
-again.
+After an apply that keeps refresh enabled the next REFab sets the schedule
+again, so the bench does not check that the running count ends there
+(Refresh).
 
 Budget account
 ~~~~~~~~~~~~~~
@@ -308,8 +308,7 @@ edge the bench checks that ``reqN_ready`` is known, low while ``rst_fab_n`` is
 low and on the two edges that release it, and that it changes only at a
 ``clk_fab`` edge or when ``rst_fab_n`` asserts, since it comes from a
 register. After ``rst_mc_n`` every port must be seen low by the fourth
-``clk_fab`` edge, since it falls within three. After any reset every port must
-open again (Resets).
+``clk_fab`` edge. After any reset every port must open again (Resets).
 
 Runs
 ----
