@@ -130,8 +130,13 @@ command). A bank whose candidate was offered in the previous cycle sees from
 the issue register whether it was granted.
 
 Regulator outputs: ``budget[r]`` (the registers), ``eligible_hit[r]``
-(budget covers COST_HIT) and ``eligible_miss[r]`` (budget covers COST_ACT +
-COST_HIT). The selector gives back ``charge_valid``, ``charge_requestor`` and
+(budget covers COST_HIT), ``eligible_miss[r]`` (budget covers COST_ACT +
+COST_HIT) and ``budget_raised[r]``. At a boundary the regulator sets each
+budget to the largest of REFILL, the arbiter's ``reserved[r]`` and, while
+requestor r has requests waiting, COST_ACT + COST_HIT. The last two exceed
+REFILL only after an apply that lowered a REFILL or raised a cost while
+requests waited, and ``budget_raised[r]`` then keeps the arbiter from
+admitting requestor r until a boundary sets its budget to REFILL again. The selector gives back ``charge_valid``, ``charge_requestor`` and
 ``charge_is_act`` in the select cycle, and the regulator writes the charged
 budget at the same edge as the issue register.
 
