@@ -3,8 +3,9 @@
 // only while none of these waits are the bank candidates considered. A candidate is refused
 // when its bank was granted in the previous cycle, when its requestor's budget register does
 // not cover it (for an ACT, together with one column command), when it is a write without a
-// credit or during a write hold, or when the rank timers push it past phase 3, and among the
-// rest the lower RANK of the requestor wins, then the lower bank. The charge leaves as one-hot ACT and column vectors, so that the regulator
+// credit or during a write hold, when it is an ACT in the eight cycles before a refresh falls
+// due, or when the rank timers push it past phase 3, and among the rest the lower RANK of the
+// requestor wins, then the lower bank. The charge leaves as one-hot ACT and column vectors, so that the regulator
 // writes the budget at the same edge as the issue register.
 module command_selector
   import sweetgum_pkg::*;
@@ -56,6 +57,7 @@ module command_selector
   logic             refresh_allowed;
   logic             refresh_issued;
   logic             refresh_due;
+  logic             refresh_soon;
   logic             manual_issued;
   logic             manual_active;
   logic             manual_needs_preab;
@@ -139,6 +141,7 @@ module command_selector
     .enable        (refresh_allowed),
     .interval      (refresh_interval),
     .refresh_issued(refresh_issued),
+    .soon          (refresh_soon),
     .due           (refresh_due)
   );
 
@@ -257,7 +260,7 @@ module command_selector
                      | (is_act & |(offer_requestor[bank] & eligible_miss))
                      | ((is_read | is_write) & |(offer_requestor[bank] & eligible_hit));
 
-    assign timing_ok = ~((is_act & blocked[CMD_ACT]) | (is_pre & blocked[CMD_PRE])
+    assign timing_ok = ~((is_act & (blocked[CMD_ACT] | refresh_soon)) | (is_pre & blocked[CMD_PRE])
                        | (is_read & blocked[CMD_RD]) | (is_write & blocked[CMD_WR]));
 
     // A bank picks its next candidate before it learns whether the last one was granted,

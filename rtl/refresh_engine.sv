@@ -5,6 +5,7 @@ module refresh_engine (
   input  logic        enable,
   input  logic [15:0] interval,
   input  logic        refresh_issued,
+  output logic        soon,
   output logic        due
 );
 
@@ -47,6 +48,10 @@ module refresh_engine (
     else if (cycles_left[3:0] == 4'd0)
       cycles_left[15:4] <= cycles_left[15:4] - 12'd1;
   end
+
+  // No ACT is sent in the last eight cycles before a refresh falls due, so that an ACT's
+  // column command can follow it before the PREab closes the row.
+  assign soon = enable & enabled_q & (cycles_left[15:3] == 13'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
