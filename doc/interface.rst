@@ -235,9 +235,12 @@ waiting has the budget for an ACT and a column command at every boundary, its
 requests cannot hold a bank against other requestors for good. Note that a
 requestor whose REFILL is below COST_ACT + COST_HIT is not admitted.
 
-The regulation period is PERIOD cycles long. The edge at which an apply takes
-effect is a boundary, and the period restarts there. That edge cannot be seen
-at the ports, so a check of the bound must try every phase of the period.
+The regulation period is PERIOD cycles long. An apply makes a boundary at the
+edge after the one at which its values take effect, and the period restarts
+there. A command chosen in the cycle between the two edges is charged to the
+period that ends, at the new costs and under the new ranks. These edges cannot
+be seen at the ports, so a check of the bound must try every phase of the
+period.
 
 Command scheduling
 ------------------
@@ -517,7 +520,10 @@ cycles of the refresh falling due, and then waits tRFCab. These come later
 only while a manual command is being sent or while ``dfi_init_complete``
 stops commands. A refresh that is due while ``dfi_init_complete`` stops
 commands stays due, and it is sent as soon as commands are allowed again,
-ahead of any bank command.
+ahead of any bank command. At most one refresh is kept due, so refreshes that
+fall due while one is already due are not sent. No ACT is sent in the 8
+cycles before a refresh falls due, so that a row opened before a refresh has
+time for its column command.
 
 An apply that changes REFRESH_INTERVAL while refresh stays on lets the running
 count end and uses the new interval from the next refresh. A manual REFab does
@@ -704,7 +710,7 @@ while the logic behind it is in reset.
    * - ``rst_fab_n``
      - The requests still in the FIFOs are dropped. Requests already admitted are served as usual. ``reqN_ready`` is low from the reset until the FIFO's flush handshake with the ``clk_mc`` side has finished and requestor N has no admitted request still waiting for its column command, so a restarted requestor cannot reuse an ID or write data that an old request still refers to.
    * - ``rst_mc_n``
-     - Every request in the block is dropped without a command or a tag, and the FIFOs are flushed. Every ``reqN_ready`` falls as the reset asserts, without waiting for a ``clk_fab`` edge, and stays low until the reset has ended and the flush handshake has finished. The DFI outputs change only at ``clk_mc`` edges, so the PHY never sees half a command. A command that was already chosen when the reset asserts may still be put on the outputs, whole, with its tag and with CKE as it was, at the first edge after the assertion. From the second edge on, every ``dfi_cs_n_pP`` is high, every ``dfi_address_pP`` is zero, every ``dfi_cke_pP`` is low, ``dp_tag_valid`` is low and ``dfi_init_start`` is high. The ``clk_mc`` copies of the configuration take their defaults, so SCHED_ENABLE, REFRESH_ENABLE and CKE are 0, write credits are zero, and STATUS.MC_RESET is set. The staged registers keep their values, and an apply request already seen by the ``clk_mc`` side when the reset asserts does not take effect when the reset ends. A request that rises within 2 ``clk_mc`` cycles before the reset ends may or may not take effect, and one that rises later does. An apply whose request rises while ``rst_mc_n`` is asserted, before those last 2 cycles, is ignored, so APPLY_BUSY returns to 0 and STATUS.MC_RESET stays 1. The first command afterwards is PREab, as described above.
+     - Every request in the block is dropped without a command or a tag, and the FIFOs are flushed. Every ``reqN_ready`` falls as the reset asserts, without waiting for a ``clk_fab`` edge, and stays low until the reset has ended and the flush handshake has finished. A requestor that is not reset with ``rst_mc_n`` must take that fall as asynchronous: a request offered at the ``clk_fab`` edge nearest it may be seen as taken by the requestor and not by the block, and it is then dropped with the rest. The DFI outputs change only at ``clk_mc`` edges, so the PHY never sees half a command. A command that was already chosen when the reset asserts may still be put on the outputs, whole, with its tag and with CKE as it was, at the first edge after the assertion. From the second edge on, every ``dfi_cs_n_pP`` is high, every ``dfi_address_pP`` is zero, every ``dfi_cke_pP`` is low, ``dp_tag_valid`` is low and ``dfi_init_start`` is high. The ``clk_mc`` copies of the configuration take their defaults, so SCHED_ENABLE, REFRESH_ENABLE and CKE are 0, write credits are zero, and STATUS.MC_RESET is set. The staged registers keep their values, and an apply request already seen by the ``clk_mc`` side when the reset asserts does not take effect when the reset ends. A request that rises within 2 ``clk_mc`` cycles before the reset ends may or may not take effect, and one that rises later does. An apply whose request rises while ``rst_mc_n`` is asserted, before those last 2 cycles, is ignored, so APPLY_BUSY returns to 0 and STATUS.MC_RESET stays 1. The first command afterwards is PREab, as described above.
    * - ``rst_ring_n``
      - Accesses in the ring are dropped and ``ring_out_valid`` is low. The staged registers keep their values. An apply in progress either takes effect in full or not at all, and the reset itself never causes an apply. Traffic is not disturbed.
 
@@ -723,7 +729,8 @@ synchronized output is seen two edges later, and the latency in cycles is
 N - 2. A row-hit read from a RANK 0 requestor with budget left, to a bank with
 no request waiting, has a latency of at most 7 cycles, also while other banks
 are busy, writes are in flight and other requestors offer critical requests.
-The bound holds for one RANK 0 requestor, and not while a refresh sequence
+The bound holds for one RANK 0 requestor, in a period that started with its
+budget at REFILL, and not while a refresh sequence
 (PREab, REFab and tRFCab, about 14 cycles) is running or a manual command is
 being sent. For a read behind older requests in its own FIFO, the count
 starts when it reaches the FIFO's synchronized output.
