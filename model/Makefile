@@ -24,7 +24,8 @@ FAULTS_pipeline = \
 	NO_RESERVATION \
 	HOLD_FROM_BANK_EMPTY \
 	HOLD_ENDS_AT_PERIOD \
-	HOLD_BANK_NOT_FIRST
+	HOLD_BANK_NOT_FIRST \
+	ACT_GUARD_ACT_ONLY
 
 FAULT_TARGETS = $(foreach m,$(MODELS),$(foreach f,$(FAULTS_$(m)),fault-$(m)-$(f)))
 

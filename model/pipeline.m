@@ -28,6 +28,7 @@ const
   FAULT_HOLD_FROM_BANK_EMPTY: 0;
   FAULT_HOLD_ENDS_AT_PERIOD: 0;
   FAULT_HOLD_BANK_NOT_FIRST: 0;
+  FAULT_ACT_GUARD_ACT_ONLY: 0;
 
 type
   requestor_t: 0..REQUESTORS-1;
@@ -127,6 +128,7 @@ type
     requests: array [requestor_t] of array [id_t] of request_t;
     device: array [bank_t] of device_bank_t;
     uncovered_act: array [requestor_t] of boolean;
+    exhausted_by_column: array [requestor_t] of boolean;
   end;
 
   inputs_t: record
@@ -152,6 +154,18 @@ begin
     return COST_HIT;
   else
     return 0;
+  end;
+end;
+
+-- The overdraft guard passes an ACT only when the budget also covers the
+-- column command after it. Two ACTs that each fit could otherwise spend the
+-- budget that both column commands need.
+function guard_cost(kind: kind_t): budget_t;
+begin
+  if kind = ACT & FAULT_ACT_GUARD_ACT_ONLY = 0 then
+    return COST_ACT + COST_HIT;
+  else
+    return cost(kind);
   end;
 end;
 
@@ -403,6 +417,7 @@ startstate
     s.budget[r] := REFILL;
     s.reserved[r] := 0;
     s.uncovered_act[r] := false;
+    undefine s.exhausted_by_column[r];
     for i: id_t do
       s.requests[r][i].status := FREE;
       undefine s.requests[r][i].bank;
@@ -487,7 +502,7 @@ begin
       for b: bank_t do
         if chosen = BANKS & old.banks[b].hold & old.banks[b].candidate.valid & !inputs.refused[b] & !stale[b] then
           c := old.banks[b].candidate;
-          if (FAULT_NO_GUARD = 1 | old.budget[c.header.requestor] >= cost(c.kind))
+          if (FAULT_NO_GUARD = 1 | old.budget[c.header.requestor] >= guard_cost(c.kind))
            & !(c.kind = WR & any_hold) then
             chosen := b;
           end;
@@ -499,7 +514,7 @@ begin
         if chosen = BANKS & old.banks[b].candidate.valid & !inputs.refused[b] & !stale[b] then
           c := old.banks[b].candidate;
           if rank(c.header.requestor) = p
-           & (FAULT_NO_GUARD = 1 | old.budget[c.header.requestor] >= cost(c.kind))
+           & (FAULT_NO_GUARD = 1 | old.budget[c.header.requestor] >= guard_cost(c.kind))
            & !(c.kind = WR & any_hold) then
             chosen := b;
           end;
@@ -533,6 +548,13 @@ begin
     st.budget[r] := old.budget[r] - cost(c.kind);
     if c.kind = ACT & !c.act_reserved then
       st.uncovered_act[r] := true;
+    end;
+    if cost(c.kind) > 0 then
+      if st.budget[r] < COST_HIT then
+        st.exhausted_by_column[r] := c.kind = RD | c.kind = WR;
+      else
+        undefine st.exhausted_by_column[r];
+      end;
     end;
     if FAULT_NO_RESERVATION = 1 then
     elsif c.kind = ACT then
@@ -705,6 +727,7 @@ begin
     for q: requestor_t do
       st.budget[q] := REFILL;
       st.uncovered_act[q] := false;
+      undefine st.exhausted_by_column[q];
     end;
   else
     st.phase := old.phase + 1;
@@ -795,12 +818,14 @@ end;
 -- An entry is masked when its requestor's budget does not cover its next
 -- command, as the picker sees it after the decision in the issue register.
 -- It is cut when an all-bank command closed its row after its own ACT, so
--- it needs an ACT that its reservation no longer covers.
+-- it needs an ACT that its reservation no longer covers. An entry whose next
+-- command is a column command can be masked only after a column command of
+-- its requestor took the budget below COST_HIT, since the ACT guard keeps
+-- COST_HIT after every ACT.
 function masked_without_cause(b: bank_t; k: slot_t): boolean;
 var
   row_hit: boolean;
   act_reserved: boolean;
-  need: budget_t;
 begin
   if !s.banks[b].window[k].valid then
     return false;
@@ -827,18 +852,22 @@ begin
     end;
   end;
   if row_hit then
-    need := COST_HIT;
-  else
-    need := COST_ACT + COST_HIT;
+    if s.budget[s.banks[b].window[k].header.requestor] < COST_HIT then
+      return !s.uncovered_act[s.banks[b].window[k].header.requestor]
+           | !s.exhausted_by_column[s.banks[b].window[k].header.requestor];
+    end;
+    return false;
   end;
-  return s.budget[s.banks[b].window[k].header.requestor] < need
+  return s.budget[s.banks[b].window[k].header.requestor] < COST_ACT + COST_HIT
        & !s.uncovered_act[s.banks[b].window[k].header.requestor]
-       & (act_reserved | row_hit);
+       & act_reserved;
 end;
 
--- An exhausted requestor has nothing waiting in a bank, except a cut entry,
--- or any entry in a period in which it was charged an uncovered ACT. Both
--- end at the next period boundary, where the budget is set to REFILL.
+-- An exhausted requestor has nothing waiting in a bank, except an entry
+-- that needs an ACT and is cut or is in a period in which its requestor was
+-- charged an uncovered ACT, and a row hit after a column command of its
+-- requestor in such a period. All end at the next period boundary, where the
+-- budget is set to REFILL.
 invariant "masked entries only after an all-bank command"
   forall b: bank_t do
     forall k: slot_t do
