@@ -9,7 +9,7 @@ CFLAGS = -O2 -mcx16
 # A run that does not finish in this time fails
 TIME_LIMIT = 600
 
-MODELS = messages pipeline
+MODELS = messages pipeline refresh
 
 FAULTS_messages = \
 	GATED_BANK_KEEPS_ROW \
@@ -26,6 +26,13 @@ FAULTS_pipeline = \
 	HOLD_ENDS_AT_PERIOD \
 	HOLD_BANK_NOT_FIRST \
 	ACT_GUARD_ACT_ONLY
+
+FAULTS_refresh = \
+	ACT_GUARD_ACT_ONLY
+
+SOURCE_messages = messages.m
+SOURCE_pipeline = pipeline.m
+SOURCE_refresh = $(BUILD)/refresh.m
 
 FAULT_TARGETS = $(foreach m,$(MODELS),$(foreach f,$(FAULTS_$(m)),fault-$(m)-$(f)))
 
@@ -46,6 +53,13 @@ $(BUILD)/%.c: %.m | $(BUILD)
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) $(RUMURFLAGS) --output $@ $<
 
+# The pipeline model with a regulation period of 6 cycles and a PREab every
+# 5 cycles that goes on after the other inputs stop
+$(BUILD)/refresh.m: pipeline.m | $(BUILD)
+	sed -e 's/^  PERIOD: 3;/  PERIOD: 6;/' -e 's/^  REFRESH_INTERVAL: 0;/  REFRESH_INTERVAL: 5;/' $< > $@
+	grep -q '^  PERIOD: 6;' $@
+	grep -q '^  REFRESH_INTERVAL: 5;' $@
+
 $(BUILD)/%.bin: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
 
@@ -62,7 +76,7 @@ $(BUILD)/%.pass: $(BUILD)/%.bin
 define fault_rule
 $(BUILD)/$(1)-$(2).c: RUMURFLAGS = --colour off --pack-state off --threads 1
 
-$(BUILD)/$(1)-$(2).m: $(1).m | $(BUILD)
+$(BUILD)/$(1)-$(2).m: $(SOURCE_$(1)) | $(BUILD)
 	sed 's/^  FAULT_$(2): 0;/  FAULT_$(2): 1;/' $$< > $$@
 	grep -q '^  FAULT_$(2): 1;' $$@
 
@@ -90,4 +104,4 @@ faults:
 	exit $$failed
 
 clean:
-	rm -f $(BUILD)/*.c $(BUILD)/*.bin $(BUILD)/*.log $(BUILD)/*.pass $(BUILD)/*.txt $(BUILD)/*-*.m
+	rm -f $(BUILD)/*.c $(BUILD)/*.bin $(BUILD)/*.log $(BUILD)/*.pass $(BUILD)/*.txt $(BUILD)/*.m

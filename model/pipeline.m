@@ -30,6 +30,12 @@ const
   FAULT_HOLD_BANK_NOT_FIRST: 0;
   FAULT_ACT_GUARD_ACT_ONLY: 0;
 
+  -- 0 for a PREab at any edge that the search chooses. Otherwise a PREab
+  -- every REFRESH_INTERVAL cycles and at no other time, from any start
+  -- offset, which goes on once the other inputs stop.
+  REFRESH_INTERVAL: 0;
+  REFRESH_LAST: REFRESH_INTERVAL > 0 ? REFRESH_INTERVAL - 1 : 0;
+
 type
   requestor_t: 0..REQUESTORS-1;
   bank_t: 0..BANKS-1;
@@ -129,6 +135,7 @@ type
     device: array [bank_t] of device_bank_t;
     uncovered_act: array [requestor_t] of boolean;
     exhausted_by_column: array [requestor_t] of boolean;
+    refresh_count: 0..REFRESH_LAST;
   end;
 
   inputs_t: record
@@ -410,7 +417,15 @@ begin
   end;
 end;
 
+-- One start state for each offset of the refresh grid
+ruleset p: 0..REFRESH_LAST do
 startstate
+  if REFRESH_INTERVAL > 0 then
+    s.refresh_count := p;
+  else
+    undefine s.refresh_count;
+  end;
+
   for r: requestor_t do
     s.heads[r].valid := false;
     undefine s.heads[r].id;
@@ -460,6 +475,7 @@ startstate
   undefine s.issue.slot;
   undefine s.issue.header;
   s.phase := 0;
+end;
 end;
 
 -- One clk_mc edge. The inputs are a new request at one FIFO head (arrive of
@@ -733,6 +749,10 @@ begin
     st.phase := old.phase + 1;
   end;
 
+  if REFRESH_INTERVAL > 0 then
+    st.refresh_count := (old.refresh_count + REFRESH_INTERVAL - 1) % REFRESH_INTERVAL;
+  end;
+
   -- New FIFO head
   if inputs.arrive < REQUESTORS then
     r := inputs.arrive;
@@ -801,6 +821,7 @@ rule "clk_mc edge"
          end))
   & (refuse0 -> (s.banks[0].candidate.valid & !refresh))
   & (refuse1 -> (s.banks[1].candidate.valid & !refresh))
+  & (REFRESH_INTERVAL > 0 -> refresh = (s.refresh_count = 0))
 ==>
 var
   inputs: inputs_t;
@@ -875,11 +896,12 @@ invariant "masked entries only after an all-bank command"
     end
   end;
 
--- Once requests, refusals and refreshes stop, the pipeline runs on its own
--- and must serve a request within PROGRESS_CYCLES while any is waiting, so
--- every request is served and every hold ends. A run without inputs from
--- any state passes the start of a period within PERIOD cycles, so checking
--- those states is enough.
+-- Once requests and refusals stop, the pipeline runs on its own and must
+-- serve a request while any is waiting, so every request is served and
+-- every hold ends. Without a refresh grid, refreshes stop as well and a
+-- request must be served within PROGRESS_CYCLES. A run from any state passes
+-- the start of a period within PERIOD cycles, so checking those states is
+-- enough.
 function waiting(st: state_t): 0..REQUESTORS * IDS;
 var
   n: 0..REQUESTORS * IDS;
@@ -895,23 +917,70 @@ begin
   return n;
 end;
 
-function progresses(st: state_t): boolean;
+-- No request and no refusal, and a PREab only on the refresh grid
+function idle_inputs(st: state_t): inputs_t;
+var
+  a: inputs_t;
+begin
+  a := arrival(0);
+  if REFRESH_INTERVAL > 0 then
+    a.refresh := st.refresh_count = 0;
+  end;
+  return a;
+end;
+
+function progresses_within_bound(st: state_t; before: 0..REQUESTORS * IDS): boolean;
 var
   t: state_t;
+begin
+  t := st;
+  for n: 1..PROGRESS_CYCLES do
+    step(t, idle_inputs(t));
+    if waiting(t) < before then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- With refreshes going on, the run is followed cycle by cycle with Floyd's
+-- cycle search. It fails only when it comes back to a state that it has
+-- passed without serving a request, so it always ends with a verdict and
+-- needs no bound.
+function progresses_under_refresh(st: state_t; before: 0..REQUESTORS * IDS): boolean;
+var
+  slow: state_t;
+  fast: state_t;
+begin
+  slow := st;
+  fast := st;
+  while true do
+    for n: 1..2 do
+      step(fast, idle_inputs(fast));
+      if waiting(fast) < before then
+        return true;
+      end;
+    end;
+    step(slow, idle_inputs(slow));
+    if slow = fast then
+      return false;
+    end;
+  end;
+end;
+
+function progresses(st: state_t): boolean;
+var
   before: 0..REQUESTORS * IDS;
 begin
   before := waiting(st);
   if before = 0 then
     return forall b: bank_t do !st.banks[b].hold end;
   end;
-  t := st;
-  for n: 1..PROGRESS_CYCLES do
-    step(t, arrival(0));
-    if waiting(t) < before then
-      return true;
-    end;
+  if REFRESH_INTERVAL > 0 then
+    return progresses_under_refresh(st, before);
+  else
+    return progresses_within_bound(st, before);
   end;
-  return false;
 end;
 
 invariant "a waiting request is served once the inputs stop"

@@ -113,7 +113,7 @@ def messages_lines(steps):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("log")
-    parser.add_argument("--model", choices=("pipeline", "messages"), required=True)
+    parser.add_argument("--model", choices=("pipeline", "refresh", "messages"), required=True)
     parser.add_argument("--state", action="store_true", help="print the state after every step")
     args = parser.parse_args()
 
@@ -126,7 +126,7 @@ def main():
                 if value != "Undefined":
                     print(f"    {name} = {value}")
         return
-    lines = pipeline_lines(steps) if args.model == "pipeline" else messages_lines(steps)
+    lines = messages_lines(steps) if args.model == "messages" else pipeline_lines(steps)
     print("\n".join(lines))
 
 
