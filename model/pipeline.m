@@ -28,6 +28,13 @@ const
   FAULT_HOLD_FROM_BANK_EMPTY: 0;
   FAULT_HOLD_ENDS_AT_PERIOD: 0;
   FAULT_HOLD_BANK_NOT_FIRST: 0;
+  FAULT_ACT_GUARD_ACT_ONLY: 0;
+
+  -- 0 for a PREab at any edge that the search chooses. Otherwise a PREab
+  -- every REFRESH_INTERVAL cycles and at no other time, from any start
+  -- offset, which goes on once the other inputs stop.
+  REFRESH_INTERVAL: 0;
+  REFRESH_LAST: REFRESH_INTERVAL > 0 ? REFRESH_INTERVAL - 1 : 0;
 
 type
   requestor_t: 0..REQUESTORS-1;
@@ -127,6 +134,8 @@ type
     requests: array [requestor_t] of array [id_t] of request_t;
     device: array [bank_t] of device_bank_t;
     uncovered_act: array [requestor_t] of boolean;
+    exhausted_by_column: array [requestor_t] of boolean;
+    refresh_count: 0..REFRESH_LAST;
   end;
 
   inputs_t: record
@@ -152,6 +161,18 @@ begin
     return COST_HIT;
   else
     return 0;
+  end;
+end;
+
+-- The overdraft guard passes an ACT only when the budget also covers the
+-- column command after it. Two ACTs that each fit could otherwise spend the
+-- budget that both column commands need.
+function guard_cost(kind: kind_t): budget_t;
+begin
+  if kind = ACT & FAULT_ACT_GUARD_ACT_ONLY = 0 then
+    return COST_ACT + COST_HIT;
+  else
+    return cost(kind);
   end;
 end;
 
@@ -396,13 +417,22 @@ begin
   end;
 end;
 
+-- One start state for each offset of the refresh grid
+ruleset p: 0..REFRESH_LAST do
 startstate
+  if REFRESH_INTERVAL > 0 then
+    s.refresh_count := p;
+  else
+    undefine s.refresh_count;
+  end;
+
   for r: requestor_t do
     s.heads[r].valid := false;
     undefine s.heads[r].id;
     s.budget[r] := REFILL;
     s.reserved[r] := 0;
     s.uncovered_act[r] := false;
+    undefine s.exhausted_by_column[r];
     for i: id_t do
       s.requests[r][i].status := FREE;
       undefine s.requests[r][i].bank;
@@ -446,6 +476,7 @@ startstate
   undefine s.issue.header;
   s.phase := 0;
 end;
+end;
 
 -- One clk_mc edge. The inputs are a new request at one FIFO head (arrive of
 -- REQUESTORS for none), a refusal of each bank's candidate by rank timers
@@ -487,7 +518,7 @@ begin
       for b: bank_t do
         if chosen = BANKS & old.banks[b].hold & old.banks[b].candidate.valid & !inputs.refused[b] & !stale[b] then
           c := old.banks[b].candidate;
-          if (FAULT_NO_GUARD = 1 | old.budget[c.header.requestor] >= cost(c.kind))
+          if (FAULT_NO_GUARD = 1 | old.budget[c.header.requestor] >= guard_cost(c.kind))
            & !(c.kind = WR & any_hold) then
             chosen := b;
           end;
@@ -499,7 +530,7 @@ begin
         if chosen = BANKS & old.banks[b].candidate.valid & !inputs.refused[b] & !stale[b] then
           c := old.banks[b].candidate;
           if rank(c.header.requestor) = p
-           & (FAULT_NO_GUARD = 1 | old.budget[c.header.requestor] >= cost(c.kind))
+           & (FAULT_NO_GUARD = 1 | old.budget[c.header.requestor] >= guard_cost(c.kind))
            & !(c.kind = WR & any_hold) then
             chosen := b;
           end;
@@ -533,6 +564,13 @@ begin
     st.budget[r] := old.budget[r] - cost(c.kind);
     if c.kind = ACT & !c.act_reserved then
       st.uncovered_act[r] := true;
+    end;
+    if cost(c.kind) > 0 then
+      if st.budget[r] < COST_HIT then
+        st.exhausted_by_column[r] := c.kind = RD | c.kind = WR;
+      else
+        undefine st.exhausted_by_column[r];
+      end;
     end;
     if FAULT_NO_RESERVATION = 1 then
     elsif c.kind = ACT then
@@ -705,9 +743,14 @@ begin
     for q: requestor_t do
       st.budget[q] := REFILL;
       st.uncovered_act[q] := false;
+      undefine st.exhausted_by_column[q];
     end;
   else
     st.phase := old.phase + 1;
+  end;
+
+  if REFRESH_INTERVAL > 0 then
+    st.refresh_count := (old.refresh_count + REFRESH_INTERVAL - 1) % REFRESH_INTERVAL;
   end;
 
   -- New FIFO head
@@ -778,6 +821,7 @@ rule "clk_mc edge"
          end))
   & (refuse0 -> (s.banks[0].candidate.valid & !refresh))
   & (refuse1 -> (s.banks[1].candidate.valid & !refresh))
+  & (REFRESH_INTERVAL > 0 -> refresh = (s.refresh_count = 0))
 ==>
 var
   inputs: inputs_t;
@@ -795,12 +839,14 @@ end;
 -- An entry is masked when its requestor's budget does not cover its next
 -- command, as the picker sees it after the decision in the issue register.
 -- It is cut when an all-bank command closed its row after its own ACT, so
--- it needs an ACT that its reservation no longer covers.
+-- it needs an ACT that its reservation no longer covers. An entry whose next
+-- command is a column command can be masked only after a column command of
+-- its requestor took the budget below COST_HIT, since the ACT guard keeps
+-- COST_HIT after every ACT.
 function masked_without_cause(b: bank_t; k: slot_t): boolean;
 var
   row_hit: boolean;
   act_reserved: boolean;
-  need: budget_t;
 begin
   if !s.banks[b].window[k].valid then
     return false;
@@ -827,18 +873,22 @@ begin
     end;
   end;
   if row_hit then
-    need := COST_HIT;
-  else
-    need := COST_ACT + COST_HIT;
+    if s.budget[s.banks[b].window[k].header.requestor] < COST_HIT then
+      return !s.uncovered_act[s.banks[b].window[k].header.requestor]
+           | !s.exhausted_by_column[s.banks[b].window[k].header.requestor];
+    end;
+    return false;
   end;
-  return s.budget[s.banks[b].window[k].header.requestor] < need
+  return s.budget[s.banks[b].window[k].header.requestor] < COST_ACT + COST_HIT
        & !s.uncovered_act[s.banks[b].window[k].header.requestor]
-       & (act_reserved | row_hit);
+       & act_reserved;
 end;
 
--- An exhausted requestor has nothing waiting in a bank, except a cut entry,
--- or any entry in a period in which it was charged an uncovered ACT. Both
--- end at the next period boundary, where the budget is set to REFILL.
+-- An exhausted requestor has nothing waiting in a bank, except an entry
+-- that needs an ACT and is cut or is in a period in which its requestor was
+-- charged an uncovered ACT, and a row hit after a column command of its
+-- requestor in such a period. All end at the next period boundary, where the
+-- budget is set to REFILL.
 invariant "masked entries only after an all-bank command"
   forall b: bank_t do
     forall k: slot_t do
@@ -846,11 +896,12 @@ invariant "masked entries only after an all-bank command"
     end
   end;
 
--- Once requests, refusals and refreshes stop, the pipeline runs on its own
--- and must serve a request within PROGRESS_CYCLES while any is waiting, so
--- every request is served and every hold ends. A run without inputs from
--- any state passes the start of a period within PERIOD cycles, so checking
--- those states is enough.
+-- Once requests and refusals stop, the pipeline runs on its own and must
+-- serve a request while any is waiting, so every request is served and
+-- every hold ends. Without a refresh grid, refreshes stop as well and a
+-- request must be served within PROGRESS_CYCLES. A run from any state passes
+-- the start of a period within PERIOD cycles, so checking those states is
+-- enough.
 function waiting(st: state_t): 0..REQUESTORS * IDS;
 var
   n: 0..REQUESTORS * IDS;
@@ -866,23 +917,70 @@ begin
   return n;
 end;
 
-function progresses(st: state_t): boolean;
+-- No request and no refusal, and a PREab only on the refresh grid
+function idle_inputs(st: state_t): inputs_t;
+var
+  a: inputs_t;
+begin
+  a := arrival(0);
+  if REFRESH_INTERVAL > 0 then
+    a.refresh := st.refresh_count = 0;
+  end;
+  return a;
+end;
+
+function progresses_within_bound(st: state_t; before: 0..REQUESTORS * IDS): boolean;
 var
   t: state_t;
+begin
+  t := st;
+  for n: 1..PROGRESS_CYCLES do
+    step(t, idle_inputs(t));
+    if waiting(t) < before then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- With refreshes going on, the run is followed cycle by cycle with Floyd's
+-- cycle search. It fails only when it comes back to a state that it has
+-- passed without serving a request, so it always ends with a verdict and
+-- needs no bound.
+function progresses_under_refresh(st: state_t; before: 0..REQUESTORS * IDS): boolean;
+var
+  slow: state_t;
+  fast: state_t;
+begin
+  slow := st;
+  fast := st;
+  while true do
+    for n: 1..2 do
+      step(fast, idle_inputs(fast));
+      if waiting(fast) < before then
+        return true;
+      end;
+    end;
+    step(slow, idle_inputs(slow));
+    if slow = fast then
+      return false;
+    end;
+  end;
+end;
+
+function progresses(st: state_t): boolean;
+var
   before: 0..REQUESTORS * IDS;
 begin
   before := waiting(st);
   if before = 0 then
     return forall b: bank_t do !st.banks[b].hold end;
   end;
-  t := st;
-  for n: 1..PROGRESS_CYCLES do
-    step(t, arrival(0));
-    if waiting(t) < before then
-      return true;
-    end;
+  if REFRESH_INTERVAL > 0 then
+    return progresses_under_refresh(st, before);
+  else
+    return progresses_within_bound(st, before);
   end;
-  return false;
 end;
 
 invariant "a waiting request is served once the inputs stop"
