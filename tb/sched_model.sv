@@ -528,16 +528,26 @@ package sched_model;
   // Charges are kept per DFI cycle. The period's phase cannot be seen, so the
   // check accepts any period start inside the window in which the apply took
   // effect, widened by the output pipeline, that keeps every period of every
-  // requestor within its REFILL.
+  // requestor within its budget. The budget of a period is REFILL, or more
+  // where an apply left requests waiting that REFILL or the new costs no
+  // longer cover (raise_budget). An ACT must also leave COST_HIT of the
+  // budget for a column command.
   class budget_account;
     int      period;
     int      refill[8];
+    int      cost_act;
+    int      cost_hit;
+    int      raised[8];
+    longint  raised_until[8];
     longint  first_cycle;
     longint  anchor_low;
     longint  anchor_high;
     int      charges[8][longint];
+    bit      activates[8][longint];
     int      total[8];
     bit      active;
+
+    localparam longint FOREVER = 64'h7fff_ffff_ffff_ffff;
 
     function new();
       active = 0;
@@ -545,9 +555,14 @@ package sched_model;
 
     function void start(config_t settings, longint apply_low, longint apply_high, longint now);
       period = settings.period;
+      cost_act = settings.cost_act;
+      cost_hit = settings.cost_hit;
       for (int requestor = 0; requestor < 8; requestor++) begin
         refill[requestor] = settings.refill[requestor];
+        raised[requestor] = refill[requestor];
+        raised_until[requestor] = -1;
         charges[requestor].delete();
+        activates[requestor].delete();
         total[requestor] = 0;
       end
       anchor_low = apply_low;
@@ -560,16 +575,41 @@ package sched_model;
       active = 0;
     endfunction
 
-    function void charge(int requestor, longint cycle, int amount);
+    // At the apply's edge the budget of a requestor with requests waiting is
+    // the largest of REFILL, its reservation and COST_ACT + COST_HIT. It stays
+    // so at every boundary until those requests are served (raise_ends).
+    function void raise_budget(int requestor, int reserved);
+      int budget;
+      budget = refill[requestor];
+      if (reserved > budget)
+        budget = reserved;
+      if (cost_act + cost_hit > budget)
+        budget = cost_act + cost_hit;
+      raised[requestor] = budget;
+      raised_until[requestor] = FOREVER;
+    endfunction
+
+    function void raise_ends(int requestor, longint cycle);
+      raised_until[requestor] = cycle;
+    endfunction
+
+    function int budget_of(int requestor, longint period_start);
+      return period_start <= raised_until[requestor] ? raised[requestor] : refill[requestor];
+    endfunction
+
+    function void charge(int requestor, longint cycle, int amount, bit activate = 0);
       if (!active)
         return;
       if (!charges[requestor].exists(cycle))
         charges[requestor][cycle] = 0;
       charges[requestor][cycle] += amount;
+      if (activate)
+        activates[requestor][cycle] = 1;
       total[requestor] += amount;
     endfunction
 
-    // Largest overdraft over all periods for a period starting at `anchor`
+    // Largest overdraft over all periods for a period starting at `anchor`.
+    // One command is sent per cycle, so the charges come in the order sent.
     function int worst_excess(longint anchor, output string where);
       int worst;
       worst = -1000000;
@@ -578,17 +618,27 @@ package sched_model;
         int sums[longint];
         foreach (charges[requestor][cycle]) begin
           longint index;
+          longint start;
+          int budget;
+          int excess;
           index = (cycle - anchor) >= 0 ? (cycle - anchor) / period : -((anchor - cycle + period - 1) / period);
+          start = anchor + index * period;
+          budget = budget_of(requestor, start);
           if (!sums.exists(index))
             sums[index] = 0;
           sums[index] += charges[requestor][cycle];
-        end
-        foreach (sums[index])
-          if (sums[index] - refill[requestor] > worst) begin
-            worst = sums[index] - refill[requestor];
-            where = $sformatf("requestor %0d received %0d in the period from cycle %0d (REFILL %0d)",
-                              requestor, sums[index], anchor + index * period, refill[requestor]);
+          excess = sums[index] - budget;
+          if (excess > worst) begin
+            worst = excess;
+            where = $sformatf("requestor %0d received %0d in the period from cycle %0d (budget %0d, REFILL %0d)",
+                              requestor, sums[index], start, budget, refill[requestor]);
           end
+          if (activates[requestor].exists(cycle) && excess + cost_hit > worst) begin
+            worst = excess + cost_hit;
+            where = $sformatf("requestor %0d's ACT in cycle %0d left %0d of its budget of %0d in the period from cycle %0d, under COST_HIT %0d",
+                              requestor, cycle, budget - sums[index], budget, start, cost_hit);
+          end
+        end
       end
       return worst;
     endfunction
@@ -613,7 +663,7 @@ package sched_model;
           best_where = where;
         end
       end
-      return $sformatf("no period phase keeps every requestor within its REFILL; at best %s", best_where);
+      return $sformatf("no period phase keeps every requestor within its budget; at best %s", best_where);
     endfunction
   endclass
 

@@ -994,7 +994,7 @@ module sweetgum_sched_tb;
             bank_open[command.bank] = 1;
             bank_row[command.bank] = command.row;
             if (account_mode == ACCOUNT_BY_ROW)
-              account.charge(command.row[13:11], cycle, config_now.cost_act);
+              account.charge(command.row[13:11], cycle, config_now.cost_act, 1);
             on_act(command, cycle);
           end
           CMD_PRE: begin
@@ -3619,20 +3619,23 @@ module sweetgum_sched_tb;
     end
 
     // No command while its requestor's budget, as it stands in the cycle of
-    // the choice, is below its cost
+    // the choice, is below its cost, and no ACT without COST_HIT left over
     foreach (case_log[index])
       if (case_log[index].cycle >= case_start && case_cost(case_log[index].kind) > 0) begin
         int owner;
+        int needed;
         longint chosen;
         owner = case_owner(case_log[index]);
         chosen = case_log[index].cycle - 2;
         if (owner < 0 || !case_budget[owner].exists(chosen))
           continue;
         case_commands_judged++;
-        if (case_budget[owner][chosen] < case_cost(case_log[index].kind)) begin
+        needed = case_cost(case_log[index].kind) + (case_log[index].kind == CMD_ACT ? case_cost_hit : 0);
+        if (case_budget[owner][chosen] < needed) begin
           case_overdrafts++;
-          case_overdraft_text = $sformatf("%s in cycle %0d chosen with requestor %0d's budget at %0d", kind_name(case_log[index].kind),
-                                          case_log[index].cycle - case_origin, owner, case_budget[owner][chosen]);
+          case_overdraft_text = $sformatf("%s in cycle %0d chosen with requestor %0d's budget at %0d, where it needs %0d",
+                                          kind_name(case_log[index].kind), case_log[index].cycle - case_origin, owner,
+                                          case_budget[owner][chosen], needed);
         end
       end
   endfunction
