@@ -26,6 +26,7 @@ module dram_protocol_checker
   realtime      edge_time = 0.0;
   int           edges_since_release = 0;
   bit           reset_at_launch = 1;
+  bit           init_low_before[2] = '{1, 1};
 
   initial device = new();
 
@@ -86,8 +87,11 @@ module dram_protocol_checker
             fail($sformatf("cycle %0d phase %0d: %s while clk_mc is in reset", cycle, phase, command_text(command)));
           if (cke[phase] !== 1'b1)
             fail($sformatf("cycle %0d phase %0d: %s while CKE is 0", cycle, phase, command_text(command)));
-          if (dfi_init_complete !== 1'b1)
-            fail($sformatf("cycle %0d phase %0d: %s while dfi_init_complete is low", cycle, phase, command_text(command)));
+          // The input is registered at the pin, so a command may still
+          // leave in the cycle in which it falls and in the next one.
+          if (dfi_init_complete !== 1'b1 && init_low_before[0] && init_low_before[1])
+            fail($sformatf("cycle %0d phase %0d: %s in the third cycle or later of dfi_init_complete low", cycle, phase,
+                           command_text(command)));
           problems = device.accept(command, 4 * cycle + phase);
           if (problems != "")
             fail($sformatf("cycle %0d phase %0d: %s (CA 0x%05h): %s", cycle, phase, command_text(command), address[phase], problems));
@@ -102,6 +106,8 @@ module dram_protocol_checker
       reset_unseen = 0;
       device.controller_reset();
     end
+    init_low_before[1] = init_low_before[0];
+    init_low_before[0] = dfi_init_complete !== 1'b1;
 
     // Reset as the block sees it at this edge, which launches the next sample
     if (!rst_mc_n)

@@ -793,11 +793,21 @@ module sweetgum_sched_tb;
   longint  refresh_relearn_by = 0;
   localparam int REFRESH_SLACK = 8;
 
+  // Spans of cycles with dfi_init_complete low. The refresh count runs on
+  // through them, and a refresh that falls due there is sent once commands
+  // are allowed again, so each span that reaches its due time adds its length
+  // and the cycles that the input's register and the select take to resume.
+  longint  init_low_from[$];
+  longint  init_low_to[$];
+  localparam int RESUME_CYCLES = 3;
+
   // init_start
   int      init_complete_run = 0;
   bit      init_start_fallen = 0;
   int      mc_edges_since_release = 0;
   bit      mc_in_reset_at_launch = 1;
+  bit      mc_first_reset_edge_at_launch = 0;
+  logic    init_start_before = 1'b1;
 
   // CONTROL values allowed for the sample at each edge
   logic [7:0] control_seen_since_edge = '0;
@@ -821,6 +831,34 @@ module sweetgum_sched_tb;
     return 0;
   endfunction
 
+  function automatic int refresh_grace(longint due, longint now);
+    int grace;
+    grace = 0;
+    foreach (init_low_from[index]) begin
+      longint last;
+      last = init_low_to[index] < 0 ? now : init_low_to[index];
+      if (last + RESUME_CYCLES >= due && init_low_from[index] <= now)
+        grace += int'(last - init_low_from[index]) + 1 + RESUME_CYCLES;
+    end
+    return grace;
+  endfunction
+
+  function automatic void note_init_complete(longint cycle, logic value);
+    bit open;
+    open = init_low_from.size() > 0 && init_low_to[$] < 0;
+    if (value !== 1'b1 && !open) begin
+      init_low_from.push_back(cycle);
+      init_low_to.push_back(-1);
+    end else if (value === 1'b1 && open) begin
+      init_low_to[$] = cycle - 1;
+    end
+    while (init_low_from.size() > 0 && init_low_to[0] >= 0
+           && init_low_to[0] + RESUME_CYCLES + 16 < refresh_anchor_low + longint'(refresh_index) * refresh_interval) begin
+      void'(init_low_from.pop_front());
+      void'(init_low_to.pop_front());
+    end
+  endfunction
+
   function automatic void refresh_start(longint low, longint high, int interval);
     refresh_check = 1;
     refresh_anchor_low = low;
@@ -833,22 +871,24 @@ module sweetgum_sched_tb;
   function automatic void refresh_seen(longint cycle);
     longint low;
     longint high;
+    int grace;
     if (refresh_relearn) begin
       refresh_relearn = 0;
-      refresh_start(cycle - REFRESH_SLACK, cycle, refresh_interval);
+      refresh_start(cycle - REFRESH_SLACK - refresh_grace(cycle - REFRESH_SLACK, cycle), cycle, refresh_interval);
       return;
     end
     if (!refresh_check)
       return;
-    low = cycle - REFRESH_SLACK - longint'(refresh_index) * refresh_interval;
+    grace = refresh_grace(refresh_anchor_low + longint'(refresh_index) * refresh_interval, cycle);
+    low = cycle - REFRESH_SLACK - grace - longint'(refresh_index) * refresh_interval;
     high = cycle - longint'(refresh_index) * refresh_interval;
     if (low > refresh_anchor_low)
       refresh_anchor_low = low;
     if (high < refresh_anchor_high)
       refresh_anchor_high = high;
     if (refresh_anchor_low > refresh_anchor_high)
-      fail($sformatf("cycle %0d: REFab %0d is not within %0d cycles of its due time (interval %0d)",
-                     cycle, refresh_index, REFRESH_SLACK, refresh_interval));
+      fail($sformatf("cycle %0d: REFab %0d is not within %0d cycles of its due time (interval %0d, %0d more for dfi_init_complete low)",
+                     cycle, refresh_index, REFRESH_SLACK, refresh_interval, grace));
     refresh_index++;
     if (refresh_anchor_low > refresh_anchor_high) begin
       refresh_anchor_low = cycle - longint'(refresh_index - 1) * refresh_interval - REFRESH_SLACK;
@@ -861,10 +901,25 @@ module sweetgum_sched_tb;
       fail($sformatf("cycle %0d: no REFab since the apply that kept refresh on", cycle));
       refresh_relearn = 0;
     end
-    if (refresh_check && cycle > refresh_anchor_high + longint'(refresh_index) * refresh_interval + REFRESH_SLACK) begin
+    if (refresh_check && cycle > refresh_anchor_high + longint'(refresh_index) * refresh_interval + REFRESH_SLACK
+                                 + refresh_grace(refresh_anchor_low + longint'(refresh_index) * refresh_interval, cycle)) begin
       fail($sformatf("cycle %0d: refresh %0d overdue (interval %0d)", cycle, refresh_index, refresh_interval));
       refresh_check = 0;
     end
+  endfunction
+
+  // A refresh falls due no later than its earliest REFab on the outputs less
+  // the output pipeline, and a bank command leaves by the same pipeline. So
+  // a bank command after anchor_high + k * interval was chosen while refresh
+  // k was due, which the block must not do.
+  function automatic void refresh_blocks(dram_command_t command, longint cycle);
+    longint due;
+    if (!refresh_check)
+      return;
+    due = refresh_anchor_high + longint'(refresh_index) * refresh_interval;
+    if (cycle > due)
+      fail($sformatf("cycle %0d: %s before REFab %0d, which was due by cycle %0d (interval %0d)", cycle, command_text(command),
+                     refresh_index, due, refresh_interval));
   endfunction
 
   function automatic bit held_by_older(int bank, int position);
@@ -985,6 +1040,8 @@ module sweetgum_sched_tb;
         total_commands++;
         if (trace)
           $display("trace cycle %0d phase %0d: %s", cycle, phase, command_text(command));
+        if (command.kind inside {CMD_ACT, CMD_PRE, CMD_RD, CMD_WR})
+          refresh_blocks(command, cycle);
         case (command.kind)
           CMD_ACT: begin
             if (scheduler_closed && launched > mc_reset_time + period_mc)
@@ -1042,6 +1099,7 @@ module sweetgum_sched_tb;
       end
       if (dp_tag_valid === 1'b1 && columns == 0)
         fail($sformatf("cycle %0d: dp_tag_valid without a column command", cycle));
+      note_init_complete(cycle, dfi_init_complete);
       refresh_overdue(cycle);
 
       // CKE as applied
