@@ -280,7 +280,6 @@ module sweetgum_sched_tb;
   // Flush state of each requestor port after a reset
   bit          mc_flush[8];
   bit          mc_flush_low_seen[8];
-  longint      mc_flush_edges[8];
   bit          fab_purge[8];
   bit          requestor_ready_seen[8];
 
@@ -309,7 +308,8 @@ module sweetgum_sched_tb;
     request.requestor = requestor[2:0];
     request.word = word;
     request.take_edges = mc_edges;
-    // Taken between rst_mc_n and the port closing: dropped with the rest
+    // A port taking a request while rst_mc_n is asserted fails at that
+    // clk_fab edge, and the request is dropped with the rest.
     request.state = mc_flush[requestor] && !mc_flush_low_seen[requestor] ? DROPPED : PENDING;
     request.drop_ps = time_ps($realtime);
     if (request.state == PENDING) begin
@@ -530,7 +530,6 @@ module sweetgum_sched_tb;
       fresh_row[requestor] = 0;
       mc_flush[requestor] = 0;
       mc_flush_low_seen[requestor] = 0;
-      mc_flush_edges[requestor] = 0;
       fab_purge[requestor] = 0;
       requestor_ready_seen[requestor] = 0;
       requestor_port(requestor);
@@ -553,12 +552,22 @@ module sweetgum_sched_tb;
   int fab_edges_since_release = 0;
 
   // reqN_ready comes from a register, so it moves only at a clk_fab edge or
-  // when rst_fab_n asserts.
+  // when rst_fab_n or rst_mc_n asserts. Falling at once to zero under
+  // rst_mc_n is checked below.
   always @(ready_bus)
-    if (checking && $realtime != fab_edge_time && $realtime != fab_reset_time)
+    if (checking && $realtime != fab_edge_time && $realtime != fab_reset_time
+        && !(rst_mc_n === 1'b0 && ready_bus === 8'h00))
       fail($sformatf("reqN_ready changed to %b %0.3f ns after a clk_fab edge", ready_bus, $realtime - fab_edge_time));
     else if (trace)
       $display("trace cycle %0d: ready %b", mc_edges, ready_bus);
+
+  // No port takes a request while the clk_mc side is in reset
+  always @(negedge rst_mc_n)
+    if (checking) begin
+      #(0.01);
+      if (ready_bus !== 8'h00)
+        fail($sformatf("reqN_ready is %b 10 ps after rst_mc_n asserted, where every port must close at once", ready_bus));
+    end
 
   always @(posedge clk_fab) begin
     bit in_reset;
@@ -567,6 +576,8 @@ module sweetgum_sched_tb;
     else if (fab_edges_since_release < 3)
       fab_edges_since_release++;
     in_reset = !rst_fab_n || fab_edges_since_release <= 2;
+    if (checking && rst_mc_n === 1'b0 && ready_bus !== 8'h00)
+      fail($sformatf("reqN_ready is %b at a clk_fab edge while rst_mc_n is asserted", ready_bus));
     if (checking)
       for (int requestor = 0; requestor < 8; requestor++) begin
         if ($isunknown(req_ready[requestor]))
@@ -574,15 +585,12 @@ module sweetgum_sched_tb;
         if (in_reset && req_ready[requestor] === 1'b1)
           fail($sformatf("req%0d_ready is high while the clk_fab side is in reset", requestor));
 
-        // After rst_mc_n the port must close for the flush
+        // After rst_mc_n the port stays closed for the flush
         if (mc_flush[requestor]) begin
           if (req_ready[requestor] === 1'b0)
             mc_flush_low_seen[requestor] = 1;
           else if (mc_flush_low_seen[requestor] && !in_reset)
             mc_flush[requestor] = 0;
-          mc_flush_edges[requestor]++;
-          if (!mc_flush_low_seen[requestor] && mc_flush_edges[requestor] == 4)
-            fail($sformatf("req%0d_ready did not fall within 3 clk_fab edges of rst_mc_n asserting", requestor));
         end
 
         if (!in_reset && !mc_flush[requestor] && req_ready[requestor] === 1'b1)
@@ -682,7 +690,6 @@ module sweetgum_sched_tb;
       for (int requestor = 0; requestor < 8; requestor++) begin
         mc_flush[requestor] = 1;
         mc_flush_low_seen[requestor] = 0;
-        mc_flush_edges[requestor] = 0;
       end
     end
   end
@@ -1122,10 +1129,15 @@ module sweetgum_sched_tb;
         end
       end
 
-      // dfi_init_start: high from a reset until dfi_init_complete is seen
+      // dfi_init_start: high from the second edge of a clk_mc reset until
+      // dfi_init_complete is seen
       if (dfi_init_start !== 1'b0 && dfi_init_start !== 1'b1)
         fail($sformatf("cycle %0d: dfi_init_start is unknown", cycle));
-      else if (mc_in_reset_at_launch || mc_reset_time > launched) begin
+      else if (mc_first_reset_edge_at_launch) begin
+        if (dfi_init_start !== init_start_before)
+          fail($sformatf("cycle %0d: dfi_init_start changed at the first clk_mc edge after rst_mc_n asserted, where it goes high at the second",
+                         cycle));
+      end else if (mc_in_reset_at_launch || mc_reset_time > launched) begin
         if (mc_in_reset_at_launch && dfi_init_start !== 1'b1)
           fail($sformatf("cycle %0d: dfi_init_start is low during a clk_mc reset", cycle));
       end else if (dfi_init_start === 1'b1) begin
@@ -1148,6 +1160,8 @@ module sweetgum_sched_tb;
     else if (mc_edges_since_release < 3)
       mc_edges_since_release++;
     mc_in_reset_at_launch = !rst_mc_n || mc_edges_since_release <= 2;
+    mc_first_reset_edge_at_launch = !rst_mc_n && mc_reset_time > launched;
+    init_start_before = dfi_init_start;
     if (mc_in_reset_at_launch) begin
       init_complete_run = 0;
       init_start_fallen = 0;
@@ -1157,6 +1171,12 @@ module sweetgum_sched_tb;
       init_complete_run = 0;
     end
   end
+
+  // dfi_init_start is a DFI output, so it moves only at a clk_mc edge, also
+  // when rst_mc_n asserts
+  always @(dfi_init_start)
+    if (checking && $realtime != last_launch_time)
+      fail($sformatf("dfi_init_start changed to %b %0.3f ns after a clk_mc edge", dfi_init_start, $realtime - last_launch_time));
 
   // ---------------------------------------------------------------------
   // Hooks that runs use to follow particular requests
@@ -2242,6 +2262,7 @@ module sweetgum_sched_tb;
     commands_before = total_commands;
     phy_restart_drops = 1;
     phy_hold_low = 1;
+    #(away_from_edges($realtime + 1.0) - $realtime);
     rst_mc_n = 0;
     wait_ring(2);
     u_ring.write_register(REG_APPLY, 16'h0001);
