@@ -2417,7 +2417,16 @@ module sweetgum_sched_tb;
   // STREAK_LIMIT 15 with the older miss out of budget: twenty hits pass it
   // oldest first, and once the miss has budget again it goes ahead of the
   // hits that arrive later, because the bank still picks oldest first.
+  //
+  // Requests already admitted keep a budget after an apply: at its edge the
+  // budget of requestor 0 becomes the largest of REFILL, its reservation and
+  // COST_ACT + COST_HIT. So the apply sets REFILL 0 and a COST_ACT above the
+  // reservation of the eight misses, which leaves budget for one of them.
+  // Requestor 0 has RANK 0 and each miss came to an idle bank, so every bank
+  // picks oldest first and the misses' candidates go first, by bank number.
+  // Bank 0's miss takes the budget, and the other seven wait for the REFILL.
   localparam int SATURATION_HITS = 20;
+  localparam int SATURATION_COST_ACT = 40;
 
   task automatic streak_saturation(config_t settings);
     int expected[$];
@@ -2436,9 +2445,10 @@ module sweetgum_sched_tb;
       settle_admission();
     end
     settings.refill[0] = 16'd0;
+    settings.cost_act = 8'(SATURATION_COST_ACT);
     apply_changes(settings);
     resume_commands();
-    wait_until_pending(8, 1500, "hits behind misses without budget");
+    wait_until_pending(7, 1500, "hits behind misses without budget");
     wait_mc(40);
 
     stop_commands();
@@ -2448,18 +2458,24 @@ module sweetgum_sched_tb;
       settle_admission();
     end
     settings.refill[0] = 16'hffff;
+    settings.cost_act = 8'd3;
     apply_changes(settings);
     resume_commands();
     drain(2000);
     serve_log_on = 0;
 
-    for (int step = 1; step <= SATURATION_HITS; step++)
-      expected.push_back(step);
-    expected.push_back(0);
-    for (int step = SATURATION_HITS + 1; step <= SATURATION_HITS + 4; step++)
-      expected.push_back(step);
-    for (int bank = 0; bank < 8; bank++)
+    for (int bank = 0; bank < 8; bank++) begin
+      expected.delete();
+      if (bank == 0)
+        expected.push_back(0);
+      for (int step = 1; step <= SATURATION_HITS; step++)
+        expected.push_back(step);
+      if (bank != 0)
+        expected.push_back(0);
+      for (int step = SATURATION_HITS + 1; step <= SATURATION_HITS + 4; step++)
+        expected.push_back(step);
       check_serve_order(bank, expected, "STREAK_LIMIT 15 after the older miss had no budget");
+    end
   endtask
 
   // A read admitted to an idle bank holds its bank to oldest first only when
