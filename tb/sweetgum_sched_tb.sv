@@ -17,6 +17,10 @@ module sweetgum_sched_tb;
   bit      trace = 0;
   real     period_mc = 13.333;
 
+  // WINDOW_DEPTH of the block as built, 12 unless +window_depth=N says
+  // otherwise. Only the runs that fill a window use it.
+  int      window_depth = 12;
+
   // Clocks and resets
   localparam real PERIOD_FAB = 16.0;
   localparam real PERIOD_RING = 50.0;
@@ -1373,6 +1377,27 @@ module sweetgum_sched_tb;
     return total;
   endfunction
 
+  function automatic int waiting_among(logic [7:0] requestors);
+    int total;
+    total = 0;
+    for (int requestor = 0; requestor < 8; requestor++)
+      if (requestors[requestor])
+        total += waiting_of(requestor);
+    return total;
+  endfunction
+
+  // Waits until no request of the given requestors waits, at most `limit`
+  // cycles, and returns the cycles waited
+  task automatic wait_served(logic [7:0] requestors, int limit, string what, output int cycles);
+    cycles = 0;
+    while ((waiting_among(requestors) > 0 || presenting()) && cycles < limit) begin
+      @(posedge clk_mc);
+      cycles++;
+    end
+    if (waiting_among(requestors) > 0)
+      fail($sformatf("%s: %0d requests not served within %0d cycles", what, waiting_among(requestors), limit));
+  endtask
+
   task automatic wait_manual_done();
     logic [15:0] status;
     int polls;
@@ -2018,7 +2043,151 @@ module sweetgum_sched_tb;
         reservation_round(requestor, 5, 3);
       else
         reservation_round(requestor, 3, 1);
+    unaffordable_steps();
     account_mode = ACCOUNT_OFF;
+  endtask
+
+  // Applies that leave admitted requests without the budget they reserved:
+  // a lower REFILL or higher costs while they wait. The requestor's budget
+  // at the apply's edge is then the largest of REFILL, its reservation and
+  // COST_ACT + COST_HIT, so neither a full window nor the write hold of a
+  // RANK 0 read can stop the other requestors. Every step is set up with
+  // dfi_init_complete low, so that the block sends nothing until the apply
+  // has taken effect, and the budget account covers the apply.
+  task automatic unaffordable_steps();
+    u_datapath.mode = CREDIT_EXACT;
+    unaffordable_window(0);
+    unaffordable_window(1);
+    unaffordable_hold(0);
+    unaffordable_hold(1);
+  endtask
+
+  // Every request of a bank waiting when commands resume needs at most a
+  // PRE, an ACT and its column command, which tRAS + tRP (19 nCK) space by
+  // under 8 cycles. The 100 cycles cover the pipeline from
+  // dfi_init_complete to the outputs and the last column command.
+  function automatic int bank_bound(int requests);
+    return 8 * requests + 100;
+  endfunction
+
+  // Four read IDs of requestor 5 and rows 10 to 12 of requestor 3, all in bank 2
+  task automatic fill_window_of_bank_2(int reads);
+    generator[3] = GEN_SCRIPT;
+    generator[5] = GEN_SCRIPT;
+    for (int index = 0; index < reads; index++) begin
+      script[3].push_back(make_request(0, 4'(index), 0, 3'd2, own_row(3, 10 + index % 3), 10'(index * 8)));
+      wait_mc(4);
+    end
+    settle_admission();
+    for (int index = 0; index < 4; index++)
+      script[5].push_back(make_request(0, 4'(index), 0, 3'd2, own_row(5, 20), 10'(index * 8)));
+    settle_admission();
+  endtask
+
+  // Requestor 3 holds bank 2's window, and requestor 5's reads wait behind
+  // in the backlog. The apply sets REFILL 3 to 0 (by_cost 0, WINDOW_DEPTH + 4
+  // reads of requestor 3) or raises COST_ACT above REFILL 3 (by_cost 1,
+  // WINDOW_DEPTH reads). With REFILL 0 the budget covers the whole
+  // reservation, so requestor 3's reads are served as well. With the new
+  // COST_ACT it covers one ACT and one column command of requestor 3 in the
+  // period, which lets requestor 5's reads into the window.
+  task automatic unaffordable_window(bit by_cost);
+    config_t settings;
+    int      reads;
+    int      reserved;
+    int      limit;
+    int      cycles;
+    string   change;
+    settings = running_config();
+    settings.control = 3'b101;
+    for (int requestor = 0; requestor < 8; requestor++)
+      settings.rank[requestor] = 3'(1 + requestor % 7);
+    reads = by_cost ? window_depth : window_depth + 4;
+    settings.refill[3] = by_cost ? 16'(reads * (settings.cost_act + settings.cost_hit)) : 16'hffff;
+    apply_changes(settings);
+    stop_commands();
+    fill_window_of_bank_2(reads);
+
+    reserved = reads * (settings.cost_act + settings.cost_hit);
+    if (by_cost) begin
+      settings.cost_act = 8'(settings.refill[3] + 10);
+      change = $sformatf("COST_ACT rose to %0d, above REFILL 3 of %0d", settings.cost_act, settings.refill[3]);
+    end else begin
+      settings.refill[3] = 16'd0;
+      change = "REFILL 3 fell to 0";
+    end
+    account_apply(settings);
+    account.raise_budget(3, reserved);
+    resume_commands();
+    limit = bank_bound(by_cost ? 5 : reads + 4);
+    wait_served(8'h20, limit, $sformatf("requestor 5's reads in bank 2 behind %0d reads of requestor 3 after %s", reads, change),
+                cycles);
+    if (!by_cost) begin
+      wait_served(8'h08, limit - cycles, $sformatf("requestor 3's reads in bank 2 with the budget left them after %s", change),
+                  cycles);
+      if (waiting_of(3) == 0)
+        account.raise_ends(3, mc_edges);
+    end
+    check_account();
+
+    settings.refill[3] = 16'hffff;
+    settings.cost_act = 8'd3;
+    apply_changes(settings);
+    drain(2000);
+  endtask
+
+  // A read of requestor 0 (RANK 0) to an idle bank holds back the writes of
+  // requestors 1 to 7, and the apply sets REFILL 0 to 0 (by_cost 0) or raises
+  // COST_HIT above REFILL 0 (by_cost 1). Each of the 13 requests needs one
+  // ACT and one column command, and tFAW lets four ACTs go in 15 nCK, so
+  // 200 cycles leave ample room.
+  localparam int HOLD_WRITES = 12;
+  localparam int HOLD_BOUND = 200;
+
+  task automatic unaffordable_hold(bit by_cost);
+    config_t settings;
+    int      writes;
+    int      reserved;
+    int      cycles;
+    string   change;
+    settings = running_config();
+    settings.control = 3'b101;
+    settings.refill[0] = by_cost ? 16'd8 : 16'hffff;
+    apply_changes(settings);
+    stop_commands();
+    generator[0] = GEN_SCRIPT;
+    script[0].push_back(make_request(0, 4'd0, 0, 3'd0, own_row(0, 30), 10'h040));
+    settle_admission();
+    writes = 0;
+    for (int round = 0; writes < HOLD_WRITES; round++)
+      for (int requestor = 1; requestor < 8 && writes < HOLD_WRITES; requestor++) begin
+        generator[requestor] = GEN_SCRIPT;
+        script[requestor].push_back(make_request(0, 4'(round), 1, 3'(requestor), own_row(requestor, 31), 10'(round * 8)));
+        writes++;
+      end
+    settle_admission();
+
+    reserved = settings.cost_act + settings.cost_hit;
+    if (by_cost) begin
+      settings.cost_hit = 8'd10;
+      change = $sformatf("COST_HIT rose to 10, above REFILL 0 of %0d", settings.refill[0]);
+    end else begin
+      settings.refill[0] = 16'd0;
+      change = "REFILL 0 fell to 0";
+    end
+    account_apply(settings);
+    account.raise_budget(0, reserved);
+    resume_commands();
+    wait_served(8'hfe, HOLD_BOUND, $sformatf("writes of requestors 1 to 7 held back by a RANK 0 read after %s", change), cycles);
+    wait_served(8'h01, HOLD_BOUND - cycles, $sformatf("the RANK 0 read with the budget left it after %s", change), cycles);
+    if (waiting_of(0) == 0)
+      account.raise_ends(0, mc_edges);
+    check_account();
+
+    settings.refill[0] = 16'hffff;
+    settings.cost_hit = 8'd1;
+    apply_changes(settings);
+    drain(2000);
   endtask
 
   // Refresh interval and regulation period above 4096 cycles, so that bit 12
@@ -4294,6 +4463,7 @@ module sweetgum_sched_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("window_depth=%d", window_depth));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     if ($value$plusargs("case=%s", case_path)) begin
