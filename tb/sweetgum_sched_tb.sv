@@ -1911,6 +1911,86 @@ module sweetgum_sched_tb;
     start_running(running_config());
     u_datapath.mode = CREDIT_EXACT;
     drain(6000);
+
+    refresh_cut_steps();
+  endtask
+
+  // The defaults, and a shorter period and interval with dearer commands
+  task automatic refresh_cut_steps();
+    account_mode = ACCOUNT_BY_ROW;
+    refresh_cut_pairs(6, 3, 1, 1024, 292);
+    refresh_cut_pairs(12, 5, 3, 300, 100);
+    account_mode = ACCOUNT_OFF;
+  endtask
+
+  // Requestor 2's write has its ACT right after the apply and waits for a
+  // credit. Its read to another bank is taken after the first boundary,
+  // where the budget less the write's reservation does not admit it, and a
+  // refresh then closes the write's row before credits come. The apply
+  // starts both the period and the refresh count. 2 PERIOD is 7
+  // REFRESH_INTERVAL + 4 with the defaults and 6 REFRESH_INTERVAL with the
+  // second set, so a refresh falls due at the second boundary and both
+  // requests are misses with a full budget when its tRFCab ends. The budget covers two ACTs but
+  // not two ACTs and a column command, and each period's refreshes close the
+  // rows again before the next boundary. An ACT needs COST_ACT + COST_HIT,
+  // so one request goes at the second boundary and the other at the third.
+  // The bound allows a fourth.
+  localparam int CUT_PERIODS = 3;
+
+  task automatic refresh_cut_pairs(int refill, int cost_act, int cost_hit, int period, int interval);
+    config_t settings;
+    int      acts;
+    int      refreshes;
+    int      cycles;
+
+    // No write credit left in the block
+    u_datapath.mode = CREDIT_WITHHOLD;
+    wait_mc(8);
+    generator[7] = GEN_SCRIPT;
+    for (int index = 0; index < u_datapath.credits.size(); index++)
+      script[7].push_back(make_request(0, 4'(index), 1, 3'd7, own_row(7, 1), 10'(index * 8)));
+    drain(600);
+
+    // Only an apply that turns refresh on fixes the start of its count
+    refresh_check = 0;
+    settings = running_config();
+    settings.control = 3'b101;
+    apply_changes(settings);
+    settings.control = 3'b111;
+    settings.period = 16'(period);
+    settings.refresh_interval = 16'(interval);
+    settings.cost_act = 8'(cost_act);
+    settings.cost_hit = 8'(cost_hit);
+    settings.refill[2] = 16'(refill);
+    account_apply(settings);
+    refresh_start(apply_low_cycle, apply_high_cycle, interval);
+
+    acts = command_counts[CMD_ACT];
+    generator[2] = GEN_SCRIPT;
+    script[2].push_back(make_request(0, 4'd1, 1, 3'd1, own_row(2, 40), 10'h010));
+    for (cycles = 0; cycles < 100 && command_counts[CMD_ACT] == acts; cycles++)
+      @(posedge clk_mc);
+    if (command_counts[CMD_ACT] == acts)
+      fail("requestor 2's write had no ACT within 100 cycles");
+
+    while (mc_edges < apply_high_cycle + period + 20)
+      @(posedge clk_mc);
+    refreshes = refab_seen;
+    script[2].push_back(make_request(0, 4'd2, 0, 3'd6, own_row(2, 60), 10'h020));
+    for (cycles = 0; cycles < interval + 2 * REFRESH_SLACK && refab_seen == refreshes; cycles++)
+      @(posedge clk_mc);
+    if (refab_seen == refreshes)
+      fail($sformatf("no REFab within %0d cycles at a REFRESH_INTERVAL of %0d", interval + 2 * REFRESH_SLACK, interval));
+
+    u_datapath.mode = CREDIT_EXACT;
+    wait_served(8'h04, CUT_PERIODS * period,
+                $sformatf("requestor 2's write and read with REFILL %0d, COST_ACT %0d, COST_HIT %0d, PERIOD %0d and REFRESH_INTERVAL %0d",
+                          refill, cost_act, cost_hit, period, interval), cycles);
+    check_account();
+
+    refresh_check = 0;
+    start_running(running_config());
+    drain(2000);
   endtask
 
   // Budgets that bind exactly, one round for each requestor with RANK 0.
