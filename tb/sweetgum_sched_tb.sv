@@ -2551,6 +2551,62 @@ module sweetgum_sched_tb;
     traffic_on = 1;
     wait_mc(400);
     drain(3000);
+
+    init_complete_drops();
+  endtask
+
+  // Brief drops of dfi_init_complete under light traffic, with a refresh
+  // every 100 cycles. Refreshes stay on the grid of the apply that enabled
+  // them, and one that falls due while commands are stopped goes out before
+  // any bank command once they are allowed again. The first drops come every
+  // 56 to 65 cycles, so they meet the grid at every phase. The last ones are
+  // placed one per refresh, from 4 cycles before its latest due time to 3
+  // after, so that some fall between a refresh's PREab and its REFab.
+  localparam int DROP_INTERVAL = 100;
+  localparam int DROPS = 40;
+  localparam int PLACED_DROPS = 8;
+
+  task automatic init_complete_drops();
+    config_t  settings;
+    profile_t traffic;
+    refresh_check = 0;
+    settings = running_config();
+    settings.control = 3'b101;
+    start_running(settings);
+    settings.control = 3'b111;
+    settings.refresh_interval = 16'(DROP_INTERVAL);
+    start_running(settings);
+    refresh_start(apply_low_cycle, apply_high_cycle, DROP_INTERVAL);
+    traffic = random_profile();
+    traffic.gap_percent = 98;
+    set_all(GEN_RANDOM, traffic);
+    u_datapath.mode = CREDIT_RANDOM;
+    traffic_on = 1;
+    wait_mc(3 * DROP_INTERVAL);
+
+    for (int drop = 0; drop < DROPS + PLACED_DROPS; drop++) begin
+      int length;
+      if (drop < DROPS) begin
+        length = $urandom_range(1, 2);
+        wait_mc($urandom_range(56, 65) - length);
+      end else begin
+        longint start;
+        length = 2;
+        start = refresh_anchor_high + longint'(refresh_index) * DROP_INTERVAL - 4 + (drop - DROPS);
+        while (start <= mc_edges + 1)
+          start += DROP_INTERVAL;
+        while (mc_edges < start)
+          @(posedge clk_mc);
+      end
+      #2.0;
+      dfi_init_complete = 0;
+      wait_mc(length);
+      #2.0;
+      dfi_init_complete = 1;
+    end
+    wait_mc(2 * DROP_INTERVAL);
+    drain(3000);
+    refresh_check = 0;
   endtask
 
   // Commands on all banks, and bank pipelines
