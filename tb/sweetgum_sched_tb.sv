@@ -3018,7 +3018,66 @@ module sweetgum_sched_tb;
     wait_mc(150);
     u_datapath.mode = CREDIT_EXACT;
     drain(2000);
+
+    init_start_sweep();
+    ready_sweep();
+    drain(2000);
   endtask
+
+  // rst_mc_n alone at points spread over one clk_mc cycle while
+  // dfi_init_start is low. The PHY keeps dfi_init_complete high, so
+  // dfi_init_start falls again a few cycles after each reset ends, and the
+  // bench checks that it moves only at clk_mc edges.
+  localparam int INIT_START_TRIALS = 12;
+
+  task automatic init_start_sweep();
+    phy_restart_drops = 0;
+    for (int trial = 0; trial < INIT_START_TRIALS; trial++) begin
+      for (int cycles = 0; cycles < 100 && dfi_init_start !== 1'b0; cycles++)
+        @(posedge clk_mc);
+      if (dfi_init_start !== 1'b0)
+        fail("dfi_init_start still high 100 cycles after a clk_mc reset, with dfi_init_complete high");
+      wait_mc(3);
+      pulse_at(0, $realtime + 0.3 + trial * (period_mc - 0.6) / (INIT_START_TRIALS - 1), RESET_MC_NS);
+    end
+    mc_reset_recover();
+    wait_ready_all(4000);
+  endtask
+
+  // rst_mc_n alone at points spread over one clk_fab cycle while every port
+  // offers a request and its FIFO has room: the reset follows the edge at
+  // which every port is seen open again after the previous one. No port may
+  // take a request from the assertion on.
+  localparam int READY_TRIALS = 12;
+
+  task automatic ready_sweep();
+    traffic_on = 0;
+    for (int trial = 0; trial < READY_TRIALS; trial++) begin
+      int edges;
+      for (int requestor = 0; requestor < 8; requestor++) begin
+        generator[requestor] = GEN_SCRIPT;
+        while (script[requestor].size() < 4)
+          script[requestor].push_back(make_request(0, 4'(trial), 0, 3'(requestor), own_row(requestor, 50), 10'($urandom)));
+      end
+      edges = 0;
+      do begin
+        @(posedge clk_fab);
+        edges++;
+      end while (!(ready_bus === 8'hff && presenting_all()) && edges < 400);
+      if (edges >= 400)
+        fail("the ports did not all open with a request offered within 400 clk_fab cycles of a clk_mc reset");
+      pulse_at(0, $realtime + 0.3 + trial * (PERIOD_FAB - 0.6) / (READY_TRIALS - 1), RESET_MC_NS);
+    end
+    mc_reset_recover();
+    wait_ready_all(4000);
+  endtask
+
+  function automatic bit presenting_all();
+    foreach (req_valid[requestor])
+      if (!req_valid[requestor])
+        return 0;
+    return 1;
+  endfunction
 
   // rst_ring_n alone in mid-traffic and across an apply carrying an MRW
   task automatic run_reset_ring();
