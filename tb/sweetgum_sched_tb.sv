@@ -3192,6 +3192,47 @@ module sweetgum_sched_tb;
     drain(6000);
   endtask
 
+  // The directed steps of the budget, refresh and clk_mc reset rules, each
+  // alone. The twelve runs above hold them too.
+  task automatic run_unaffordable();
+    config_t settings;
+    power_up();
+    settings = running_config();
+    settings.control = 3'b101;
+    start_running(settings);
+    account_mode = ACCOUNT_BY_ROW;
+    unaffordable_steps();
+    account_mode = ACCOUNT_OFF;
+  endtask
+
+  task automatic run_refresh_cut();
+    u_datapath.mode = CREDIT_EXACT;
+    power_up();
+    start_running(running_config());
+    refresh_cut_steps();
+  endtask
+
+  task automatic run_init_drops();
+    power_up();
+    start_running(running_config());
+    init_complete_drops();
+  endtask
+
+  task automatic run_init_start();
+    power_up();
+    start_running(running_config());
+    reset_traffic();
+    init_start_sweep();
+    drain(2000);
+  endtask
+
+  task automatic run_ready_reset();
+    power_up();
+    start_running(running_config());
+    ready_sweep();
+    drain(2000);
+  endtask
+
   // ---------------------------------------------------------------------
   // Directed cases from the protocol models
   //
@@ -4678,6 +4719,11 @@ module sweetgum_sched_tb;
         "reset_mc":   run_reset_mc();
         "reset_ring": run_reset_ring();
         "reset_all":  run_reset_all();
+        "unaffordable": run_unaffordable();
+        "refresh_cut": run_refresh_cut();
+        "init_drops": run_init_drops();
+        "init_start": run_init_start();
+        "ready_reset": run_ready_reset();
         default:      fail($sformatf("no run named %s", test_name));
       endcase
     end
