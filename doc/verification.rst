@@ -9,6 +9,8 @@ unchanged on the synthesized and final netlists.
 
 The bench has twelve runs, chosen with ``+test=NAME``. Each run is random
 within its pattern and repeats exactly for a given ``+seed=N`` (default 1).
+``+window_depth=N`` tells the bench the block's WINDOW_DEPTH (default 12),
+which only the steps that fill a window use.
 ``+trace`` prints every DFI command, every request served with its latency,
 every change of the ``reqN_ready`` ports, and every reset and apply, which is
 what we use to find the cycle of a failure. A run ends with ``BENCH PASS`` only when no check failed and all of
@@ -95,8 +97,9 @@ requestor may share an ID, so identical requests are told apart by age.
 
 A reset changes what the scoreboard expects. ``rst_mc_n`` drops every waiting
 request; a command launched before the reset or at the first edge after it
-still matches, and anything later fails. Requests taken after ``rst_mc_n``
-asserts and before the port closes are dropped with the rest. ``rst_fab_n`` makes every waiting request
+still matches, and anything later fails. No port may take a request once
+``rst_mc_n`` asserts (see `Requestor ports`_), and one taken anyway is
+dropped with the rest. ``rst_fab_n`` makes every waiting request
 optional, because the bench cannot tell a request in a FIFO from an admitted
 one; once ``reqN_ready`` is seen high again, the old requests of requestor N
 are dropped, so any later column command for them fails. This is what checks
@@ -128,7 +131,7 @@ P of cycle c).
      - Command scheduling
    * - First command after a ``clk_mc`` reset (and at power-up) is PREab, or the RESET MRW (MA 63) while the device has every bank closed
      - Manual commands and the first command after a reset
-   * - No command while CKE is 0 or ``dfi_init_complete`` is low, and none from the second ``clk_mc`` edge of a reset until two edges after it ends
+   * - No command while CKE is 0, none from the second cycle after ``dfi_init_complete`` falls until it is high again, and none from the second ``clk_mc`` edge of a reset until two edges after it ends
      - Ports (DFI command), Resets
    * - ``dfi_cke`` equal in all four phases
      - Ports (DFI command)
@@ -246,12 +249,31 @@ fails when it is empty or when a refresh is overdue (Refresh). The runs send
 no manual command while refresh is enabled, so the 8 cycles are never
 extended. A REFab is
 allowed only while REFRESH_ENABLE and CKE may be set, or for a manual REFab.
+The count runs on while ``dfi_init_complete`` is low, and a refresh that falls
+due then is sent once commands are allowed again. So every span of
+``dfi_init_complete`` low that reaches a refresh's due time adds its length
+and 3 cycles (the input's register and the restart of the select) to that
+REFab's 8 cycles. A refresh falls due no later than its earliest REFab on
+the outputs less the output pipeline, and a bank command leaves by the same
+pipeline, so an ACT, PRE, RD or WR after a + k REFRESH_INTERVAL for every
+start a still allowed, and before REFab k, fails: it was chosen while the
+refresh was due (Refresh).
 The specification does not say whether an apply that keeps refresh enabled
 restarts the count, so after such an apply the next REFab sets the schedule
 again.
 
 Budget account
 ~~~~~~~~~~~~~~
+
+A period's budget is REFILL, except after an apply that leaves a
+requestor's admitted requests without the budget they reserved. At the
+apply's edge that requestor's budget is the largest of REFILL, its
+reservation and COST_ACT + COST_HIT, and it stays so at every boundary until
+those requests are served. The bench cannot see admission, so a step that
+sets up such an apply tells the account what the requestor has reserved.
+An ACT must also leave COST_HIT of the period's budget for a column command,
+since it is sent only when the budget covers COST_ACT + COST_HIT. The
+pipeline cases' account holds each ACT to that too.
 
 In the budget run every requestor uses rows whose bits 13 to 11 are its own
 number, so the bench knows which requestor each ACT is charged to. The
@@ -293,10 +315,13 @@ PHY model
 or later when a run holds it low. Runs that need full windows also drop it
 while the block is idle, as described under `Bank order`_. After a ``clk_mc`` reset the model either
 keeps it high or, two edges later when the outputs must be idle, drops it and
-initializes again. The bench checks that
-``dfi_init_start`` is high during a ``clk_mc`` reset, stays high until
-``dfi_init_complete`` has been high, falls within three cycles of that, and
-does not rise again without a reset (Ports, DFI command).
+initializes again. At the end of the ``ring`` run the bench drives
+``dfi_init_complete`` low for a cycle or two while traffic runs, which the
+interface allows. The bench checks that ``dfi_init_start`` changes only at a
+``clk_mc`` edge, keeps its value at the first edge after ``rst_mc_n`` asserts,
+is high from the second edge until ``dfi_init_complete`` has been high, falls
+within three cycles of that, and does not rise again without a reset (Ports,
+DFI command, and Resets).
 
 Requestor ports
 ~~~~~~~~~~~~~~~
@@ -305,11 +330,11 @@ Each port offers a request and holds it until it is taken. Writes of one
 requestor carry distinct IDs among its waiting writes, and a write ID is free
 again once its write is served or dropped (Requests). At every ``clk_fab``
 edge the bench checks that ``reqN_ready`` is known, low while ``rst_fab_n`` is
-low and on the two edges that release it, and that it changes only at a
-``clk_fab`` edge or when ``rst_fab_n`` asserts, since it comes from a
-register. After ``rst_mc_n`` every port must be seen low by the fourth
-``clk_fab`` edge, since it falls within three. After any reset every port must
-open again (Resets).
+low and on the two edges that release it, and low while ``rst_mc_n`` is low.
+It changes only at a ``clk_fab`` edge or when ``rst_fab_n`` or ``rst_mc_n``
+asserts, since it comes from a register. No port accepts a transfer while the
+logic behind it is in reset, so every port must be low 10 ps after
+``rst_mc_n`` asserts. After any reset every port must open again (Resets).
 
 Runs
 ----
@@ -358,12 +383,16 @@ Runs
        to 7, STREAK_LIMIT 4. Requestor 6 floods bank 3 with misses, the others
        mix reads and writes in banks of their own, requestor 3's REFILL is
        below COST_ACT + COST_HIT. Requestor 0 sends twelve critical reads to
-       bank 3. Budgets are then lifted to drain.
+       bank 3. Budgets are then lifted to drain. Last, refresh cuts
+       (`Refresh cuts`_) with REFILL 6, COST_ACT 3, COST_HIT 1, PERIOD 1024
+       and REFRESH_INTERVAL 292, and with 12, 5, 3, 300 and 100.
      - The budget account. Requestor 3 never served while its REFILL is 3.
        Each critical read of requestor 0 is overtaken in bank 3 by at most
        REFILL / (COST_ACT + COST_HIT) = 8 column commands of others, which is
        what the reservation allows, and waits under half a period (400
-       cycles).
+       cycles). In the refresh cuts, both requests served within three
+       periods of the first credit, and no ACT that leaves less than
+       COST_HIT.
    * - ``reservation``
      - Refresh off, credits withheld while writes must wait. One round per
        requestor, with RANK 0 for that requestor and COST_ACT and COST_HIT
@@ -372,10 +401,13 @@ Runs
        writes, eight hits in four banks, the probe read, eight more hits.
        Then an apply sets REFILL to COST_ACT + COST_HIT, PERIOD to 64 and a
        manual PREab, which closes the rows of the two waiting writes.
-       Budgets are lifted to drain.
+       Budgets are lifted to drain. Last, the four applies of `Budget taken
+       by an apply`_.
      - The probe read within 7 cycles. The budget account over both
        applies, which fails if the late hits go out in the first period or
        if both writes have their second ACT in one period of the second.
+       The bounds of `Budget taken by an apply`_, with the account held to
+       the raised budget.
    * - ``random``
      - Random configuration (RANK, costs, PERIOD, REFILL, STREAK_LIMIT,
        REFRESH_INTERVAL), random traffic from all requestors (35% writes, 10%
@@ -390,13 +422,15 @@ Runs
        before the PHY is ready, ZQ calibration (MA 10), MR1, MR2, MR3, PREab
        and REFab; then an MRW and a REFab while rows are open. An apply held
        by a long ``clk_mc`` reset, with staged writes meanwhile. Refresh at
-       the shortest interval, 64.
+       the shortest interval, 64. Last, `Brief drops of dfi_init_complete`_.
      - Register map and ring latency on every access. STATUS bits MC_RESET,
        INIT_COMPLETE, APPLY_BUSY and MANUAL_BUSY. No command before
        ``dfi_init_complete``. Each MRW once, with the applied MA and OP, and
        on the DFI outputs when MANUAL_BUSY reads low. The RESET MRW with every
        bank of the device closed. Staged writes ignored while APPLY_BUSY is
        1, and the apply pending at the end of the reset never takes effect.
+       In the drops, the refresh schedule and no bank command while a
+       refresh is due.
    * - ``all_bank``
      - First the column step, with credits flooding: requestor 0 reads and
        requestor 1 writes one row of bank 2 at every value of C2 to C0, and
@@ -410,8 +444,10 @@ Runs
        port offering. A manual PREab during random traffic. Then full
        windows in every bank (`Bank order`_): eleven older hits, a miss and
        6 younger hits with STREAK_LIMIT 2, and 17 younger hits with
-       STREAK_LIMIT 15; at STREAK_LIMIT 15 a miss whose requestor gets a
-       REFILL of 0 behind 20 hits, then 4 more hits and the REFILL back; a
+       STREAK_LIMIT 15; at STREAK_LIMIT 15 misses of requestor 0 (RANK 0)
+       behind 20 hits, with an apply of REFILL 0 and COST_ACT 40 that leaves
+       requestor 0 the budget for one miss, then 4 more hits and the REFILL
+       and COST_ACT back; a
        read to each idle bank followed by 3 hits, from a RANK 0 requestor
        in the even banks and a RANK 1 to 4 requestor in the odd ones.
      - In the column step, each of the 17 column commands against the byte
@@ -424,9 +460,10 @@ Runs
        number), since a bank sends equal hits oldest first. Exactly eight
        requests taken per port while nothing is admitted. Every request exactly once. With full
        windows, the exact order in every bank: exactly STREAK_LIMIT younger
-       hits ahead of the miss, the miss first once it has budget again after
-       20 hits passed it, and the read first in the even banks and last in
-       the odd ones.
+       hits ahead of the miss, bank 0's miss first with the budget that the
+       apply left, in the other banks the miss first once it has budget
+       again after 20 hits passed it, and the read first in the even banks
+       and last in the odd ones.
    * - ``reset_fab``
      - Twice, 40 and then 41 reads from every requestor admitted to its own
        bank while commands are stopped, a ``rst_fab_n`` pulse, and commands
@@ -444,13 +481,14 @@ Runs
        covering the whole apply handshake. After each, STATUS is polled and
        software applies again. Last, a pulse with ``dp_wr_ready`` high
        during the reset and its two release edges, credits withheld after
-       it, and one write.
+       it, and one write. Then `rst_mc_n sweeps`_.
      - No command or tag for dropped requests, at most a whole command already
        chosen at the first edge of the reset and idle outputs from the second,
        credits cleared, MC_RESET set until the next apply, no ACT, PRE, RD or
        WR until software applies again, first command PREab, ports close for
        the flush and open again. No WR for the last write, since no credit
-       was counted.
+       was counted. In the sweeps, ``dfi_init_start`` only at edges and
+       every ``reqN_ready`` low from the assertion.
    * - ``reset_ring``
      - Mixed traffic without refresh. Three ``rst_ring_n`` pulses of 150 ns
        with reads streaming through the ring, then fourteen pulses 0.3 + 23 k
@@ -465,6 +503,112 @@ Runs
        random offset within 120 ns, some with an APPLY entering the ring just
        before. Normal traffic after each.
      - Everything above, with the effects of the resets combined.
+
+Directed steps
+--------------
+
+Five steps at the end of four runs each aim at one rule of budgets, refresh
+or ``rst_mc_n``. Each can also run alone, without the rest of its run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - In run
+     - Alone
+   * - `Budget taken by an apply`_
+     - ``reservation``
+     - ``+test=unaffordable``
+   * - `Refresh cuts`_
+     - ``budget``
+     - ``+test=refresh_cut``
+   * - `Brief drops of dfi_init_complete`_
+     - ``ring``
+     - ``+test=init_drops``
+   * - `rst_mc_n sweeps`_, ``dfi_init_start``
+     - ``reset_mc``
+     - ``+test=init_start``
+   * - `rst_mc_n sweeps`_, ``reqN_ready``
+     - ``reset_mc``
+     - ``+test=ready_reset``
+
+Budget taken by an apply
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An apply may lower a REFILL or raise a cost while requests wait (Where
+requests meet). Each of four cases is set up with ``dfi_init_complete`` low,
+so that nothing is sent until the apply has taken effect. Refresh is off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Apply
+     - Must be served
+   * - RANK 1 + N mod 7 for requestor N. Requestor 3 sends WINDOW_DEPTH + 4
+       reads to bank 2, rows 10 to 12, four cycles apart, and requestor 5
+       four reads to row 20 of bank 2 behind them.
+     - REFILL 3 to 0
+     - Every read of the bank, requestor 5's first, within 8 cycles per
+       request + 100 (260 cycles at WINDOW_DEPTH 12), because the budget
+       covers requestor 3's whole reservation.
+   * - As above with WINDOW_DEPTH reads of requestor 3 and a REFILL 3 of 4
+       WINDOW_DEPTH.
+     - COST_ACT to REFILL 3 + 10
+     - Requestor 5's reads within 140 cycles, once one read of requestor 3
+       has taken the budget of COST_ACT + COST_HIT and made room in the
+       window.
+   * - Requestor 0 (RANK 0) reads an idle bank 0, which holds back writes,
+       and requestors 1 to 7 send twelve writes to banks 1 to 7.
+     - REFILL 0 to 0
+     - Every write and the read within 200 cycles.
+   * - As above with a REFILL 0 of 8.
+     - COST_HIT to 10
+     - Every write and the read within 200 cycles.
+
+Each request of a bank needs at most a PRE, an ACT and its column command,
+which tRAS + tRP (19 nCK) space by under 8 cycles, and the 100 cycles cover
+the pipeline. The 13 requests of the hold cases need an ACT each, and tFAW
+lets four go in 15 nCK. The budget account covers each apply, with the
+requestor's budget raised as described under `Budget account`_.
+
+Refresh cuts
+~~~~~~~~~~~~
+
+Requestor 2, the only one with a binding REFILL, sends a write to bank 1
+right after the apply that sets the period and turns refresh on. Its ACT
+goes out and it waits, since no credit is given. Its read to bank 6 comes
+after the first boundary, where the budget less the write's reservation
+does not admit it, and a refresh then closes the write's row. Credits are
+given from that REFab on. Twice PERIOD is 7 REFRESH_INTERVAL + 4 with the
+defaults and 6 REFRESH_INTERVAL with the second set, so a refresh falls due
+at the second boundary and both requests are misses with a full budget when
+its tRFCab ends. The budget covers both ACTs but not a column command after
+them, and each period's refreshes close both rows before the next boundary.
+Since an ACT needs COST_ACT + COST_HIT, one request goes at the second
+boundary and the other at the third, and both must be served within three
+periods of the first credit.
+
+Brief drops of dfi_init_complete
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Refresh every 100 cycles, from an apply that turns it on, and light random
+traffic from every requestor. After three refreshes ``dfi_init_complete``
+drops 40 times, for 1 or 2 cycles every 56 to 65 cycles, so that the drops
+meet the refresh grid at every phase. Then 8 drops of 2 cycles are placed
+one per refresh, from 4 cycles before its latest due time to 3 after, so
+that some fall between a refresh's PREab and its REFab. The refresh check
+(`Refresh check`_) holds every REFab to the grid of the apply and fails on a
+bank command while a refresh is due.
+
+rst_mc_n sweeps
+~~~~~~~~~~~~~~~
+
+Twelve ``rst_mc_n`` pulses of 40 ns spread over one ``clk_mc`` cycle, each
+while ``dfi_init_start`` is low. The PHY model keeps ``dfi_init_complete``
+high, so ``dfi_init_start`` falls again a few cycles after each reset. Then
+twelve pulses spread over one ``clk_fab`` cycle, each right after the edge at
+which every port is open with a request offered and room in its FIFO.
 
 Directed cases from the protocol models
 ---------------------------------------
@@ -545,7 +689,11 @@ given at the ports and fails the case.
 Results
 ~~~~~~~
 
-``make model-cases`` on the present RTL gave these results.
+``make model-cases`` gave these results on the RTL that follows the budget,
+refresh and reset rules (bcb40fa). On the RTL before it (373ae04) every case
+that pulses ``rst_mc_n`` fails, because ``dfi_init_start`` rises between
+``clk_mc`` edges, and ``model_refresh_cut`` fails on its second ACT, chosen
+with a budget of 2 under COST_ACT + COST_HIT of 3.
 
 .. list-table::
    :header-rows: 1
@@ -589,10 +737,10 @@ Results
      - PASS
      - ``req0_ready`` low until the first RD, two tags for the two reads of ID 0.
    * - ``model_refresh_cut``
-     - PASS
-     - One ACT again after the PREab, charged in the period of that ACT
-       with one more command of requestor 0, and no overdraft over 5
-       commands. Both reads served.
+     - FAIL
+     - The second ACT not checked (miss 2). ACT in cycle 7, PREab 10, REFab
+       12, ACT again 21 and RD 23, then the second read as ACT 24 and RD 26.
+       No overdraft over 5 commands, both reads served.
    * - ``model_refusal_after_grant``
      - PASS
      - One ACT, one RD, one tag.
@@ -620,6 +768,12 @@ Misses
    read arrives therefore still waits (or the write that the model holds
    goes early), the read does not come to an empty bank, and no hold is
    set. These two cases are not judged.
+#. The charge of the second ACT in ``model_refresh_cut``. The bench shows it
+   through a later command of the requestor in the period in which that ACT
+   is chosen. An ACT now needs COST_ACT + COST_HIT, so with REFILL 4 and
+   COST_ACT 2 the second ACT waits for a new period, and with PERIOD 3 its RD
+   falls in the next one. The case was found under the rule that an ACT
+   needs COST_ACT alone.
 
 Three faults that these tests found were fixed in the RTL after freeze,
 each with its failing test as the reason. The block sent a manual MRW RESET
@@ -630,7 +784,7 @@ the same case). And it admitted other requestors' critical heads ahead of a
 RANK 0 read, which then took 13 cycles against the bound of 7 in the
 critical-head trials of ``latency`` and failed one admission trial of
 ``all_bank``. With the fixes every run passes, and ``make model-cases``
-passes every case but the two above.
+passed every case but the first two above.
 
 Numbers that the checks use
 ---------------------------
@@ -666,6 +820,17 @@ adds only these:
      - In the ``idle`` run's long period, reads must still wait 16 cycles
        before the earliest boundary and be served within 200 cycles after
        the latest.
+   * - 3 cycles per span
+     - Added to a REFab's slack for each span of ``dfi_init_complete`` low
+       that reaches its due time, for the input's register and the restart
+       of the select.
+   * - 10 ps
+     - Every ``reqN_ready`` is low this long after ``rst_mc_n`` asserts.
+   * - 8 cycles per request + 100, and 200 cycles
+     - Bounds of `Budget taken by an apply`_ for a held bank and for the
+       writes behind a RANK 0 read.
+   * - 3 periods
+     - Bound of the `Refresh cuts`_ from the first credit.
 
 What the bench does not check
 -----------------------------
@@ -675,9 +840,12 @@ What the bench does not check
 left to the flow's scan simulation. The choice among bank candidates by RANK
 and bank number, and the holding back of writes behind a RANK 0 read, are
 checked only through their effect on the latency run and on the order within
-a bank. The budget account is kept only in the budget and reservation runs
-and the last phase of the idle run, where rows identify the requestor of each
-ACT. The protocol checker accepts the RESET MRW as the first command after a
+a bank, and the holding back of writes also through the steps of `Budget
+taken by an apply`_. The budget account is kept only in the budget and
+reservation runs and the last phase of the idle run, where rows identify the
+requestor of each ACT. A budget raised by an apply is known to the account
+only where the step knows what the requestor had reserved, so the ``random``
+run, whose second apply may raise budgets, keeps no account. The protocol checker accepts the RESET MRW as the first command after a
 reset while the device has no bank open, as at power-up in the ``ring`` run,
 so the rule that PREab still comes first there is judged only by ``model_gated_bank_reset`` and
 ``model_gated_bank_keeps_row``.
@@ -737,3 +905,15 @@ period count all four reads went out in the bench's first period. The
 account alone does not see that, since the four reads and their one ACT
 charge 7, within the REFILL of 8, so the check that reads still wait before
 the boundary is the one that fails.
+
+The directed steps (`Directed steps`_) and the saturation step of
+``all_bank`` fail on the RTL of release 1.3 (373ae04) and pass on the RTL
+that follows the budget, refresh and reset rules (bcb40fa), both at
+WINDOW_DEPTH 12 and at 24 (a build of the bench whose ``dut`` takes
+WINDOW_DEPTH 24, run with ``+window_depth=24``). On 373ae04 the bank held by
+requestor 3 and the writes behind the RANK 0 read stay unserved, the refresh
+cuts send an ACT pair each period from the second boundary (cycles 2388 and
+2389 with the defaults) and no column command, a drop of
+``dfi_init_complete`` restarts the refresh count (``refresh 4 overdue``),
+``dfi_init_start`` rises between ``clk_mc`` edges, and ``reqN_ready`` stays
+high at the two ``clk_fab`` edges after ``rst_mc_n`` asserts.
