@@ -507,30 +507,12 @@ Runs
 Directed steps
 --------------
 
-Five steps at the end of four runs each aim at one rule of budgets, refresh
-or ``rst_mc_n``. Each can also run alone, without the rest of its run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - In run
-     - Alone
-   * - `Budget taken by an apply`_
-     - ``reservation``
-     - ``+test=unaffordable``
-   * - `Refresh cuts`_
-     - ``budget``
-     - ``+test=refresh_cut``
-   * - `Brief drops of dfi_init_complete`_
-     - ``ring``
-     - ``+test=init_drops``
-   * - `rst_mc_n sweeps`_, ``dfi_init_start``
-     - ``reset_mc``
-     - ``+test=init_start``
-   * - `rst_mc_n sweeps`_, ``reqN_ready``
-     - ``reset_mc``
-     - ``+test=ready_reset``
+Four steps at the end of four runs each aim at rules of budgets, refresh
+or ``rst_mc_n``: `Budget taken by an apply`_ ends the ``reservation`` run,
+`Refresh cuts`_ the ``budget`` run, `Brief drops of dfi_init_complete`_ the
+``ring`` run and `rst_mc_n sweeps`_ the ``reset_mc`` run. Each step is
+called from one place only, because Verilator inlines a task at every call
+and the bench's C++ grows with each copy.
 
 Budget taken by an apply
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1912,14 +1912,10 @@ module sweetgum_sched_tb;
     u_datapath.mode = CREDIT_EXACT;
     drain(6000);
 
-    refresh_cut_steps();
-  endtask
-
-  // The defaults, and a shorter period and interval with dearer commands
-  task automatic refresh_cut_steps();
+    // The defaults, and a shorter period and interval with dearer commands
     account_mode = ACCOUNT_BY_ROW;
-    refresh_cut_pairs(6, 3, 1, 1024, 292);
-    refresh_cut_pairs(12, 5, 3, 300, 100);
+    for (int set = 0; set < 2; set++)
+      refresh_cut_pairs(set ? 12 : 6, set ? 5 : 3, set ? 3 : 1, set ? 300 : 1024, set ? 100 : 292);
     account_mode = ACCOUNT_OFF;
   endtask
 
@@ -1949,7 +1945,7 @@ module sweetgum_sched_tb;
     generator[7] = GEN_SCRIPT;
     for (int index = 0; index < u_datapath.credits.size(); index++)
       script[7].push_back(make_request(0, 4'(index), 1, 3'd7, own_row(7, 1), 10'(index * 8)));
-    drain(600);
+    wait_served(8'h80, 600, "writes that use up the credits left", cycles);
 
     // Only an apply that turns refresh on fixes the start of its count
     refresh_check = 0;
@@ -2123,7 +2119,9 @@ module sweetgum_sched_tb;
         reservation_round(requestor, 5, 3);
       else
         reservation_round(requestor, 3, 1);
-    unaffordable_steps();
+    u_datapath.mode = CREDIT_EXACT;
+    for (int step = 0; step < 4; step++)
+      unaffordable_step(step);
     account_mode = ACCOUNT_OFF;
   endtask
 
@@ -2134,14 +2132,6 @@ module sweetgum_sched_tb;
   // RANK 0 read can stop the other requestors. Every step is set up with
   // dfi_init_complete low, so that the block sends nothing until the apply
   // has taken effect, and the budget account covers the apply.
-  task automatic unaffordable_steps();
-    u_datapath.mode = CREDIT_EXACT;
-    unaffordable_window(0);
-    unaffordable_window(1);
-    unaffordable_hold(0);
-    unaffordable_hold(1);
-  endtask
-
   // Every request of a bank waiting when commands resume needs at most a
   // PRE, an ACT and its column command, which tRAS + tRP (19 nCK) space by
   // under 8 cycles. The 100 cycles cover the pipeline from
@@ -2150,121 +2140,99 @@ module sweetgum_sched_tb;
     return 8 * requests + 100;
   endfunction
 
-  // Four read IDs of requestor 5 and rows 10 to 12 of requestor 3, all in bank 2
-  task automatic fill_window_of_bank_2(int reads);
-    generator[3] = GEN_SCRIPT;
-    generator[5] = GEN_SCRIPT;
-    for (int index = 0; index < reads; index++) begin
-      script[3].push_back(make_request(0, 4'(index), 0, 3'd2, own_row(3, 10 + index % 3), 10'(index * 8)));
-      wait_mc(4);
-    end
-    settle_admission();
-    for (int index = 0; index < 4; index++)
-      script[5].push_back(make_request(0, 4'(index), 0, 3'd2, own_row(5, 20), 10'(index * 8)));
-    settle_admission();
-  endtask
+  // The 13 requests of a write hold each need one ACT and one column
+  // command, and tFAW lets four ACTs go in 15 nCK, so 200 cycles leave ample
+  // room.
+  localparam int HOLD_WRITES = 12;
+  localparam int HOLD_BOUND = 200;
 
-  // Requestor 3 holds bank 2's window, and requestor 5's reads wait behind
-  // in the backlog. The apply sets REFILL 3 to 0 (by_cost 0, WINDOW_DEPTH + 4
-  // reads of requestor 3) or raises COST_ACT above REFILL 3 (by_cost 1,
-  // WINDOW_DEPTH reads). With REFILL 0 the budget covers the whole
+  // Steps 0 and 1: requestor 3 holds bank 2's window, and requestor 5's four
+  // reads wait behind in the backlog. The apply sets REFILL 3 to 0 (step 0,
+  // WINDOW_DEPTH + 4 reads of requestor 3) or raises COST_ACT above REFILL 3
+  // (step 1, WINDOW_DEPTH reads). With REFILL 0 the budget covers the whole
   // reservation, so requestor 3's reads are served as well. With the new
   // COST_ACT it covers one ACT and one column command of requestor 3 in the
   // period, which lets requestor 5's reads into the window.
-  task automatic unaffordable_window(bit by_cost);
+  //
+  // Steps 2 and 3: a read of requestor 0 (RANK 0) to an idle bank holds back
+  // the writes of requestors 1 to 7, and the apply sets REFILL 0 to 0 (step
+  // 2) or raises COST_HIT above REFILL 0 (step 3). The read is served with
+  // the budget that the apply leaves it, and the writes after it.
+  task automatic unaffordable_step(int step);
     config_t settings;
+    bit      hold;
+    bit      by_cost;
+    int      requestor;
     int      reads;
     int      reserved;
     int      limit;
     int      cycles;
+    int      behind;
     string   change;
+    string   others;
+    hold = step >= 2;
+    by_cost = step % 2;
+    requestor = hold ? 0 : 3;
     settings = running_config();
     settings.control = 3'b101;
-    for (int requestor = 0; requestor < 8; requestor++)
-      settings.rank[requestor] = 3'(1 + requestor % 7);
-    reads = by_cost ? window_depth : window_depth + 4;
-    settings.refill[3] = by_cost ? 16'(reads * (settings.cost_act + settings.cost_hit)) : 16'hffff;
+    if (!hold)
+      for (int other = 0; other < 8; other++)
+        settings.rank[other] = 3'(1 + other % 7);
+    reads = hold ? 1 : by_cost ? window_depth : window_depth + 4;
+    if (by_cost)
+      settings.refill[requestor] = hold ? 16'd8 : 16'(reads * (settings.cost_act + settings.cost_hit));
     apply_changes(settings);
     stop_commands();
-    fill_window_of_bank_2(reads);
+
+    // The reads that the apply strands, four cycles apart
+    generator[requestor] = GEN_SCRIPT;
+    for (int index = 0; index < reads; index++) begin
+      script[requestor].push_back(hold ? make_request(0, 4'd0, 0, 3'd0, own_row(0, 30), 10'h040)
+                                       : make_request(0, 4'(index), 0, 3'd2, own_row(3, 10 + index % 3), 10'(index * 8)));
+      wait_mc(4);
+    end
+    settle_admission();
+
+    // Requestor 5's reads behind them, or the writes of requestors 1 to 7
+    behind = hold ? HOLD_WRITES : 4;
+    for (int index = 0; index < behind; index++) begin
+      int other;
+      other = hold ? 1 + index % 7 : 5;
+      generator[other] = GEN_SCRIPT;
+      script[other].push_back(hold ? make_request(0, 4'(index / 7), 1, 3'(other), own_row(other, 31), 10'(index / 7 * 8))
+                                   : make_request(0, 4'(index), 0, 3'd2, own_row(5, 20), 10'(index * 8)));
+    end
+    settle_admission();
 
     reserved = reads * (settings.cost_act + settings.cost_hit);
-    if (by_cost) begin
+    if (by_cost && hold) begin
+      settings.cost_hit = 8'd10;
+      change = $sformatf("COST_HIT rose to 10, above REFILL 0 of %0d", settings.refill[0]);
+    end else if (by_cost) begin
       settings.cost_act = 8'(settings.refill[3] + 10);
       change = $sformatf("COST_ACT rose to %0d, above REFILL 3 of %0d", settings.cost_act, settings.refill[3]);
     end else begin
-      settings.refill[3] = 16'd0;
-      change = "REFILL 3 fell to 0";
+      settings.refill[requestor] = 16'd0;
+      change = $sformatf("REFILL %0d fell to 0", requestor);
     end
     account_apply(settings);
-    account.raise_budget(3, reserved);
+    account.raise_budget(requestor, reserved);
     resume_commands();
-    limit = bank_bound(by_cost ? 5 : reads + 4);
-    wait_served(8'h20, limit, $sformatf("requestor 5's reads in bank 2 behind %0d reads of requestor 3 after %s", reads, change),
-                cycles);
-    if (!by_cost) begin
-      wait_served(8'h08, limit - cycles, $sformatf("requestor 3's reads in bank 2 with the budget left them after %s", change),
-                  cycles);
-      if (waiting_of(3) == 0)
-        account.raise_ends(3, mc_edges);
+    limit = hold ? HOLD_BOUND : bank_bound(by_cost ? 5 : reads + 4);
+    others = hold ? string'("writes of requestors 1 to 7 held back by a RANK 0 read")
+                  : $sformatf("requestor 5's reads in bank 2 behind %0d reads of requestor 3", reads);
+    wait_served(hold ? 8'hfe : 8'h20, limit, {others, " after ", change}, cycles);
+    if (hold || !by_cost) begin
+      wait_served(8'(1 << requestor), limit - cycles,
+                  $sformatf("requestor %0d's %s with the budget left it after %s", requestor,
+                            hold ? string'("RANK 0 read") : string'("reads in bank 2"), change), cycles);
+      if (waiting_of(requestor) == 0)
+        account.raise_ends(requestor, mc_edges);
     end
     check_account();
 
-    settings.refill[3] = 16'hffff;
+    settings.refill[requestor] = 16'hffff;
     settings.cost_act = 8'd3;
-    apply_changes(settings);
-    drain(2000);
-  endtask
-
-  // A read of requestor 0 (RANK 0) to an idle bank holds back the writes of
-  // requestors 1 to 7, and the apply sets REFILL 0 to 0 (by_cost 0) or raises
-  // COST_HIT above REFILL 0 (by_cost 1). Each of the 13 requests needs one
-  // ACT and one column command, and tFAW lets four ACTs go in 15 nCK, so
-  // 200 cycles leave ample room.
-  localparam int HOLD_WRITES = 12;
-  localparam int HOLD_BOUND = 200;
-
-  task automatic unaffordable_hold(bit by_cost);
-    config_t settings;
-    int      writes;
-    int      reserved;
-    int      cycles;
-    string   change;
-    settings = running_config();
-    settings.control = 3'b101;
-    settings.refill[0] = by_cost ? 16'd8 : 16'hffff;
-    apply_changes(settings);
-    stop_commands();
-    generator[0] = GEN_SCRIPT;
-    script[0].push_back(make_request(0, 4'd0, 0, 3'd0, own_row(0, 30), 10'h040));
-    settle_admission();
-    writes = 0;
-    for (int round = 0; writes < HOLD_WRITES; round++)
-      for (int requestor = 1; requestor < 8 && writes < HOLD_WRITES; requestor++) begin
-        generator[requestor] = GEN_SCRIPT;
-        script[requestor].push_back(make_request(0, 4'(round), 1, 3'(requestor), own_row(requestor, 31), 10'(round * 8)));
-        writes++;
-      end
-    settle_admission();
-
-    reserved = settings.cost_act + settings.cost_hit;
-    if (by_cost) begin
-      settings.cost_hit = 8'd10;
-      change = $sformatf("COST_HIT rose to 10, above REFILL 0 of %0d", settings.refill[0]);
-    end else begin
-      settings.refill[0] = 16'd0;
-      change = "REFILL 0 fell to 0";
-    end
-    account_apply(settings);
-    account.raise_budget(0, reserved);
-    resume_commands();
-    wait_served(8'hfe, HOLD_BOUND, $sformatf("writes of requestors 1 to 7 held back by a RANK 0 read after %s", change), cycles);
-    wait_served(8'h01, HOLD_BOUND - cycles, $sformatf("the RANK 0 read with the budget left it after %s", change), cycles);
-    if (waiting_of(0) == 0)
-      account.raise_ends(0, mc_edges);
-    check_account();
-
-    settings.refill[0] = 16'hffff;
     settings.cost_hit = 8'd1;
     apply_changes(settings);
     drain(2000);
@@ -3190,47 +3158,6 @@ module sweetgum_sched_tb;
     u_datapath.mode = CREDIT_EXACT;
     wait_mc(300);
     drain(6000);
-  endtask
-
-  // The directed steps of the budget, refresh and clk_mc reset rules, each
-  // alone. The twelve runs above hold them too.
-  task automatic run_unaffordable();
-    config_t settings;
-    power_up();
-    settings = running_config();
-    settings.control = 3'b101;
-    start_running(settings);
-    account_mode = ACCOUNT_BY_ROW;
-    unaffordable_steps();
-    account_mode = ACCOUNT_OFF;
-  endtask
-
-  task automatic run_refresh_cut();
-    u_datapath.mode = CREDIT_EXACT;
-    power_up();
-    start_running(running_config());
-    refresh_cut_steps();
-  endtask
-
-  task automatic run_init_drops();
-    power_up();
-    start_running(running_config());
-    init_complete_drops();
-  endtask
-
-  task automatic run_init_start();
-    power_up();
-    start_running(running_config());
-    reset_traffic();
-    init_start_sweep();
-    drain(2000);
-  endtask
-
-  task automatic run_ready_reset();
-    power_up();
-    start_running(running_config());
-    ready_sweep();
-    drain(2000);
   endtask
 
   // ---------------------------------------------------------------------
@@ -4719,11 +4646,6 @@ module sweetgum_sched_tb;
         "reset_mc":   run_reset_mc();
         "reset_ring": run_reset_ring();
         "reset_all":  run_reset_all();
-        "unaffordable": run_unaffordable();
-        "refresh_cut": run_refresh_cut();
-        "init_drops": run_init_drops();
-        "init_start": run_init_start();
-        "ready_reset": run_ready_reset();
         default:      fail($sformatf("no run named %s", test_name));
       endcase
     end
