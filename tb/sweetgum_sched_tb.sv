@@ -17,6 +17,10 @@ module sweetgum_sched_tb;
   bit      trace = 0;
   real     period_mc = 13.333;
 
+  // WINDOW_DEPTH of the block as built, 12 unless +window_depth=N says
+  // otherwise. Only the runs that fill a window use it.
+  int      window_depth = 12;
+
   // Clocks and resets
   localparam real PERIOD_FAB = 16.0;
   localparam real PERIOD_RING = 50.0;
@@ -280,7 +284,6 @@ module sweetgum_sched_tb;
   // Flush state of each requestor port after a reset
   bit          mc_flush[8];
   bit          mc_flush_low_seen[8];
-  longint      mc_flush_edges[8];
   bit          fab_purge[8];
   bit          requestor_ready_seen[8];
 
@@ -309,7 +312,8 @@ module sweetgum_sched_tb;
     request.requestor = requestor[2:0];
     request.word = word;
     request.take_edges = mc_edges;
-    // Taken between rst_mc_n and the port closing: dropped with the rest
+    // A port taking a request while rst_mc_n is asserted fails at that
+    // clk_fab edge, and the request is dropped with the rest.
     request.state = mc_flush[requestor] && !mc_flush_low_seen[requestor] ? DROPPED : PENDING;
     request.drop_ps = time_ps($realtime);
     if (request.state == PENDING) begin
@@ -530,7 +534,6 @@ module sweetgum_sched_tb;
       fresh_row[requestor] = 0;
       mc_flush[requestor] = 0;
       mc_flush_low_seen[requestor] = 0;
-      mc_flush_edges[requestor] = 0;
       fab_purge[requestor] = 0;
       requestor_ready_seen[requestor] = 0;
       requestor_port(requestor);
@@ -553,12 +556,22 @@ module sweetgum_sched_tb;
   int fab_edges_since_release = 0;
 
   // reqN_ready comes from a register, so it moves only at a clk_fab edge or
-  // when rst_fab_n asserts.
+  // when rst_fab_n or rst_mc_n asserts. Falling at once to zero under
+  // rst_mc_n is checked below.
   always @(ready_bus)
-    if (checking && $realtime != fab_edge_time && $realtime != fab_reset_time)
+    if (checking && $realtime != fab_edge_time && $realtime != fab_reset_time
+        && !(rst_mc_n === 1'b0 && ready_bus === 8'h00))
       fail($sformatf("reqN_ready changed to %b %0.3f ns after a clk_fab edge", ready_bus, $realtime - fab_edge_time));
     else if (trace)
       $display("trace cycle %0d: ready %b", mc_edges, ready_bus);
+
+  // No port takes a request while the clk_mc side is in reset
+  always @(negedge rst_mc_n)
+    if (checking) begin
+      #(0.01);
+      if (ready_bus !== 8'h00)
+        fail($sformatf("reqN_ready is %b 10 ps after rst_mc_n asserted, where every port must close at once", ready_bus));
+    end
 
   always @(posedge clk_fab) begin
     bit in_reset;
@@ -567,6 +580,8 @@ module sweetgum_sched_tb;
     else if (fab_edges_since_release < 3)
       fab_edges_since_release++;
     in_reset = !rst_fab_n || fab_edges_since_release <= 2;
+    if (checking && rst_mc_n === 1'b0 && ready_bus !== 8'h00)
+      fail($sformatf("reqN_ready is %b at a clk_fab edge while rst_mc_n is asserted", ready_bus));
     if (checking)
       for (int requestor = 0; requestor < 8; requestor++) begin
         if ($isunknown(req_ready[requestor]))
@@ -574,15 +589,12 @@ module sweetgum_sched_tb;
         if (in_reset && req_ready[requestor] === 1'b1)
           fail($sformatf("req%0d_ready is high while the clk_fab side is in reset", requestor));
 
-        // After rst_mc_n the port must close for the flush
+        // After rst_mc_n the port stays closed for the flush
         if (mc_flush[requestor]) begin
           if (req_ready[requestor] === 1'b0)
             mc_flush_low_seen[requestor] = 1;
           else if (mc_flush_low_seen[requestor] && !in_reset)
             mc_flush[requestor] = 0;
-          mc_flush_edges[requestor]++;
-          if (!mc_flush_low_seen[requestor] && mc_flush_edges[requestor] == 4)
-            fail($sformatf("req%0d_ready did not fall within 3 clk_fab edges of rst_mc_n asserting", requestor));
         end
 
         if (!in_reset && !mc_flush[requestor] && req_ready[requestor] === 1'b1)
@@ -682,7 +694,6 @@ module sweetgum_sched_tb;
       for (int requestor = 0; requestor < 8; requestor++) begin
         mc_flush[requestor] = 1;
         mc_flush_low_seen[requestor] = 0;
-        mc_flush_edges[requestor] = 0;
       end
     end
   end
@@ -793,11 +804,21 @@ module sweetgum_sched_tb;
   longint  refresh_relearn_by = 0;
   localparam int REFRESH_SLACK = 8;
 
+  // Spans of cycles with dfi_init_complete low. The refresh count runs on
+  // through them, and a refresh that falls due there is sent once commands
+  // are allowed again, so each span that reaches its due time adds its length
+  // and the cycles that the input's register and the select take to resume.
+  longint  init_low_from[$];
+  longint  init_low_to[$];
+  localparam int RESUME_CYCLES = 3;
+
   // init_start
   int      init_complete_run = 0;
   bit      init_start_fallen = 0;
   int      mc_edges_since_release = 0;
   bit      mc_in_reset_at_launch = 1;
+  bit      mc_first_reset_edge_at_launch = 0;
+  logic    init_start_before = 1'b1;
 
   // CONTROL values allowed for the sample at each edge
   logic [7:0] control_seen_since_edge = '0;
@@ -821,6 +842,34 @@ module sweetgum_sched_tb;
     return 0;
   endfunction
 
+  function automatic int refresh_grace(longint due, longint now);
+    int grace;
+    grace = 0;
+    foreach (init_low_from[index]) begin
+      longint last;
+      last = init_low_to[index] < 0 ? now : init_low_to[index];
+      if (last + RESUME_CYCLES >= due && init_low_from[index] <= now)
+        grace += int'(last - init_low_from[index]) + 1 + RESUME_CYCLES;
+    end
+    return grace;
+  endfunction
+
+  function automatic void note_init_complete(longint cycle, logic value);
+    bit open;
+    open = init_low_from.size() > 0 && init_low_to[$] < 0;
+    if (value !== 1'b1 && !open) begin
+      init_low_from.push_back(cycle);
+      init_low_to.push_back(-1);
+    end else if (value === 1'b1 && open) begin
+      init_low_to[$] = cycle - 1;
+    end
+    while (init_low_from.size() > 0 && init_low_to[0] >= 0
+           && init_low_to[0] + RESUME_CYCLES + 16 < refresh_anchor_low + longint'(refresh_index) * refresh_interval) begin
+      void'(init_low_from.pop_front());
+      void'(init_low_to.pop_front());
+    end
+  endfunction
+
   function automatic void refresh_start(longint low, longint high, int interval);
     refresh_check = 1;
     refresh_anchor_low = low;
@@ -833,22 +882,24 @@ module sweetgum_sched_tb;
   function automatic void refresh_seen(longint cycle);
     longint low;
     longint high;
+    int grace;
     if (refresh_relearn) begin
       refresh_relearn = 0;
-      refresh_start(cycle - REFRESH_SLACK, cycle, refresh_interval);
+      refresh_start(cycle - REFRESH_SLACK - refresh_grace(cycle - REFRESH_SLACK, cycle), cycle, refresh_interval);
       return;
     end
     if (!refresh_check)
       return;
-    low = cycle - REFRESH_SLACK - longint'(refresh_index) * refresh_interval;
+    grace = refresh_grace(refresh_anchor_low + longint'(refresh_index) * refresh_interval, cycle);
+    low = cycle - REFRESH_SLACK - grace - longint'(refresh_index) * refresh_interval;
     high = cycle - longint'(refresh_index) * refresh_interval;
     if (low > refresh_anchor_low)
       refresh_anchor_low = low;
     if (high < refresh_anchor_high)
       refresh_anchor_high = high;
     if (refresh_anchor_low > refresh_anchor_high)
-      fail($sformatf("cycle %0d: REFab %0d is not within %0d cycles of its due time (interval %0d)",
-                     cycle, refresh_index, REFRESH_SLACK, refresh_interval));
+      fail($sformatf("cycle %0d: REFab %0d is not within %0d cycles of its due time (interval %0d, %0d more for dfi_init_complete low)",
+                     cycle, refresh_index, REFRESH_SLACK, refresh_interval, grace));
     refresh_index++;
     if (refresh_anchor_low > refresh_anchor_high) begin
       refresh_anchor_low = cycle - longint'(refresh_index - 1) * refresh_interval - REFRESH_SLACK;
@@ -861,10 +912,25 @@ module sweetgum_sched_tb;
       fail($sformatf("cycle %0d: no REFab since the apply that kept refresh on", cycle));
       refresh_relearn = 0;
     end
-    if (refresh_check && cycle > refresh_anchor_high + longint'(refresh_index) * refresh_interval + REFRESH_SLACK) begin
+    if (refresh_check && cycle > refresh_anchor_high + longint'(refresh_index) * refresh_interval + REFRESH_SLACK
+                                 + refresh_grace(refresh_anchor_low + longint'(refresh_index) * refresh_interval, cycle)) begin
       fail($sformatf("cycle %0d: refresh %0d overdue (interval %0d)", cycle, refresh_index, refresh_interval));
       refresh_check = 0;
     end
+  endfunction
+
+  // A refresh falls due no later than its earliest REFab on the outputs less
+  // the output pipeline, and a bank command leaves by the same pipeline. So
+  // a bank command after anchor_high + k * interval was chosen while refresh
+  // k was due, which the block must not do.
+  function automatic void refresh_blocks(dram_command_t command, longint cycle);
+    longint due;
+    if (!refresh_check)
+      return;
+    due = refresh_anchor_high + longint'(refresh_index) * refresh_interval;
+    if (cycle > due)
+      fail($sformatf("cycle %0d: %s before REFab %0d, which was due by cycle %0d (interval %0d)", cycle, command_text(command),
+                     refresh_index, due, refresh_interval));
   endfunction
 
   function automatic bit held_by_older(int bank, int position);
@@ -985,6 +1051,8 @@ module sweetgum_sched_tb;
         total_commands++;
         if (trace)
           $display("trace cycle %0d phase %0d: %s", cycle, phase, command_text(command));
+        if (command.kind inside {CMD_ACT, CMD_PRE, CMD_RD, CMD_WR})
+          refresh_blocks(command, cycle);
         case (command.kind)
           CMD_ACT: begin
             if (scheduler_closed && launched > mc_reset_time + period_mc)
@@ -994,7 +1062,7 @@ module sweetgum_sched_tb;
             bank_open[command.bank] = 1;
             bank_row[command.bank] = command.row;
             if (account_mode == ACCOUNT_BY_ROW)
-              account.charge(command.row[13:11], cycle, config_now.cost_act);
+              account.charge(command.row[13:11], cycle, config_now.cost_act, 1);
             on_act(command, cycle);
           end
           CMD_PRE: begin
@@ -1042,6 +1110,7 @@ module sweetgum_sched_tb;
       end
       if (dp_tag_valid === 1'b1 && columns == 0)
         fail($sformatf("cycle %0d: dp_tag_valid without a column command", cycle));
+      note_init_complete(cycle, dfi_init_complete);
       refresh_overdue(cycle);
 
       // CKE as applied
@@ -1064,10 +1133,15 @@ module sweetgum_sched_tb;
         end
       end
 
-      // dfi_init_start: high from a reset until dfi_init_complete is seen
+      // dfi_init_start: high from the second edge of a clk_mc reset until
+      // dfi_init_complete is seen
       if (dfi_init_start !== 1'b0 && dfi_init_start !== 1'b1)
         fail($sformatf("cycle %0d: dfi_init_start is unknown", cycle));
-      else if (mc_in_reset_at_launch || mc_reset_time > launched) begin
+      else if (mc_first_reset_edge_at_launch) begin
+        if (dfi_init_start !== init_start_before)
+          fail($sformatf("cycle %0d: dfi_init_start changed at the first clk_mc edge after rst_mc_n asserted, where it goes high at the second",
+                         cycle));
+      end else if (mc_in_reset_at_launch || mc_reset_time > launched) begin
         if (mc_in_reset_at_launch && dfi_init_start !== 1'b1)
           fail($sformatf("cycle %0d: dfi_init_start is low during a clk_mc reset", cycle));
       end else if (dfi_init_start === 1'b1) begin
@@ -1090,6 +1164,8 @@ module sweetgum_sched_tb;
     else if (mc_edges_since_release < 3)
       mc_edges_since_release++;
     mc_in_reset_at_launch = !rst_mc_n || mc_edges_since_release <= 2;
+    mc_first_reset_edge_at_launch = !rst_mc_n && mc_reset_time > launched;
+    init_start_before = dfi_init_start;
     if (mc_in_reset_at_launch) begin
       init_complete_run = 0;
       init_start_fallen = 0;
@@ -1099,6 +1175,12 @@ module sweetgum_sched_tb;
       init_complete_run = 0;
     end
   end
+
+  // dfi_init_start is a DFI output, so it moves only at a clk_mc edge, also
+  // when rst_mc_n asserts
+  always @(dfi_init_start)
+    if (checking && $realtime != last_launch_time)
+      fail($sformatf("dfi_init_start changed to %b %0.3f ns after a clk_mc edge", dfi_init_start, $realtime - last_launch_time));
 
   // ---------------------------------------------------------------------
   // Hooks that runs use to follow particular requests
@@ -1294,6 +1376,27 @@ module sweetgum_sched_tb;
           total++;
     return total;
   endfunction
+
+  function automatic int waiting_among(logic [7:0] requestors);
+    int total;
+    total = 0;
+    for (int requestor = 0; requestor < 8; requestor++)
+      if (requestors[requestor])
+        total += waiting_of(requestor);
+    return total;
+  endfunction
+
+  // Waits until no request of the given requestors waits, at most `limit`
+  // cycles, and returns the cycles waited
+  task automatic wait_served(logic [7:0] requestors, int limit, string what, output int cycles);
+    cycles = 0;
+    while ((waiting_among(requestors) > 0 || presenting()) && cycles < limit) begin
+      @(posedge clk_mc);
+      cycles++;
+    end
+    if (waiting_among(requestors) > 0)
+      fail($sformatf("%s: %0d requests not served within %0d cycles", what, waiting_among(requestors), limit));
+  endtask
 
   task automatic wait_manual_done();
     logic [15:0] status;
@@ -1808,6 +1911,82 @@ module sweetgum_sched_tb;
     start_running(running_config());
     u_datapath.mode = CREDIT_EXACT;
     drain(6000);
+
+    // The defaults, and a shorter period and interval with dearer commands
+    account_mode = ACCOUNT_BY_ROW;
+    for (int set = 0; set < 2; set++)
+      refresh_cut_pairs(set ? 12 : 6, set ? 5 : 3, set ? 3 : 1, set ? 300 : 1024, set ? 100 : 292);
+    account_mode = ACCOUNT_OFF;
+  endtask
+
+  // Requestor 2's write has its ACT right after the apply and waits for a
+  // credit. Its read to another bank is taken after the first boundary,
+  // where the budget less the write's reservation does not admit it, and a
+  // refresh then closes the write's row before credits come. The apply
+  // starts both the period and the refresh count. 2 PERIOD is 7
+  // REFRESH_INTERVAL + 4 with the defaults and 6 REFRESH_INTERVAL with the
+  // second set, so a refresh falls due at the second boundary and both
+  // requests are misses with a full budget when its tRFCab ends. The budget covers two ACTs but
+  // not two ACTs and a column command, and each period's refreshes close the
+  // rows again before the next boundary. An ACT needs COST_ACT + COST_HIT,
+  // so one request goes at the second boundary and the other at the third.
+  // The bound allows a fourth.
+  localparam int CUT_PERIODS = 3;
+
+  task automatic refresh_cut_pairs(int refill, int cost_act, int cost_hit, int period, int interval);
+    config_t settings;
+    int      acts;
+    int      refreshes;
+    int      cycles;
+
+    // No write credit left in the block
+    u_datapath.mode = CREDIT_WITHHOLD;
+    wait_mc(8);
+    generator[7] = GEN_SCRIPT;
+    for (int index = 0; index < u_datapath.credits.size(); index++)
+      script[7].push_back(make_request(0, 4'(index), 1, 3'd7, own_row(7, 1), 10'(index * 8)));
+    wait_served(8'h80, 600, "writes that use up the credits left", cycles);
+
+    // Only an apply that turns refresh on fixes the start of its count
+    refresh_check = 0;
+    settings = running_config();
+    settings.control = 3'b101;
+    apply_changes(settings);
+    settings.control = 3'b111;
+    settings.period = 16'(period);
+    settings.refresh_interval = 16'(interval);
+    settings.cost_act = 8'(cost_act);
+    settings.cost_hit = 8'(cost_hit);
+    settings.refill[2] = 16'(refill);
+    account_apply(settings);
+    refresh_start(apply_low_cycle, apply_high_cycle, interval);
+
+    acts = command_counts[CMD_ACT];
+    generator[2] = GEN_SCRIPT;
+    script[2].push_back(make_request(0, 4'd1, 1, 3'd1, own_row(2, 40), 10'h010));
+    for (cycles = 0; cycles < 100 && command_counts[CMD_ACT] == acts; cycles++)
+      @(posedge clk_mc);
+    if (command_counts[CMD_ACT] == acts)
+      fail("requestor 2's write had no ACT within 100 cycles");
+
+    while (mc_edges < apply_high_cycle + period + 20)
+      @(posedge clk_mc);
+    refreshes = refab_seen;
+    script[2].push_back(make_request(0, 4'd2, 0, 3'd6, own_row(2, 60), 10'h020));
+    for (cycles = 0; cycles < interval + 2 * REFRESH_SLACK && refab_seen == refreshes; cycles++)
+      @(posedge clk_mc);
+    if (refab_seen == refreshes)
+      fail($sformatf("no REFab within %0d cycles at a REFRESH_INTERVAL of %0d", interval + 2 * REFRESH_SLACK, interval));
+
+    u_datapath.mode = CREDIT_EXACT;
+    wait_served(8'h04, CUT_PERIODS * period,
+                $sformatf("requestor 2's write and read with REFILL %0d, COST_ACT %0d, COST_HIT %0d, PERIOD %0d and REFRESH_INTERVAL %0d",
+                          refill, cost_act, cost_hit, period, interval), cycles);
+    check_account();
+
+    refresh_check = 0;
+    start_running(running_config());
+    drain(2000);
   endtask
 
   // Budgets that bind exactly, one round for each requestor with RANK 0.
@@ -1940,7 +2119,123 @@ module sweetgum_sched_tb;
         reservation_round(requestor, 5, 3);
       else
         reservation_round(requestor, 3, 1);
+    u_datapath.mode = CREDIT_EXACT;
+    for (int step = 0; step < 4; step++)
+      unaffordable_step(step);
     account_mode = ACCOUNT_OFF;
+  endtask
+
+  // Applies that leave admitted requests without the budget they reserved:
+  // a lower REFILL or higher costs while they wait. The requestor's budget
+  // at the apply's edge is then the largest of REFILL, its reservation and
+  // COST_ACT + COST_HIT, so neither a full window nor the write hold of a
+  // RANK 0 read can stop the other requestors. Every step is set up with
+  // dfi_init_complete low, so that the block sends nothing until the apply
+  // has taken effect, and the budget account covers the apply.
+  // Every request of a bank waiting when commands resume needs at most a
+  // PRE, an ACT and its column command, which tRAS + tRP (19 nCK) space by
+  // under 8 cycles. The 100 cycles cover the pipeline from
+  // dfi_init_complete to the outputs and the last column command.
+  function automatic int bank_bound(int requests);
+    return 8 * requests + 100;
+  endfunction
+
+  // The 13 requests of a write hold each need one ACT and one column
+  // command, and tFAW lets four ACTs go in 15 nCK, so 200 cycles leave ample
+  // room.
+  localparam int HOLD_WRITES = 12;
+  localparam int HOLD_BOUND = 200;
+
+  // Steps 0 and 1: requestor 3 holds bank 2's window, and requestor 5's four
+  // reads wait behind in the backlog. The apply sets REFILL 3 to 0 (step 0,
+  // WINDOW_DEPTH + 4 reads of requestor 3) or raises COST_ACT above REFILL 3
+  // (step 1, WINDOW_DEPTH reads). With REFILL 0 the budget covers the whole
+  // reservation, so requestor 3's reads are served as well. With the new
+  // COST_ACT it covers one ACT and one column command of requestor 3 in the
+  // period, which lets requestor 5's reads into the window.
+  //
+  // Steps 2 and 3: a read of requestor 0 (RANK 0) to an idle bank holds back
+  // the writes of requestors 1 to 7, and the apply sets REFILL 0 to 0 (step
+  // 2) or raises COST_HIT above REFILL 0 (step 3). The read is served with
+  // the budget that the apply leaves it, and the writes after it.
+  task automatic unaffordable_step(int step);
+    config_t settings;
+    bit      hold;
+    bit      by_cost;
+    int      requestor;
+    int      reads;
+    int      reserved;
+    int      limit;
+    int      cycles;
+    int      behind;
+    string   change;
+    string   others;
+    hold = step >= 2;
+    by_cost = step % 2;
+    requestor = hold ? 0 : 3;
+    settings = running_config();
+    settings.control = 3'b101;
+    if (!hold)
+      for (int other = 0; other < 8; other++)
+        settings.rank[other] = 3'(1 + other % 7);
+    reads = hold ? 1 : by_cost ? window_depth : window_depth + 4;
+    if (by_cost)
+      settings.refill[requestor] = hold ? 16'd8 : 16'(reads * (settings.cost_act + settings.cost_hit));
+    apply_changes(settings);
+    stop_commands();
+
+    // The reads that the apply strands, four cycles apart
+    generator[requestor] = GEN_SCRIPT;
+    for (int index = 0; index < reads; index++) begin
+      script[requestor].push_back(hold ? make_request(0, 4'd0, 0, 3'd0, own_row(0, 30), 10'h040)
+                                       : make_request(0, 4'(index), 0, 3'd2, own_row(3, 10 + index % 3), 10'(index * 8)));
+      wait_mc(4);
+    end
+    settle_admission();
+
+    // Requestor 5's reads behind them, or the writes of requestors 1 to 7
+    behind = hold ? HOLD_WRITES : 4;
+    for (int index = 0; index < behind; index++) begin
+      int other;
+      other = hold ? 1 + index % 7 : 5;
+      generator[other] = GEN_SCRIPT;
+      script[other].push_back(hold ? make_request(0, 4'(index / 7), 1, 3'(other), own_row(other, 31), 10'(index / 7 * 8))
+                                   : make_request(0, 4'(index), 0, 3'd2, own_row(5, 20), 10'(index * 8)));
+    end
+    settle_admission();
+
+    reserved = reads * (settings.cost_act + settings.cost_hit);
+    if (by_cost && hold) begin
+      settings.cost_hit = 8'd10;
+      change = $sformatf("COST_HIT rose to 10, above REFILL 0 of %0d", settings.refill[0]);
+    end else if (by_cost) begin
+      settings.cost_act = 8'(settings.refill[3] + 10);
+      change = $sformatf("COST_ACT rose to %0d, above REFILL 3 of %0d", settings.cost_act, settings.refill[3]);
+    end else begin
+      settings.refill[requestor] = 16'd0;
+      change = $sformatf("REFILL %0d fell to 0", requestor);
+    end
+    account_apply(settings);
+    account.raise_budget(requestor, reserved);
+    resume_commands();
+    limit = hold ? HOLD_BOUND : bank_bound(by_cost ? 5 : reads + 4);
+    others = hold ? string'("writes of requestors 1 to 7 held back by a RANK 0 read")
+                  : $sformatf("requestor 5's reads in bank 2 behind %0d reads of requestor 3", reads);
+    wait_served(hold ? 8'hfe : 8'h20, limit, {others, " after ", change}, cycles);
+    if (hold || !by_cost) begin
+      wait_served(8'(1 << requestor), limit - cycles,
+                  $sformatf("requestor %0d's %s with the budget left it after %s", requestor,
+                            hold ? string'("RANK 0 read") : string'("reads in bank 2"), change), cycles);
+      if (waiting_of(requestor) == 0)
+        account.raise_ends(requestor, mc_edges);
+    end
+    check_account();
+
+    settings.refill[requestor] = 16'hffff;
+    settings.cost_act = 8'd3;
+    settings.cost_hit = 8'd1;
+    apply_changes(settings);
+    drain(2000);
   endtask
 
   // Refresh interval and regulation period above 4096 cycles, so that bit 12
@@ -2184,6 +2479,7 @@ module sweetgum_sched_tb;
     commands_before = total_commands;
     phy_restart_drops = 1;
     phy_hold_low = 1;
+    #(away_from_edges($realtime + 1.0) - $realtime);
     rst_mc_n = 0;
     wait_ring(2);
     u_ring.write_register(REG_APPLY, 16'h0001);
@@ -2223,6 +2519,62 @@ module sweetgum_sched_tb;
     traffic_on = 1;
     wait_mc(400);
     drain(3000);
+
+    init_complete_drops();
+  endtask
+
+  // Brief drops of dfi_init_complete under light traffic, with a refresh
+  // every 100 cycles. Refreshes stay on the grid of the apply that enabled
+  // them, and one that falls due while commands are stopped goes out before
+  // any bank command once they are allowed again. The first drops come every
+  // 56 to 65 cycles, so they meet the grid at every phase. The last ones are
+  // placed one per refresh, from 4 cycles before its latest due time to 3
+  // after, so that some fall between a refresh's PREab and its REFab.
+  localparam int DROP_INTERVAL = 100;
+  localparam int DROPS = 40;
+  localparam int PLACED_DROPS = 8;
+
+  task automatic init_complete_drops();
+    config_t  settings;
+    profile_t traffic;
+    refresh_check = 0;
+    settings = running_config();
+    settings.control = 3'b101;
+    start_running(settings);
+    settings.control = 3'b111;
+    settings.refresh_interval = 16'(DROP_INTERVAL);
+    start_running(settings);
+    refresh_start(apply_low_cycle, apply_high_cycle, DROP_INTERVAL);
+    traffic = random_profile();
+    traffic.gap_percent = 98;
+    set_all(GEN_RANDOM, traffic);
+    u_datapath.mode = CREDIT_RANDOM;
+    traffic_on = 1;
+    wait_mc(3 * DROP_INTERVAL);
+
+    for (int drop = 0; drop < DROPS + PLACED_DROPS; drop++) begin
+      int length;
+      if (drop < DROPS) begin
+        length = $urandom_range(1, 2);
+        wait_mc($urandom_range(56, 65) - length);
+      end else begin
+        longint start;
+        length = 2;
+        start = refresh_anchor_high + longint'(refresh_index) * DROP_INTERVAL - 4 + (drop - DROPS);
+        while (start <= mc_edges + 1)
+          start += DROP_INTERVAL;
+        while (mc_edges < start)
+          @(posedge clk_mc);
+      end
+      #2.0;
+      dfi_init_complete = 0;
+      wait_mc(length);
+      #2.0;
+      dfi_init_complete = 1;
+    end
+    wait_mc(2 * DROP_INTERVAL);
+    drain(3000);
+    refresh_check = 0;
   endtask
 
   // Commands on all banks, and bank pipelines
@@ -2338,7 +2690,16 @@ module sweetgum_sched_tb;
   // STREAK_LIMIT 15 with the older miss out of budget: twenty hits pass it
   // oldest first, and once the miss has budget again it goes ahead of the
   // hits that arrive later, because the bank still picks oldest first.
+  //
+  // Requests already admitted keep a budget after an apply: at its edge the
+  // budget of requestor 0 becomes the largest of REFILL, its reservation and
+  // COST_ACT + COST_HIT. So the apply sets REFILL 0 and a COST_ACT above the
+  // reservation of the eight misses, which leaves budget for one of them.
+  // Requestor 0 has RANK 0 and each miss came to an idle bank, so every bank
+  // picks oldest first and the misses' candidates go first, by bank number.
+  // Bank 0's miss takes the budget, and the other seven wait for the REFILL.
   localparam int SATURATION_HITS = 20;
+  localparam int SATURATION_COST_ACT = 40;
 
   task automatic streak_saturation(config_t settings);
     int expected[$];
@@ -2357,9 +2718,10 @@ module sweetgum_sched_tb;
       settle_admission();
     end
     settings.refill[0] = 16'd0;
+    settings.cost_act = 8'(SATURATION_COST_ACT);
     apply_changes(settings);
     resume_commands();
-    wait_until_pending(8, 1500, "hits behind misses without budget");
+    wait_until_pending(7, 1500, "hits behind misses without budget");
     wait_mc(40);
 
     stop_commands();
@@ -2369,18 +2731,24 @@ module sweetgum_sched_tb;
       settle_admission();
     end
     settings.refill[0] = 16'hffff;
+    settings.cost_act = 8'd3;
     apply_changes(settings);
     resume_commands();
     drain(2000);
     serve_log_on = 0;
 
-    for (int step = 1; step <= SATURATION_HITS; step++)
-      expected.push_back(step);
-    expected.push_back(0);
-    for (int step = SATURATION_HITS + 1; step <= SATURATION_HITS + 4; step++)
-      expected.push_back(step);
-    for (int bank = 0; bank < 8; bank++)
+    for (int bank = 0; bank < 8; bank++) begin
+      expected.delete();
+      if (bank == 0)
+        expected.push_back(0);
+      for (int step = 1; step <= SATURATION_HITS; step++)
+        expected.push_back(step);
+      if (bank != 0)
+        expected.push_back(0);
+      for (int step = SATURATION_HITS + 1; step <= SATURATION_HITS + 4; step++)
+        expected.push_back(step);
       check_serve_order(bank, expected, "STREAK_LIMIT 15 after the older miss had no budget");
+    end
   endtask
 
   // A read admitted to an idle bank holds its bank to oldest first only when
@@ -2618,7 +2986,66 @@ module sweetgum_sched_tb;
     wait_mc(150);
     u_datapath.mode = CREDIT_EXACT;
     drain(2000);
+
+    init_start_sweep();
+    ready_sweep();
+    drain(2000);
   endtask
+
+  // rst_mc_n alone at points spread over one clk_mc cycle while
+  // dfi_init_start is low. The PHY keeps dfi_init_complete high, so
+  // dfi_init_start falls again a few cycles after each reset ends, and the
+  // bench checks that it moves only at clk_mc edges.
+  localparam int INIT_START_TRIALS = 12;
+
+  task automatic init_start_sweep();
+    phy_restart_drops = 0;
+    for (int trial = 0; trial < INIT_START_TRIALS; trial++) begin
+      for (int cycles = 0; cycles < 100 && dfi_init_start !== 1'b0; cycles++)
+        @(posedge clk_mc);
+      if (dfi_init_start !== 1'b0)
+        fail("dfi_init_start still high 100 cycles after a clk_mc reset, with dfi_init_complete high");
+      wait_mc(3);
+      pulse_at(0, $realtime + 0.3 + trial * (period_mc - 0.6) / (INIT_START_TRIALS - 1), RESET_MC_NS);
+    end
+    mc_reset_recover();
+    wait_ready_all(4000);
+  endtask
+
+  // rst_mc_n alone at points spread over one clk_fab cycle while every port
+  // offers a request and its FIFO has room: the reset follows the edge at
+  // which every port is seen open again after the previous one. No port may
+  // take a request from the assertion on.
+  localparam int READY_TRIALS = 12;
+
+  task automatic ready_sweep();
+    traffic_on = 0;
+    for (int trial = 0; trial < READY_TRIALS; trial++) begin
+      int edges;
+      for (int requestor = 0; requestor < 8; requestor++) begin
+        generator[requestor] = GEN_SCRIPT;
+        while (script[requestor].size() < 4)
+          script[requestor].push_back(make_request(0, 4'(trial), 0, 3'(requestor), own_row(requestor, 50), 10'($urandom)));
+      end
+      edges = 0;
+      do begin
+        @(posedge clk_fab);
+        edges++;
+      end while (!(ready_bus === 8'hff && presenting_all()) && edges < 400);
+      if (edges >= 400)
+        fail("the ports did not all open with a request offered within 400 clk_fab cycles of a clk_mc reset");
+      pulse_at(0, $realtime + 0.3 + trial * (PERIOD_FAB - 0.6) / (READY_TRIALS - 1), RESET_MC_NS);
+    end
+    mc_reset_recover();
+    wait_ready_all(4000);
+  endtask
+
+  function automatic bit presenting_all();
+    foreach (req_valid[requestor])
+      if (!req_valid[requestor])
+        return 0;
+    return 1;
+  endfunction
 
   // rst_ring_n alone in mid-traffic and across an apply carrying an MRW
   task automatic run_reset_ring();
@@ -3619,20 +4046,23 @@ module sweetgum_sched_tb;
     end
 
     // No command while its requestor's budget, as it stands in the cycle of
-    // the choice, is below its cost
+    // the choice, is below its cost, and no ACT without COST_HIT left over
     foreach (case_log[index])
       if (case_log[index].cycle >= case_start && case_cost(case_log[index].kind) > 0) begin
         int owner;
+        int needed;
         longint chosen;
         owner = case_owner(case_log[index]);
         chosen = case_log[index].cycle - 2;
         if (owner < 0 || !case_budget[owner].exists(chosen))
           continue;
         case_commands_judged++;
-        if (case_budget[owner][chosen] < case_cost(case_log[index].kind)) begin
+        needed = case_cost(case_log[index].kind) + (case_log[index].kind == CMD_ACT ? case_cost_hit : 0);
+        if (case_budget[owner][chosen] < needed) begin
           case_overdrafts++;
-          case_overdraft_text = $sformatf("%s in cycle %0d chosen with requestor %0d's budget at %0d", kind_name(case_log[index].kind),
-                                          case_log[index].cycle - case_origin, owner, case_budget[owner][chosen]);
+          case_overdraft_text = $sformatf("%s in cycle %0d chosen with requestor %0d's budget at %0d, where it needs %0d",
+                                          kind_name(case_log[index].kind), case_log[index].cycle - case_origin, owner,
+                                          case_budget[owner][chosen], needed);
         end
       end
   endfunction
@@ -4196,6 +4626,7 @@ module sweetgum_sched_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("window_depth=%d", window_depth));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     if ($value$plusargs("case=%s", case_path)) begin
