@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it step by
 step. Cases R1 to R15 came from that review and cases A to E from a second
-reading of the specification. The fixes are in the plan and the interface
+reading of the specification. Cases F to J came from the same kind of review
+of the changes after release 1.3 (the budget at a boundary, the ACT guard,
+refresh through ``dfi_init_complete`` drops, ``dfi_init_start`` at an edge
+and the requestor ports on ``rst_mc_n``). The fixes are in the plan and the interface
 specification, and the models' own findings are in Protocol models.
 
 .. list-table::
@@ -216,3 +219,48 @@ specification, and the models' own findings are in Protocol models.
        admitted ahead of critical heads, and critical heads ahead of the
        other RANK values.
      - ``latency`` (critical-head trials), ``all_bank``
+   * - F
+     - COST_ACT 3, COST_HIT 1, REFILL 4 for the RANK 0 requestor 0 and PERIOD
+       equal to REFRESH_INTERVAL, with a refresh falling due 2 to 3 cycles
+       after each boundary. Requestor 0's read to an empty closed bank sets
+       the write hold. At each boundary its ACT leaves a budget of 1, the
+       refresh closes the row before the RD, and the second ACT needs 4. The
+       phase never moves, so the read and every held write wait for ever.
+     - blocks sign-off
+     - No ACT is sent in the 8 cycles before a refresh falls due, so a row
+       opened before a refresh has time for its column command.
+     - ``budget`` (phase-locked refresh step), ``model/pipeline`` refresh run
+   * - G
+     - ``rst_mc_n`` asserts 3 ns before a ``clk_fab`` edge while requestor 3
+       offers a request. ``reqN_ready`` falls inside the requestor's input
+       window, and a requestor that is not reset can see the request as
+       taken while the block does not take it.
+     - costs a redesign later
+     - None in the block. The requirement allows no transfer while the logic
+       behind a port is in reset, so the port closes at once. The interface
+       states that the fall is asynchronous and that a request offered at
+       the nearest edge is dropped with the rest.
+     - ``reset_mc`` (``rst_mc_n`` swept over a ``clk_fab`` cycle)
+   * - H
+     - An apply changes RANK 0 to requestor 0 at edge E. The budgets are set
+       at E + 1, so the RD chosen between the two edges is charged to the old
+       period at the new costs, and the specification placed the boundary at
+       E.
+     - costs a redesign later
+     - The interface places the boundary at the edge after the one at which
+       the values take effect.
+     - none (specification text)
+   * - I
+     - An apply lowers REFILL 0 from 40 to 20 while ten hits wait. The budget
+       is raised to 40, and a new RANK 0 hit read is not admitted until the
+       next boundary, although budget is left.
+     - costs a redesign later
+     - The latency bound holds in a period that started with the budget at
+       REFILL, and the interface says so.
+     - none (specification text)
+   * - J
+     - ``dfi_init_complete`` stays low for more than one refresh interval.
+       One refresh is kept due and the others are not sent.
+     - costs a redesign later
+     - The interface states that at most one refresh is kept due.
+     - ``ring`` (``dfi_init_complete`` drops)
