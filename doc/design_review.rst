@@ -263,4 +263,4 @@ specification, and the models' own findings are in Protocol models.
        One refresh is kept due and the others are not sent.
      - costs a redesign later
      - The interface states that at most one refresh is kept due.
-     - ``ring`` (``dfi_init_complete`` drops)
+     - none (specification text)
