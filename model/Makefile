@@ -28,7 +28,8 @@ FAULTS_pipeline = \
 	ACT_GUARD_ACT_ONLY
 
 FAULTS_refresh = \
-	ACT_GUARD_ACT_ONLY
+	ACT_GUARD_ACT_ONLY \
+	NO_REFRESH_LOOKAHEAD
 
 SOURCE_messages = messages.m
 SOURCE_pipeline = pipeline.m
@@ -53,12 +54,18 @@ $(BUILD)/%.c: %.m | $(BUILD)
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) $(RUMURFLAGS) --output $@ $<
 
-# The pipeline model with a regulation period of 6 cycles and a PREab every
-# 5 cycles that goes on after the other inputs stop
+# The pipeline model with a PREab every REFRESH_INTERVAL cycles that goes on
+# after the other inputs stop. With the interval equal to the period the
+# refresh keeps its place in the period, which is the case that starves a
+# read without the refresh lookahead. The sizes are not part of the
+# generated file's name, so a run at other sizes needs a BUILD of its own.
+REFRESH_PERIOD = 6
+REFRESH_INTERVAL = 6
+
 $(BUILD)/refresh.m: pipeline.m | $(BUILD)
-	sed -e 's/^  PERIOD: 3;/  PERIOD: 6;/' -e 's/^  REFRESH_INTERVAL: 0;/  REFRESH_INTERVAL: 5;/' $< > $@
-	grep -q '^  PERIOD: 6;' $@
-	grep -q '^  REFRESH_INTERVAL: 5;' $@
+	sed -e 's/^  PERIOD: 3;/  PERIOD: $(REFRESH_PERIOD);/' -e 's/^  REFRESH_INTERVAL: 0;/  REFRESH_INTERVAL: $(REFRESH_INTERVAL);/' $< > $@
+	grep -q '^  PERIOD: $(REFRESH_PERIOD);' $@
+	grep -q '^  REFRESH_INTERVAL: $(REFRESH_INTERVAL);' $@
 
 $(BUILD)/%.bin: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread

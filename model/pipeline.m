@@ -29,12 +29,18 @@ const
   FAULT_HOLD_ENDS_AT_PERIOD: 0;
   FAULT_HOLD_BANK_NOT_FIRST: 0;
   FAULT_ACT_GUARD_ACT_ONLY: 0;
+  FAULT_NO_REFRESH_LOOKAHEAD: 0;
 
   -- 0 for a PREab at any edge that the search chooses. Otherwise a PREab
   -- every REFRESH_INTERVAL cycles and at no other time, from any start
   -- offset, which goes on once the other inputs stop.
   REFRESH_INTERVAL: 0;
   REFRESH_LAST: REFRESH_INTERVAL > 0 ? REFRESH_INTERVAL - 1 : 0;
+
+  -- No ACT is granted in the last REFRESH_LOOKAHEAD cycles before a PREab of
+  -- the grid. The column command can follow an ACT two edges later at the
+  -- earliest, and a PREab at either of those edges closes the row first.
+  REFRESH_LOOKAHEAD: 2;
 
 type
   requestor_t: 0..REQUESTORS-1;
@@ -174,6 +180,14 @@ begin
   else
     return cost(kind);
   end;
+end;
+
+-- Refresh lookahead
+function refresh_soon(st: state_t): boolean;
+begin
+  return REFRESH_INTERVAL > 0
+       & FAULT_NO_REFRESH_LOOKAHEAD = 0
+       & st.refresh_count <= REFRESH_LOOKAHEAD;
 end;
 
 function eligible(st: state_t; e: entry_t): boolean;
@@ -487,6 +501,7 @@ var
   bank: bank_state_t;
   all_bank_now: boolean;
   any_hold: boolean;
+  soon: boolean;
   chosen: pick_t;
   winner: bank_t;
   c: candidate_t;
@@ -503,6 +518,7 @@ begin
   old := st;
   all_bank_now := old.issue.valid & old.issue.kind = PREAB;
   any_hold := exists b: bank_t do old.banks[b].hold end;
+  soon := refresh_soon(old);
   boundary := old.phase = PERIOD - 1;
 
   -- The candidate that follows a grant to its bank was picked before the
@@ -519,7 +535,8 @@ begin
         if chosen = BANKS & old.banks[b].hold & old.banks[b].candidate.valid & !inputs.refused[b] & !stale[b] then
           c := old.banks[b].candidate;
           if (FAULT_NO_GUARD = 1 | old.budget[c.header.requestor] >= guard_cost(c.kind))
-           & !(c.kind = WR & any_hold) then
+           & !(c.kind = WR & any_hold)
+           & !(c.kind = ACT & soon) then
             chosen := b;
           end;
         end;
@@ -531,7 +548,8 @@ begin
           c := old.banks[b].candidate;
           if rank(c.header.requestor) = p
            & (FAULT_NO_GUARD = 1 | old.budget[c.header.requestor] >= guard_cost(c.kind))
-           & !(c.kind = WR & any_hold) then
+           & !(c.kind = WR & any_hold)
+           & !(c.kind = ACT & soon) then
             chosen := b;
           end;
         end;
