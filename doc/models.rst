@@ -10,7 +10,8 @@ error. The pipeline model (``model/pipeline.m``) follows the charge-and-pick
 loop cycle by cycle, with the registers and tables of the design plan and no
 other stalls or bypasses. Both are checked with rumur.
 
-``make model`` (or ``make -C model``) builds and runs both. Each verifier is
+``make model`` (or ``make -C model``) builds and runs both, and a third run
+of the pipeline model with a refresh grid (below). Each verifier is
 generated with ``--threads 2`` and compiled with ``cc -O2 -mcx16``. A run
 passes only when the verifier finishes within the make file's time limit and
 reports no error. The results go to ``build/model``.
@@ -31,10 +32,16 @@ reports no error. The results go to ``build/model``.
      - 69 s
      - no error
    * - pipeline
-     - 255 bits
-     - 1,339,861
-     - 10,236,997
-     - 210 s
+     - 260 bits
+     - 1,333,749
+     - 10,213,637
+     - 223 s
+     - no error
+   * - refresh (period 6, interval 6)
+     - 263 bits
+     - 1,805,247
+     - 7,745,782
+     - 152 s
      - no error
 
 Idle fields are undefined (the header of an invalid window entry, the row of
@@ -110,8 +117,8 @@ The model follows the specification and the plan as follows:
   which it is in the issue register, and the banks pick from the closed
   state in that cycle,
 * the selector checks each candidate against the budget register as it
-  stands, refuses writes while any hold is set, and chooses by RANK, then
-  bank number,
+  stands (``COST_ACT + COST_HIT`` for an ACT), refuses writes while any hold
+  is set, and chooses by RANK, then bank number,
 * a charge lands at the same edge as the issue register, and at a period
   boundary every budget is set to REFILL, so a charge in the last cycle of a
   period is dropped with it,
@@ -137,7 +144,9 @@ The model checks:
 * the device sees no ACT to an active bank and no PRE to a precharged bank,
 * R3: a window entry whose requestor's budget does not cover its next
   command exists only in the cases described under `Findings`_, and never
-  past the next period boundary,
+  past the next period boundary. A row hit may be masked only after a column
+  command of its requestor took the budget below ``COST_HIT``, in a period
+  in which that requestor was charged an ACT with no reservation behind it,
 * latency: a row-hit read of a RANK 0 requestor admitted to an empty bank
   reaches the issue register at the fourth edge after it enters the
   admission register (cycles 0 to 4 of the plan's pipeline table), unless a
@@ -158,6 +167,18 @@ REFab and MRW (PREab stands for them), DFI phases and tags, the apply and the
 resets. Requestor 1 has one ID and only writes, to row 0. Bank 1 has a
 one-entry window. The period of 3 cycles is the register's minimum, which
 makes refills and boundaries far more frequent than at the periods in use.
+
+The refresh run (``make -C model refresh``, with ``REFRESH_PERIOD`` and
+``REFRESH_INTERVAL``) adds a PREab every REFRESH_INTERVAL cycles, from one
+start state per offset of that grid, and the grid keeps running after the
+other inputs stop, so its progress check is an exact search for a cycle
+without a served request. As in the block, no ACT is granted shortly before
+a PREab of the grid: 2 cycles in the model, where an ACT's RD is chosen two
+edges after it at the earliest (the block takes 8 cycles, which also leave
+room for its own pipeline and other banks). The default size is a period
+and an interval of 6, where a read starves without that rule. The sizes
+(6, 5), (7, 5), (8, 5), (7, 6) and (8, 6) also finish with no error
+(1,074,703 to 3,157,441 states, 98 to 273 s).
 
 Findings
 --------
@@ -222,12 +243,22 @@ first). The pipeline model keeps the earlier text of each as a seeded fault
        ``COST_ACT + COST_HIT``, so an ACT never leaves the budget short of
        one column command. Masked entries end at the next boundary, where
        the budget is at least the reservation, and at least
-       ``COST_ACT + COST_HIT`` while requests wait. The model's guard passes an ACT on ``COST_ACT`` alone.
-       Its R3 check allows masked entries only for a cut request, or in a
-       period in which its requestor was charged such an ACT, and both end at
-       the next boundary, where the model sets the budget to REFILL, which is
-       at least the reservation.
+       ``COST_ACT + COST_HIT`` while requests wait. The model's guard does
+       the same. Its R3 check allows masked entries only for a cut request,
+       or in a period in which its requestor was charged such an ACT, and
+       both end at the next boundary, where the model sets the budget to
+       REFILL, which is at least the reservation. Under the earlier guard,
+       which passed an ACT on ``COST_ACT`` alone, the refresh run finds two
+       ACTs in one period leaving nothing for either column command, every
+       period (seeded fault ``ACT_GUARD_ACT_ONLY``).
      - ``model_refresh_cut``
+   * - Refresh interval equal to the period
+     - A PREab falls due one cycle after each boundary's ACT, and REFILL 4 is
+       less than ``2 COST_ACT + COST_HIT``, so the read's second ACT never
+       fits in its period and the read starves under either guard.
+     - No ACT is granted in the last 2 cycles before a PREab of the grid
+       (8 in the block).
+     - ``budget`` (phase-locked refresh step)
 
 Note that the latency bound of the interface specification (Latency and
 throughput) therefore also depends on the second and third rows.
@@ -312,7 +343,7 @@ every one is caught.
      - the selector does not refuse the candidate that follows a grant to
        the same bank (R2)
      - one candidate issued twice
-     - 130
+     - 234
    * - ``fault-pipeline-PICK_BEFORE_ALL_BANK``
      - the pick in the cycle of a PREab uses the state before it
      - column command to a precharged bank
@@ -334,12 +365,24 @@ every one is caught.
      - the hold also ends at the period boundary, as the specification first
        had it
      - latency bound missed
-     - 197,991
+     - 197,783
    * - ``fault-pipeline-HOLD_BANK_NOT_FIRST``
      - a bank under a hold has no priority over RANK, as the specification
        first had it
      - latency bound missed
-     - 586,303
+     - 584,317
+   * - ``fault-pipeline-ACT_GUARD_ACT_ONLY``
+     - the guard passes an ACT on ``COST_ACT`` alone
+     - masked entry without cause
+     - 127,609
+   * - ``fault-refresh-ACT_GUARD_ACT_ONLY``
+     - the same, with the refresh grid
+     - no progress
+     - 166,464
+   * - ``fault-refresh-NO_REFRESH_LOOKAHEAD``
+     - ACTs are granted up to the PREab of the grid
+     - no progress
+     - 23,190
 
 The shortest counterexample of ``NO_REFUSAL_AFTER_GRANT`` is one read to a
 closed bank, whose ACT is sent twice. With the candidate after the ACT
