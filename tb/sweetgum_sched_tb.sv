@@ -790,6 +790,7 @@ module sweetgum_sched_tb;
   int      refab_manual_expected = 0;
   int      total_commands = 0;
   int      refab_seen = 0;
+  longint  last_act_cycle = -1;
   int      preab_seen = 0;
   int      mrw_seen = 0;
   int      forbidden_requestor = -1;
@@ -923,6 +924,13 @@ module sweetgum_sched_tb;
   // the output pipeline, and a bank command leaves by the same pipeline. So
   // a bank command after anchor_high + k * interval was chosen while refresh
   // k was due, which the block must not do.
+  //
+  // An ACT in cycle c was chosen before refresh k fell due, so that refresh
+  // is due in cycle c + 1 or later, and by anchor_high + k * interval at the
+  // latest. An ACT within 8 cycles of that latest due time is therefore in
+  // the 8 cycles before the refresh falls due for every start still allowed.
+  localparam int NO_ACT_CYCLES = 8;
+
   function automatic void refresh_blocks(dram_command_t command, longint cycle);
     longint due;
     if (!refresh_check)
@@ -931,6 +939,9 @@ module sweetgum_sched_tb;
     if (cycle > due)
       fail($sformatf("cycle %0d: %s before REFab %0d, which was due by cycle %0d (interval %0d)", cycle, command_text(command),
                      refresh_index, due, refresh_interval));
+    else if (command.kind == CMD_ACT && cycle + NO_ACT_CYCLES >= due)
+      fail($sformatf("cycle %0d: %s in the %0d cycles before refresh %0d falls due, by cycle %0d (interval %0d)", cycle,
+                     command_text(command), NO_ACT_CYCLES, refresh_index, due, refresh_interval));
   endfunction
 
   function automatic bit held_by_older(int bank, int position);
@@ -1061,6 +1072,7 @@ module sweetgum_sched_tb;
               fail($sformatf("cycle %0d: %s with no request waiting for that row", cycle, command_text(command)));
             bank_open[command.bank] = 1;
             bank_row[command.bank] = command.row;
+            last_act_cycle = cycle;
             if (account_mode == ACCOUNT_BY_ROW)
               account.charge(command.row[13:11], cycle, config_now.cost_act, 1);
             on_act(command, cycle);
