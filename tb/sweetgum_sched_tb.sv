@@ -1928,6 +1928,7 @@ module sweetgum_sched_tb;
     account_mode = ACCOUNT_BY_ROW;
     for (int set = 0; set < 2; set++)
       refresh_cut_pairs(set ? 12 : 6, set ? 5 : 3, set ? 3 : 1, set ? 300 : 1024, set ? 100 : 292);
+    refresh_phase_lock();
     account_mode = ACCOUNT_OFF;
   endtask
 
@@ -1999,6 +2000,152 @@ module sweetgum_sched_tb;
     refresh_check = 0;
     start_running(running_config());
     drain(2000);
+  endtask
+
+  // A RANK 0 read of requestor 0, whose REFILL is exactly COST_ACT +
+  // COST_HIT, to a closed and empty bank, with PERIOD equal to
+  // REFRESH_INTERVAL. If its ACT leaves just before a refresh, the refresh
+  // closes the row and the second ACT must wait for the next boundary. Where
+  // the refresh falls due just after every boundary, the same happens in
+  // every period, and the read's write hold keeps every write back with it.
+  // No ACT in the 8 cycles before a refresh rules this out.
+  //
+  // The apply that turns refresh on starts the count and a period, and a
+  // second apply exactly LOCK_RING_CYCLES clk_ring cycles later starts the
+  // period again. Twenty clk_ring cycles are 75 clk_mc cycles and 25 ps, so
+  // both applies cross into clk_mc at the same phase, and with an interval
+  // of 75 + t a refresh falls due t cycles after each boundary, give or take
+  // a fixed offset between the two rules. Trials t = 0 to 7 cover it. The
+  // read and the writes are admitted while dfi_init_complete is low, and
+  // commands resume so that the read's ACT would leave 2 cycles before the
+  // next refresh's latest due time, using the delay from resuming to an ACT
+  // that the first round measures.
+  //
+  // A block that keeps ACTs out of the 8 cycles sends the read's ACT after
+  // that refresh with its budget untouched, so two periods leave a whole
+  // boundary to spare.
+  localparam int LOCK_RING_CYCLES = 20;
+  localparam int LOCK_TRIALS = 8;
+  localparam int LOCK_PERIODS = 2;
+
+  task automatic refresh_phase_lock();
+    config_t     settings;
+    logic [15:0] status;
+    longint      entry;
+    longint      resumed;
+    longint      due;
+    int          delay;
+    int          spacing;
+    int          interval;
+    int          acts;
+    int          refreshes;
+    int          cycles;
+    int          read_cycles;
+    int          bound;
+    string       what;
+
+    // The first round only measures the delay from resuming commands to the
+    // ACT of a read waiting in a closed bank, with refresh off
+    u_datapath.mode = CREDIT_EXACT;
+    settings = running_config();
+    spacing = $rtoi(LOCK_RING_CYCLES * PERIOD_RING / period_mc + 0.5);
+    delay = 0;
+    for (int trial = -1; trial <= LOCK_TRIALS; trial++) begin
+      interval = spacing + trial;
+
+      // Refresh off and every bank closed, which also ends the step
+      refresh_check = 0;
+      settings.control = 3'b101;
+      settings.manual_cmd = MANUAL_PREAB;
+      settings.refill[0] = 16'hffff;
+      apply_changes(settings);
+      wait_manual_done();
+      wait_until_pending(0, 400, "requests left by the last phase lock trial");
+      if (trial == LOCK_TRIALS)
+        break;
+
+      if (trial >= 0) begin
+        settings.control = 3'b111;
+        settings.manual_cmd = MANUAL_NONE;
+        settings.period = 16'(interval);
+        settings.refresh_interval = 16'(interval);
+        settings.refill[0] = 16'(settings.cost_act + settings.cost_hit);
+        refreshes = refab_seen;
+        apply_changes(settings);
+        refresh_start(apply_low_cycle, apply_high_cycle, interval);
+
+        // The period moves and the refresh count does not. STATUS is polled
+        // only after the trial, to leave time before the refresh.
+        entry = u_ring.apply_entry_edge;
+        while (u_ring.edges < entry + LOCK_RING_CYCLES - 2) begin
+          @(posedge clk_ring);
+          #1;
+        end
+        account.start(settings, 0, 0, mc_edges);
+        u_ring.start_apply();
+
+        // The first REFab of the count sets the due times
+        for (cycles = 0; cycles < 2 * interval && refab_seen == refreshes; cycles++)
+          @(posedge clk_mc);
+      end
+
+      // RANK 0 goes first, so the read is admitted ahead of the writes
+      stop_commands();
+      for (int other = 0; other < (trial >= 0 ? 8 : 1); other++) begin
+        generator[other] = GEN_SCRIPT;
+        script[other].push_back(other == 0 ? make_request(0, 4'(trial), 0, 3'd0, own_row(0, 50 + trial), 10'h010)
+                                           : make_request(0, 4'(trial), 1, 3'(other), own_row(other, 50 + trial), 10'h020));
+      end
+      settle_admission();
+
+      if (trial >= 0) begin
+        due = refresh_anchor_high + longint'(refresh_index) * refresh_interval;
+        if (mc_edges >= due - 2 - delay - 1)
+          fail($sformatf("phase lock trial %0d: requests admitted too late to resume before cycle %0d", trial, due - 2 - delay));
+        while (mc_edges < due - 2 - delay - 1) begin
+          @(posedge clk_mc);
+          #1;
+        end
+      end
+      acts = command_counts[CMD_ACT];
+      resume_commands();
+      resumed = mc_edges;
+
+      bound = LOCK_PERIODS * interval;
+      read_cycles = -1;
+      for (cycles = 0; cycles < bound && pending_count > 0; cycles++) begin
+        @(posedge clk_mc);
+        if (read_cycles < 0 && pending_count == writes_waiting)
+          read_cycles = cycles + 1;
+      end
+      what = trial < 0 ? $sformatf("within %0d cycles of commands resuming, with refresh off", bound)
+                       : $sformatf("within %0d cycles of commands resuming (%0d periods), with REFILL 4, COST_ACT 3, COST_HIT 1, PERIOD and REFRESH_INTERVAL %0d",
+                                   bound, LOCK_PERIODS, interval);
+      if (read_cycles < 0)
+        fail($sformatf("phase lock trial %0d: requestor 0's RANK 0 read to closed bank 0 not served %s", trial, what));
+      if (writes_waiting > 0)
+        fail($sformatf("phase lock trial %0d: %0d writes of requestors 1 to 7 held behind that read not served %s", trial,
+                       writes_waiting, what));
+
+      if (trial < 0) begin
+        if (command_counts[CMD_ACT] == acts)
+          fail("no ACT for requestor 0's read to a closed bank after commands resumed");
+        delay = int'(last_act_cycle - resumed);
+      end else begin
+        $display("budget: phase lock trial %0d, interval %0d: resumed for an ACT in cycle %0d, %0d ACT, read served %s, all served %s",
+                 trial, interval, due - 2, command_counts[CMD_ACT] - acts,
+                 read_cycles < 0 ? "never" : $sformatf("after %0d cycles", read_cycles),
+                 pending_count > 0 ? "never" : $sformatf("after %0d cycles", cycles));
+        u_ring.wait_apply_done(status);
+        wait_mc(2);
+        if (u_ring.apply_entry_edge != entry + LOCK_RING_CYCLES)
+          fail($sformatf("phase lock trial %0d: the second apply entered the ring %0d clk_ring cycles after the first, not %0d",
+                         trial, u_ring.apply_entry_edge - entry, LOCK_RING_CYCLES));
+        account.anchor_low = apply_low_cycle;
+        account.anchor_high = apply_high_cycle + 4;
+        check_account();
+      end
+    end
   endtask
 
   // Budgets that bind exactly, one round for each requestor with RANK 0.
