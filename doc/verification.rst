@@ -258,6 +258,10 @@ the outputs less the output pipeline, and a bank command leaves by the same
 pipeline, so an ACT, PRE, RD or WR after a + k REFRESH_INTERVAL for every
 start a still allowed, and before REFab k, fails: it was chosen while the
 refresh was due (Refresh).
+An ACT is chosen before its refresh falls due, so that refresh falls due
+after the ACT. An ACT within 8 cycles of a + k REFRESH_INTERVAL for the
+latest start a still allowed is therefore in the 8 cycles before refresh k
+falls due, whatever the start, and fails (Refresh).
 After an apply that keeps refresh enabled the next REFab sets the schedule
 again, so the bench does not check that the running count ends there
 (Refresh).
@@ -383,16 +387,19 @@ Runs
        to 7, STREAK_LIMIT 4. Requestor 6 floods bank 3 with misses, the others
        mix reads and writes in banks of their own, requestor 3's REFILL is
        below COST_ACT + COST_HIT. Requestor 0 sends twelve critical reads to
-       bank 3. Budgets are then lifted to drain. Last, refresh cuts
+       bank 3. Budgets are then lifted to drain. Then refresh cuts
        (`Refresh cuts`_) with REFILL 6, COST_ACT 3, COST_HIT 1, PERIOD 1024
-       and REFRESH_INTERVAL 292, and with 12, 5, 3, 300 and 100.
+       and REFRESH_INTERVAL 292, and with 12, 5, 3, 300 and 100. Last, the
+       `Refresh phase lock`_ with REFILL 4 and PERIOD equal to
+       REFRESH_INTERVAL, 75 to 82.
      - The budget account. Requestor 3 never served while its REFILL is 3.
        Each critical read of requestor 0 is overtaken in bank 3 by at most
        REFILL / (COST_ACT + COST_HIT) = 8 column commands of others, which is
        what the reservation allows, and waits under half a period (400
        cycles). In the refresh cuts, both requests served within three
        periods of the first credit, and no ACT that leaves less than
-       COST_HIT.
+       COST_HIT. In the phase lock, the read and the writes held behind it
+       served within two periods of the resume.
    * - ``reservation``
      - Refresh off, credits withheld while writes must wait. One round per
        requestor, with RANK 0 for that requestor and COST_ACT and COST_HIT
@@ -507,12 +514,13 @@ Runs
 Directed steps
 --------------
 
-Four steps at the end of four runs each aim at rules of budgets, refresh
+Five steps at the end of four runs each aim at rules of budgets, refresh
 or ``rst_mc_n``: `Budget taken by an apply`_ ends the ``reservation`` run,
-`Refresh cuts`_ the ``budget`` run, `Brief drops of dfi_init_complete`_ the
-``ring`` run and `rst_mc_n sweeps`_ the ``reset_mc`` run. Each step is
-called from one place only, because Verilator inlines a task at every call
-and the bench's C++ grows with each copy.
+`Refresh cuts`_ and `Refresh phase lock`_ the ``budget`` run, `Brief drops
+of dfi_init_complete`_ the ``ring`` run and `rst_mc_n sweeps`_ the
+``reset_mc`` run. Each step is called from one place only, because
+Verilator inlines a task at every call and the bench's C++ grows with each
+copy.
 
 Budget taken by an apply
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -570,6 +578,35 @@ them, and each period's refreshes close both rows before the next boundary.
 Since an ACT needs COST_ACT + COST_HIT, one request goes at the second
 boundary and the other at the third, and both must be served within three
 periods of the first credit.
+
+Refresh phase lock
+~~~~~~~~~~~~~~~~~~
+
+Requestor 0 (RANK 0), with a REFILL of exactly COST_ACT + COST_HIT (4),
+reads a closed, empty bank 0 while requestors 1 to 7 each write a bank of
+their own, and PERIOD equals REFRESH_INTERVAL. If the read's ACT goes out
+just before a refresh, the refresh closes the row and the second ACT waits
+for the next boundary. Where the refresh falls due just after every
+boundary, this repeats in every period, and the write hold that the read set
+keeps every write back with it. The rule that no ACT is sent in the 8 cycles
+before a refresh falls due prevents this.
+
+The boundary cannot be seen at the ports, so the step sets its distance to
+the refresh by the timing of two applies. An apply turns refresh on, which
+starts the count and a period, and a second apply that enters the ring
+exactly 20 ``clk_ring`` cycles later starts the period again. These are 75
+``clk_mc`` cycles and 25 ps, so both applies reach ``clk_mc`` at the same
+phase. With an interval of 75 + t, a refresh then falls due t cycles after
+each boundary, plus a fixed offset between the two rules, and eight trials
+take t from 0 to 7. In each trial the requests are admitted while
+``dfi_init_complete`` is low, and commands resume so that the read's ACT
+would go out 2 cycles before the next refresh's latest due time. The delay
+from resuming to the ACT is measured first, with refresh off.
+
+Every request must be served within two periods of the resume. A block that
+keeps ACTs out of the 8 cycles sends the read's ACT after the refresh with
+its budget untouched, so two periods leave a whole boundary to spare. The
+budget account covers each trial from the second apply.
 
 Brief drops of dfi_init_complete
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -813,6 +850,8 @@ adds only these:
        writes behind a RANK 0 read.
    * - 3 periods
      - Bound of the `Refresh cuts`_ from the first credit.
+   * - 2 periods
+     - Bound of the `Refresh phase lock`_ from the resume.
 
 What the bench does not check
 -----------------------------
@@ -899,3 +938,10 @@ cuts send an ACT pair each period from the second boundary (cycles 2388 and
 ``dfi_init_complete`` restarts the refresh count (``refresh 4 overdue``),
 ``dfi_init_start`` rises between ``clk_mc`` edges, and ``reqN_ready`` stays
 high at the two ``clk_fab`` edges after ``rst_mc_n`` asserts.
+
+The `Refresh phase lock`_ and the check that no ACT comes in the 8 cycles
+before a refresh fail on bcb40fa and pass on the RTL that keeps ACTs out of
+those cycles (b3ab663). On bcb40fa the read is never served in trials 2 and
+3 (intervals 77 and 78), where its ACT goes out one cycle before every
+refresh and the seven writes wait behind it, and the ACT check fails in the
+``random``, ``ring`` and ``budget`` runs.
