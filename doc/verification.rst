@@ -709,7 +709,8 @@ Results
 ~~~~~~~
 
 ``make model-cases`` gave these results on the RTL that follows the budget,
-refresh and reset rules (bcb40fa). On the RTL before it (373ae04) every case
+refresh and reset rules and sends no ACT in the 8 cycles before a refresh
+(b3ab663). On the RTL before it (373ae04) every case
 that pulses ``rst_mc_n`` fails, because ``dfi_init_start`` rises between
 ``clk_mc`` edges, and ``model_refresh_cut`` fails on its second ACT, chosen
 with a budget of 2 under COST_ACT + COST_HIT of 3.
@@ -734,10 +735,9 @@ with a budget of 2 under COST_ACT + COST_HIT of 3.
      - WR in cycle 10, RD in cycle 12.
    * - ``model_hold_bank_not_first``
      - FAIL
-     - Neither expectation checked (miss 1). The PREab, due in cycle 6 and
-       held by tRAS to cycle 8, closed both rows, and the REFab and tRFCab
-       held every bank until cycle 21, so the read came to bank 1 while the
-       write of requestor 1 still waited there.
+     - The PREab of cycle 6 not chosen (miss 3). No ACT went in the 8 cycles
+       before the refresh, so every bank was closed and the refresh sent
+       REFab alone. Neither expectation checked (miss 1).
    * - ``model_hold_ends_at_period``
      - FAIL
      - Latency 6. The hold across the boundary not checked (miss 1), since
@@ -746,9 +746,9 @@ with a budget of 2 under COST_ACT + COST_HIT of 3.
      - PASS
      - PREab, then the MRW 7 nCK later.
    * - ``model_pick_before_all_bank``
-     - PASS
-     - ACT in cycle 9, PREab due in cycle 8 and chosen in cycle 10 (tRAS),
-       one ACT again after it and the RD in cycle 25.
+     - FAIL
+     - The PREab of cycle 8 not chosen (miss 3). The read's ACT waited for
+       the refresh, which found every bank closed and sent REFab alone.
    * - ``model_picker_skips_held_write``
      - PASS
      - WR and then RD, both after the hold ended.
@@ -757,9 +757,8 @@ with a budget of 2 under COST_ACT + COST_HIT of 3.
      - ``req0_ready`` low until the first RD, two tags for the two reads of ID 0.
    * - ``model_refresh_cut``
      - FAIL
-     - The second ACT not checked (miss 2). ACT in cycle 7, PREab 10, REFab
-       12, ACT again 21 and RD 23, then the second read as ACT 24 and RD 26.
-       No overdraft over 5 commands, both reads served.
+     - The PREab of cycle 7 not chosen (miss 3), for the same reason, so no
+       row is cut. On bcb40fa the second ACT was not checked (miss 2).
    * - ``model_refusal_after_grant``
      - PASS
      - One ACT, one RD, one tag.
@@ -793,6 +792,15 @@ Misses
    COST_ACT 2 the second ACT waits for a new period, and with PERIOD 3 its RD
    falls in the next one. The case was found under the rule that an ACT
    needs COST_ACT alone.
+#. Cases whose PREab the bench makes with a refresh. The block sends no ACT
+   in the 8 cycles before a refresh falls due, so in
+   ``model_hold_bank_not_first``, ``model_pick_before_all_bank`` and
+   ``model_refresh_cut`` every bank is closed when the refresh comes and it
+   goes out as REFab alone. The cases fail at their PREab and their
+   expectations are not judged. A manual PREab cannot be placed on a given
+   cycle from the ring. The pick in the cycle of a PREab stays checked by
+   the pipeline model and by the manual PREab amid traffic in ``all_bank``,
+   and the cut row by the refresh run of the pipeline model.
 
 Three faults that these tests found were fixed in the RTL after freeze,
 each with its failing test as the reason. The block sent a manual MRW RESET
