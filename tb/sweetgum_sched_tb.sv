@@ -1917,6 +1917,8 @@ module sweetgum_sched_tb;
     for (int set = 0; set < 2; set++)
       refresh_cut_pairs(set ? 12 : 6, set ? 5 : 3, set ? 3 : 1, set ? 300 : 1024, set ? 100 : 292);
     account_mode = ACCOUNT_OFF;
+
+    high_refill_step();
   endtask
 
   // Requestor 2's write has its ACT right after the apply and waits for a
@@ -1985,6 +1987,58 @@ module sweetgum_sched_tb;
     check_account();
 
     refresh_check = 0;
+    start_running(running_config());
+    drain(2000);
+  endtask
+
+  // REFILL above 4096 for every requestor. Each reads one row of its own
+  // bank right after the apply, an ACT and HIGH_READS column commands, 27
+  // with the default costs. That is far inside the budget but more than the
+  // REFILL's lower twelve bits (16), so a budget that lost bit 12 would hold
+  // the rest back to the next boundary. The reads need about one cycle each,
+  // 192 in all, well inside the period.
+  localparam logic [15:0] HIGH_REFILL = 16'h1010;
+  localparam int HIGH_PERIOD = 2000;
+  localparam int HIGH_READS = 24;
+
+  task automatic high_refill_step();
+    config_t settings;
+    longint  boundary;
+    int      cycles;
+
+    refresh_check = 0;
+    settings = running_config();
+    settings.control = 3'b101;
+    settings.period = 16'(HIGH_PERIOD);
+    for (int requestor = 0; requestor < 8; requestor++)
+      settings.refill[requestor] = HIGH_REFILL;
+    account_mode = ACCOUNT_BY_ROW;
+    account_apply(settings);
+    boundary = apply_low_cycle + HIGH_PERIOD;
+
+    for (int requestor = 0; requestor < 8; requestor++) begin
+      generator[requestor] = GEN_SCRIPT;
+      for (int index = 0; index < HIGH_READS; index++)
+        script[requestor].push_back(make_request(0, 4'(index), 0, 3'(requestor), own_row(requestor, 12), 10'(index * 8)));
+    end
+
+    // Every read before the earliest boundary
+    while (mc_edges < boundary && (waiting_among(8'hff) > 0 || presenting()))
+      @(posedge clk_mc);
+    cycles = int'(mc_edges - apply_high_cycle);
+    for (int requestor = 0; requestor < 8; requestor++) begin
+      int left;
+      left = waiting_of(requestor) + script[requestor].size() + int'(req_valid[requestor]);
+      if (left > 0)
+        fail($sformatf("requestor %0d: %0d of %0d row-hit reads not served in the period that the apply started (PERIOD %0d, REFILL 0x%04h)",
+                       requestor, left, HIGH_READS, HIGH_PERIOD, HIGH_REFILL));
+    end
+    if (waiting_among(8'hff) == 0 && !presenting())
+      $display("budget: REFILL 0x%04h, %0d reads of every requestor served %0d cycles after the apply",
+               HIGH_REFILL, HIGH_READS, cycles);
+    check_account();
+    account_mode = ACCOUNT_OFF;
+
     start_running(running_config());
     drain(2000);
   endtask
