@@ -385,14 +385,16 @@ Runs
        below COST_ACT + COST_HIT. Requestor 0 sends twelve critical reads to
        bank 3. Budgets are then lifted to drain. Last, refresh cuts
        (`Refresh cuts`_) with REFILL 6, COST_ACT 3, COST_HIT 1, PERIOD 1024
-       and REFRESH_INTERVAL 292, and with 12, 5, 3, 300 and 100.
+       and REFRESH_INTERVAL 292, and with 12, 5, 3, 300 and 100. Then
+       `REFILL above 4096`_.
      - The budget account. Requestor 3 never served while its REFILL is 3.
        Each critical read of requestor 0 is overtaken in bank 3 by at most
        REFILL / (COST_ACT + COST_HIT) = 8 column commands of others, which is
        what the reservation allows, and waits under half a period (400
        cycles). In the refresh cuts, both requests served within three
        periods of the first credit, and no ACT that leaves less than
-       COST_HIT.
+       COST_HIT. With REFILL 0x1010, every requestor's 24 reads served in
+       the period that the apply starts.
    * - ``reservation``
      - Refresh off, credits withheld while writes must wait. One round per
        requestor, with RANK 0 for that requestor and COST_ACT and COST_HIT
@@ -507,10 +509,11 @@ Runs
 Directed steps
 --------------
 
-Four steps at the end of four runs each aim at rules of budgets, refresh
+Five steps at the end of four runs each aim at rules of budgets, refresh
 or ``rst_mc_n``: `Budget taken by an apply`_ ends the ``reservation`` run,
-`Refresh cuts`_ the ``budget`` run, `Brief drops of dfi_init_complete`_ the
-``ring`` run and `rst_mc_n sweeps`_ the ``reset_mc`` run. Each step is
+`Refresh cuts`_ and `REFILL above 4096`_ the ``budget`` run,
+`Brief drops of dfi_init_complete`_ the ``ring`` run and `rst_mc_n
+sweeps`_ the ``reset_mc`` run. Each step is
 called from one place only, because Verilator inlines a task at every call
 and the bench's C++ grows with each copy.
 
@@ -570,6 +573,23 @@ them, and each period's refreshes close both rows before the next boundary.
 Since an ACT needs COST_ACT + COST_HIT, one request goes at the second
 boundary and the other at the third, and both must be served within three
 periods of the first credit.
+
+REFILL above 4096
+~~~~~~~~~~~~~~~~~
+
+Every other run leaves REFILL at 0xFFFF or sets it below 4096, so bit 12 of
+a budget never decides anything there. This step applies REFILL 0x1010
+(4112) to every requestor, with PERIOD 2000 and refresh off, and right after
+the apply each requestor sends 24 reads to one row of its own bank. That
+costs an ACT and 24 column commands, 27 with the default costs, which the
+budget covers many times over, so every read must be served in the period
+that the apply starts (Admission and budgets). The check is made at the
+earliest boundary that the apply allows. The 192 reads need about one cycle
+each, and on the present RTL the last one goes out about 210 cycles after
+the apply. Only 16 of the REFILL lies below bit 12, so a budget that loses
+that bit is used up after about ten reads and the rest wait for the next
+boundary. Every requestor takes part, since such a fault can sit in any one
+requestor's register.
 
 Brief drops of dfi_init_complete
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -813,6 +833,8 @@ adds only these:
        writes behind a RANK 0 read.
    * - 3 periods
      - Bound of the `Refresh cuts`_ from the first credit.
+   * - 2000 cycles and 24 reads
+     - PERIOD and reads per requestor of `REFILL above 4096`_.
 
 What the bench does not check
 -----------------------------
@@ -878,6 +900,15 @@ and the unchanged ports passed. The column step of ``all_bank`` was seen to
 fail on a scratch copy of the RTL with C1 and C2 swapped on CA5 and CA6 and
 the tag's C0 held at 0, and the critical-head trials of ``latency`` failed on
 the RTL before the admission fix (13 cycles).
+
+`REFILL above 4096`_ was seen to fail on sign-off's mutant 32, given with
+``+signoff_mutant=32`` to a build of the bench on sign-off's mutated
+netlist, and on a scratch copy of the RTL that forces bit 12 of one
+requestor's budget to 0, once for each of the eight requestors, both in
+every cycle between boundaries and only at a charge. Each time that
+requestor had 14 of its 24 reads waiting at the boundary (``requestor 3:
+14 of 24 row-hit reads not served in the period that the apply started``),
+and the unchanged RTL passed.
 
 The long counts of the ``idle`` run were seen to fail on a scratch build that
 forced bit 12 of the refresh count to 0 in one run and bit 12 of the period
