@@ -857,30 +857,42 @@ so the rule that PREab still comes first there is judged only by ``model_gated_b
 Mutants not caught
 ------------------
 
-With the default draw, sign-off catches 27 of 30 mutants over all modules
-and 19 of 20 in control logic (``signoff run --only design,bench,mutants``
-on this branch). The four left change nothing that the specification lets a
-port-level bench see. Bit 12 of the refresh count stuck at 0 is caught by
-the last phase of the ``idle`` run, which sets REFRESH_INTERVAL 4133. No run
-set an interval above 4096 before, and control logic stood at 18 of 20.
+On the present RTL, sign-off's default draw (``signoff run --only
+design,bench,coverage,mutants``) caught 26 of 30 mutants over all modules
+and 19 of 20 in control logic before the step `REFILL above 4096`_ was
+added. One of the five survivors, mutant 32, forces bit 12 of requestor 3's
+budget to 0 in every cycle that is not a period boundary
+(``budget_regulator.sv:153``). No run had a REFILL with bit 12 set that its
+traffic came near, so the default of 0xFFFF merely became 0xEFFF. The step
+catches it, because requestor 3 still has 14 of its 24 reads waiting at the
+boundary, and the same draw then gives 27 of 30 and 19 of 20. Bit 12 of the
+refresh count (mutant 90) is caught in the same way by the last phase of
+the ``idle`` run, which sets REFRESH_INTERVAL 4133. The four left change
+nothing that the specification lets a port-level bench see.
 
 .. list-table::
    :header-rows: 1
+   :widths: 8 37 55
 
    * - Mutant
+     - Change
      - Why no run fails
-   * - ``spacing_timer.sv:25``, constant of ``remaining > 0`` in the tCCD timer
+   * - 15
+     - ``spacing_timer.sv:25``, constant of ``remaining > 0`` in the tCCD timer
      - The changed constant reads as -1 in the signed compare, and the wait
        there is never negative, so the timer is unchanged.
-   * - ``config_registers.sv:304``, ``manual_command`` not reset
+   * - 23
+     - ``config_registers.sv:304``, ``manual_command`` not reset
      - The copy is used only while ``manual_pending`` is set, which is reset,
        and the apply that sets it also loads the copy.
-   * - ``request_fifo.sv:182``, flush request of FIFO 4 dropped at once after ``rst_mc_n``
+   * - 30
+     - ``request_fifo.sv:185``, flush request of FIFO 4 dropped at once after ``rst_mc_n``
      - The ``clk_fab`` side sees the request while ``rst_mc_n`` is low, even
        at its minimum length, and clears its pointer as before (or flushes on
        its own reset). The two sides can differ for a cycle or two after the
        release, while SCHED_ENABLE is still 0, so nothing is admitted.
-   * - ``ring_node.sv:43``, last ring node loads its data without an access
+   * - 107
+     - ``ring_node.sv:43``, last ring node loads its data without an access
      - Only ``ring_out_data`` while ``ring_out_valid`` is low changes, which
        the specification leaves open.
 
