@@ -389,9 +389,9 @@ Runs
        below COST_ACT + COST_HIT. Requestor 0 sends twelve critical reads to
        bank 3. Budgets are then lifted to drain. Then refresh cuts
        (`Refresh cuts`_) with REFILL 6, COST_ACT 3, COST_HIT 1, PERIOD 1024
-       and REFRESH_INTERVAL 292, and with 12, 5, 3, 300 and 100. Last, the
+       and REFRESH_INTERVAL 292, and with 12, 5, 3, 300 and 100. Then the
        `Refresh phase lock`_ with REFILL 4 and PERIOD equal to
-       REFRESH_INTERVAL, 75 to 82.
+       REFRESH_INTERVAL, 75 to 82, and last `REFILL above 4096`_.
      - The budget account. Requestor 3 never served while its REFILL is 3.
        Each critical read of requestor 0 is overtaken in bank 3 by at most
        REFILL / (COST_ACT + COST_HIT) = 8 column commands of others, which is
@@ -399,7 +399,8 @@ Runs
        cycles). In the refresh cuts, both requests served within three
        periods of the first credit, and no ACT that leaves less than
        COST_HIT. In the phase lock, the read and the writes held behind it
-       served within two periods of the resume.
+       served within two periods of the resume. With REFILL 0x1010, every
+       requestor's 24 reads served in the period that the apply starts.
    * - ``reservation``
      - Refresh off, credits withheld while writes must wait. One round per
        requestor, with RANK 0 for that requestor and COST_ACT and COST_HIT
@@ -514,13 +515,13 @@ Runs
 Directed steps
 --------------
 
-Five steps at the end of four runs each aim at rules of budgets, refresh
+Six steps at the end of four runs each aim at rules of budgets, refresh
 or ``rst_mc_n``: `Budget taken by an apply`_ ends the ``reservation`` run,
-`Refresh cuts`_ and `Refresh phase lock`_ the ``budget`` run, `Brief drops
-of dfi_init_complete`_ the ``ring`` run and `rst_mc_n sweeps`_ the
-``reset_mc`` run. Each step is called from one place only, because
-Verilator inlines a task at every call and the bench's C++ grows with each
-copy.
+`Refresh cuts`_, `Refresh phase lock`_ and `REFILL above 4096`_ the
+``budget`` run, `Brief drops of dfi_init_complete`_ the ``ring`` run and
+`rst_mc_n sweeps`_ the ``reset_mc`` run. Each step is called from one place
+only, because Verilator inlines a task at every call and the bench's C++
+grows with each copy.
 
 Budget taken by an apply
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -607,6 +608,23 @@ Every request must be served within two periods of the resume. A block that
 keeps ACTs out of the 8 cycles sends the read's ACT after the refresh with
 its budget untouched, so two periods leave a whole boundary to spare. The
 budget account covers each trial from the second apply.
+
+REFILL above 4096
+~~~~~~~~~~~~~~~~~
+
+Every other run leaves REFILL at 0xFFFF or sets it below 4096, so bit 12 of
+a budget never decides anything there. This step applies REFILL 0x1010
+(4112) to every requestor, with PERIOD 2000 and refresh off, and right after
+the apply each requestor sends 24 reads to one row of its own bank. That
+costs an ACT and 24 column commands, 27 with the default costs, which the
+budget covers many times over, so every read must be served in the period
+that the apply starts (Admission and budgets). The check is made at the
+earliest boundary that the apply allows. The 192 reads need about one cycle
+each, and on the present RTL the last one goes out about 210 cycles after
+the apply. Only 16 of the REFILL lies below bit 12, so a budget that loses
+that bit is used up after about ten reads and the rest wait for the next
+boundary. Every requestor takes part, since such a fault can sit in any one
+requestor's register.
 
 Brief drops of dfi_init_complete
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -860,6 +878,8 @@ adds only these:
      - Bound of the `Refresh cuts`_ from the first credit.
    * - 2 periods
      - Bound of the `Refresh phase lock`_ from the resume.
+   * - 2000 cycles and 24 reads
+     - PERIOD and reads per requestor of `REFILL above 4096`_.
 
 What the bench does not check
 -----------------------------
@@ -882,30 +902,42 @@ so the rule that PREab still comes first there is judged only by ``model_gated_b
 Mutants not caught
 ------------------
 
-With the default draw, sign-off catches 27 of 30 mutants over all modules
-and 19 of 20 in control logic (``signoff run --only design,bench,mutants``
-on this branch). The four left change nothing that the specification lets a
-port-level bench see. Bit 12 of the refresh count stuck at 0 is caught by
-the last phase of the ``idle`` run, which sets REFRESH_INTERVAL 4133. No run
-set an interval above 4096 before, and control logic stood at 18 of 20.
+On the present RTL, sign-off's default draw (``signoff run --only
+design,bench,coverage,mutants``) caught 26 of 30 mutants over all modules
+and 19 of 20 in control logic before the step `REFILL above 4096`_ was
+added. One of the five survivors, mutant 32, forces bit 12 of requestor 3's
+budget to 0 in every cycle that is not a period boundary
+(``budget_regulator.sv:153``). No run had a REFILL with bit 12 set that its
+traffic came near, so the default of 0xFFFF merely became 0xEFFF. The step
+catches it, because requestor 3 still has 14 of its 24 reads waiting at the
+boundary, and the same draw then gives 27 of 30 and 19 of 20. Bit 12 of the
+refresh count (mutant 90) is caught in the same way by the last phase of
+the ``idle`` run, which sets REFRESH_INTERVAL 4133. The four left change
+nothing that the specification lets a port-level bench see.
 
 .. list-table::
    :header-rows: 1
+   :widths: 8 37 55
 
    * - Mutant
+     - Change
      - Why no run fails
-   * - ``spacing_timer.sv:25``, constant of ``remaining > 0`` in the tCCD timer
+   * - 15
+     - ``spacing_timer.sv:25``, constant of ``remaining > 0`` in the tCCD timer
      - The changed constant reads as -1 in the signed compare, and the wait
        there is never negative, so the timer is unchanged.
-   * - ``config_registers.sv:304``, ``manual_command`` not reset
+   * - 23
+     - ``config_registers.sv:304``, ``manual_command`` not reset
      - The copy is used only while ``manual_pending`` is set, which is reset,
        and the apply that sets it also loads the copy.
-   * - ``request_fifo.sv:182``, flush request of FIFO 4 dropped at once after ``rst_mc_n``
+   * - 30
+     - ``request_fifo.sv:185``, flush request of FIFO 4 dropped at once after ``rst_mc_n``
      - The ``clk_fab`` side sees the request while ``rst_mc_n`` is low, even
        at its minimum length, and clears its pointer as before (or flushes on
        its own reset). The two sides can differ for a cycle or two after the
        release, while SCHED_ENABLE is still 0, so nothing is admitted.
-   * - ``ring_node.sv:43``, last ring node loads its data without an access
+   * - 107
+     - ``ring_node.sv:43``, last ring node loads its data without an access
      - Only ``ring_out_data`` while ``ring_out_valid`` is low changes, which
        the specification leaves open.
 
@@ -925,6 +957,15 @@ and the unchanged ports passed. The column step of ``all_bank`` was seen to
 fail on a scratch copy of the RTL with C1 and C2 swapped on CA5 and CA6 and
 the tag's C0 held at 0, and the critical-head trials of ``latency`` failed on
 the RTL before the admission fix (13 cycles).
+
+`REFILL above 4096`_ was seen to fail on sign-off's mutant 32, given with
+``+signoff_mutant=32`` to a build of the bench on sign-off's mutated
+netlist, and on a scratch copy of the RTL that forces bit 12 of one
+requestor's budget to 0, once for each of the eight requestors, both in
+every cycle between boundaries and only at a charge. Each time that
+requestor had 14 of its 24 reads waiting at the boundary (``requestor 3:
+14 of 24 row-hit reads not served in the period that the apply started``),
+and the unchanged RTL passed.
 
 The long counts of the ``idle`` run were seen to fail on a scratch build that
 forced bit 12 of the refresh count to 0 in one run and bit 12 of the period
