@@ -21,7 +21,8 @@ LAYOUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds 
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
 .PHONY: flow ci-flow synth floorplan place repair detail trunk cts cts-shift groute route rules eco eco-shift final gds reports image views \
-	check-flow check-floorplan check-floorplan-case check-clock-tree check-clock-tree-case check-views check-views-case early signoff FORCE
+	check-flow check-floorplan check-floorplan-case check-clock-tree check-clock-tree-case check-views check-views-case early signoff \
+	integration-notes integration-notes-case FORCE
 .DELETE_ON_ERROR:
 
 flow: final gds reports image check-clock-tree
@@ -266,6 +267,35 @@ check-views-case: $(VIEWS_DIR)/$(BLOCK)_ss_100C_1v60.lib scripts/check_views.tcl
 		$(OPENROAD) scripts/check_views.tcl > $(CHECKS_DIR)/views_case/check_views.log 2>&1; then \
 		echo "check_views passed a damaged Liberty arc"; exit 1; fi
 	@grep "^FAIL" $(CHECKS_DIR)/views_case/check_views.report.txt
+
+# Figures of the integration notes from a finished run: 'make integration-notes RUN=033'
+# rewrites the marked blocks of doc/integration.rst from that run's build folder.
+NOTES_BUILD ?= build
+NOTES_CASE = $(CHECKS_DIR)/integration_notes_case
+
+integration-notes:
+	@test -n "$(RUN)" || { echo "name the run of $(NOTES_BUILD): make integration-notes RUN=033"; exit 1; }
+	$(PYTHON) scripts/integration_figures.py $(NOTES_BUILD) $(RUN)
+
+# The same with clk_mc's mean taken out of the delivered SDC's header must fail on that line,
+# and leave the notes as they were
+integration-notes-case: scripts/integration_figures.py tests/cases/integration_sdc_no_mean.sed
+	rm -rf $(NOTES_CASE)
+	@for file in $$($(PYTHON) scripts/integration_figures.py --inputs); do \
+		mkdir -p $(NOTES_CASE)/build/$$(dirname $$file); \
+		ln -s $(abspath $(NOTES_BUILD))/$$file $(NOTES_CASE)/build/$$file; \
+	done
+	rm $(NOTES_CASE)/build/views/func.sdc
+	sed -f tests/cases/integration_sdc_no_mean.sed $(NOTES_BUILD)/views/func.sdc > $(NOTES_CASE)/build/views/func.sdc
+	@! cmp -s $(NOTES_BUILD)/views/func.sdc $(NOTES_CASE)/build/views/func.sdc || { echo "the damage matched nothing in func.sdc"; exit 1; }
+	cp doc/integration.rst $(NOTES_CASE)/integration.rst
+	@if $(PYTHON) scripts/integration_figures.py $(NOTES_CASE)/build case --doc $(NOTES_CASE)/integration.rst \
+		> $(NOTES_CASE)/log 2>&1; then \
+		echo "integration_figures passed a func.sdc without clk_mc's mean"; exit 1; fi
+	@cat $(NOTES_CASE)/log
+	@grep -q "ERROR views/func.sdc: header gives no mean arrival for clk_mc" $(NOTES_CASE)/log \
+		|| { echo "integration_figures failed, but not on the damaged header"; exit 1; }
+	@cmp -s doc/integration.rst $(NOTES_CASE)/integration.rst || { echo "integration_figures changed the notes on a failure"; exit 1; }
 
 # Constraint names, unconstrained endpoints, macros and supplies; shift first, since func
 # fails only endpoints that neither mode constrains

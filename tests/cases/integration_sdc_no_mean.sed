@@ -1,0 +1,2 @@
+# Hand-off SDC header without the mean arrival of clk_mc
+/^#   clk_mc /d
