@@ -163,7 +163,7 @@ def lef(build):
     if not macro:
         fail(source, f'no MACRO {BLOCK}')
     body = macro[1]
-    size = re.search(r'^\s*SIZE (\S+) BY (\S+) ;', body, re.M)
+    size = re.search(r'^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;', body, re.M)
     if not size:
         fail(source, 'no SIZE')
     width, height = number(source, size[1], 'width'), number(source, size[2], 'height')
@@ -172,9 +172,9 @@ def lef(build):
         shapes = []
         layer = None
         for line in pin[2].splitlines():
-            if found := re.match(r'\s*LAYER (\S+) ;', line):
+            if found := re.match(r'\s*LAYER\s+(\S+)\s*;', line):
                 layer = found[1]
-            elif found := re.match(r'\s*RECT (\S+) (\S+) (\S+) (\S+) ;', line):
+            elif found := re.match(r'\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;', line):
                 if layer is None:
                     fail(source, f'pin {pin[1]} has a RECT before any LAYER')
                 shapes.append((layer, *(number(source, value, f'RECT of {pin[1]}') for value in found.groups())))
@@ -543,13 +543,14 @@ def render(run, found, limits):
             for clock in FUNC_CLOCKS + ('scan_clk',)]
     mean_mc = means['clk_mc']
     skew = signed_off['port_skew']['clk_mc']
-    text = (f'The PHY\'s capture clock must match clk_mc\'s mean arrival at the block\'s registers, {ns(mean_mc)} at ss on '
-            f'run {run}, as the header of the delivered ``func.sdc`` states it. The mean is taken over every register that '
-            'clk_mc reaches, not only those at the ports, and neither the SRAMs nor the clock gates count. The block\'s '
-            'constraints count each port budget from that mean, and the delivered SDC moves every delay to the clock pin by '
-            f'exactly this figure (Port budgets), so a PHY clock aligned to any other figure takes the difference from the '
-            f'DFI budget. The table gives the mean of each clock at ss from the delivered SDCs, and at tt and ff as sign-off '
-            'measured it with the block\'s constraints at that corner:')
+    text = (f'The PHY\'s clock must match clk_mc\'s mean arrival at the block\'s registers, {ns(mean_mc)} at ss on run '
+            f'{run}, as the header of the delivered ``func.sdc`` states it. The mean is taken over every register that clk_mc '
+            'reaches, not only those at the ports, and neither the SRAMs nor the clock gates count. The block\'s constraints '
+            'count each port budget from that mean, and the delivered SDC moves every delay to the clock pin by exactly this '
+            'figure (Port budgets). A PHY clock aligned to another figure, such as the arrival at the port registers alone, '
+            f'therefore takes the difference out of the {limits["dfi"]:g} ns DFI budget. The table gives the mean of each '
+            'clock at ss from the delivered SDCs, and at tt and ff as sign-off measured it with the block\'s constraints at '
+            'that corner:')
     lines = wrap(text) + [''] + table(['clock', 'ss', 'tt', 'ff'], rows) + ['']
     text = (f'At tt and ff the PHY\'s clock must match that corner\'s figure ({ns(signed_off["means"]["clk_mc", "tt"])} and '
             f'{ns(signed_off["means"]["clk_mc", "ff"])} for clk_mc). The clk_mc registers at the ports lie within '
@@ -685,11 +686,14 @@ def fill(document, blocks, run):
         fail(source, f'block {inside} has no end marker')
     if missing := [name for name in blocks if name not in seen]:
         fail(source, f'no marked place for {listed(missing)}')
-    header = [line for line in output if line.startswith('.. Generated')]
+    header = [index for index, line in enumerate(output) if line.startswith('.. Generated')]
     if len(header) != 1:
-        fail(source, 'no single ".. Generated" header line')
-    output[output.index(header[0])] = (f'.. Generated in part: the blocks between "integration_figures" markers are written '
-                                       f'by scripts/integration_figures.py from the reports of run {run}.')
+        fail(source, 'no single ".. Generated" comment')
+    end = header[0] + 1
+    while end < len(output) and output[end].startswith('   '):
+        end += 1
+    output[header[0]:end] = ['.. Generated in part: the blocks between "integration_figures" markers are written by',
+                             f'   scripts/integration_figures.py from the reports of run {run} (make integration-notes).']
     return '\n'.join(output) + '\n'
 
 
