@@ -60,7 +60,7 @@ and 0.6 at ff, and are estimates.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Tcl flow library (`flow/lib`) and the block's setup, floorplan and clock files |
 | `signoff/` | Sign-off configuration, the specification's limits and the open items |
-| `scripts/` | The project's own checks (reset, scan shift, floorplan, clock tree) |
+| `scripts/` | The project's own checks (reset, scan shift, floorplan, clock tree) and the integration notes' figures |
 | `doc/` | Plan, interface, integration notes, verification plan, design review |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -82,6 +82,7 @@ models need `rumur` (Debian package).
 | `make signoff` | Rebuilds every level from a clean build folder and runs `signoff` and the own checks |
 | `make check-views` | The delivered LEF, Liberty and netlist timed as a macro against flat timing at ss, with its damaged case |
 | `make check-scan-data` | Proof from the Liberty that every scan flop loads SCD while SCE is 1, behind the shift-mode hold exception, with its damaged case |
+| `make integration-notes RUN=NNN` | Writes the figures of `doc/integration.rst` from run NNN's reports and views in `build/` (`NOTES_BUILD=` for another folder); `make integration-notes-case` shows it stopping on a damaged SDC header |
 | `make own-checks` | Four-state reset and scan shift checks on the netlist, each with its damaged case |
 | `make idle-power` | Idle over full-load standard-cell power from `signoff`'s power check of two bench runs |
 | `make model` | The Murphi models (outside CI) |
