@@ -4,7 +4,7 @@ CHECKS_DIR ?= build/checks
 NETLIST ?= $(VIEWS_DIR)/$(BLOCK).v
 CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 
-.PHONY: ci bench model model-cases model-cases-case check-scan-data check-scan-data-case own-checks reset-x reset-x-case scan-shift scan-shift-case idle-power idle-power-case
+.PHONY: ci bench model model-cases model-cases-case check-scan-data check-scan-data-case check-sram-derate check-sram-derate-case own-checks reset-x reset-x-case scan-shift scan-shift-case idle-power idle-power-case
 
 # What CI runs: lock, design, bench and mutants in signoff, then the flow to global placement
 ci:
@@ -51,6 +51,21 @@ check-scan-data-case:
 	@if $(PYTHON) scripts/check_scan_data.py $(CHECKS_DIR)/scan_data_case/cells.lib > $(CHECKS_DIR)/scan_data_case/log; then \
 		echo "check_scan_data passed scan flops that load D in shift"; exit 1; fi
 	@tail -1 $(CHECKS_DIR)/scan_data_case/log
+
+# The SRAM check derates move every setup and hold time of the macro the pessimistic way
+SRAM_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+check-sram-derate:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/check_sram_derate.py $(SRAM_LIBERTY) constraints/func.sdc constraints/shift.sdc > $(CHECKS_DIR)/sram_derate.log; \
+		status=$$?; tail -1 $(CHECKS_DIR)/sram_derate.log; exit $$status
+
+check-sram-derate-case:
+	@mkdir -p $(CHECKS_DIR)/sram_derate_case
+	sed -f tests/cases/sram_hold_positive.sed $(SRAM_LIBERTY) > $(CHECKS_DIR)/sram_derate_case/sram.lib
+	@if $(PYTHON) scripts/check_sram_derate.py $(CHECKS_DIR)/sram_derate_case/sram.lib constraints/func.sdc > $(CHECKS_DIR)/sram_derate_case/log; then \
+		echo "check_sram_derate passed an early factor below 1 on a positive hold time"; exit 1; fi
+	@tail -1 $(CHECKS_DIR)/sram_derate_case/log
 
 # Idle power ratio on the final layout, from signoff's power check of two runs
 idle-power:

@@ -27,6 +27,9 @@ step function signoff run signoff/sweetgum_sched.toml --only lock,design,bench,c
 # The scan flops' next_state behind the shift-mode hold exception, and its damaged case
 step scan_data make check-scan-data check-scan-data-case
 
+# The SRAM check derates' direction, which stands in for sign-off's derate item, and its damaged case
+step sram_derate make check-sram-derate check-sram-derate-case
+
 # Synthesis to global placement with constraint, macro and supply checks, the floorplan
 # check and its damaged case, and early sign-off on the placed database
 step flow make ci-flow
