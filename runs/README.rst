@@ -42,6 +42,9 @@ run    stage reached                clk_mc WNS (ns)  clk_mc TNS (ns)   hold (ns)
 030    detailed route, stopped (13) -0.08            -0.28             +0.08       0           not read  49,026   not read
 031    rule round, stopped (14)     +0.02            0                 +0.02       0           0         49,026   not read
 032    make signoff, release 1.3    +0.159           0                 +0.059      0           0         49,026   47.27%
+033    repair, stopped (16)         not read         not read          not read    not run     not run   not read not read
+034    detailed route, stopped (17) -0.30            -2.09             -0.04       0           not read  50,090   not read
+035    rule round, stopped (18)     -0.16            -0.26             -0.04       0           0         50,211   47.48%
 =====  ===========================  ===============  ================  ==========  ==========  ========  =======  ===========
 
 Cells are placed cells without taps or fill, counted at placement before the tree. From run
@@ -73,4 +76,9 @@ ended clean; the rule round stopped on its length limit (one net at 256 um again
 figures are the global-route estimate after antenna repair; trial 31 finished this layout with
 the limit at 2.5 times: setup +0.127 ns and hold +0.051 ns at sign-off, clock-pin slew over at
 2 pins, idle power 16.2% (runs/030_single_spine_gates.rst). (15) From a clean checkout of the
-branch idle3 at 516c667; sign-off's figures (runs/030_single_spine_gates.rst).
+branch idle3 at 516c667; sign-off's figures (runs/030_single_spine_gates.rst). (16) The SRAM check derates
+alone (373ae04), stopped for the RTL mends. (17) The RTL mends without the refresh lookahead
+(bcb40fa), stopped once the design review had found that case; global-route estimate after
+antenna repair, cells at detailed placement. (18) From a clean checkout of b3ab663; global-route
+estimate after antenna repair, cells and utilization from its placement report; detailed routing ended clean and the
+rule round stopped on its length limit (runs/033_budget_refresh_mends.rst).

@@ -12,13 +12,16 @@ trunk and one regional clock gate per bank.
 
 ![Routed block of run 032: two rows of four SRAMs, the spine between them, the requestor pins over the columns on the north edge](runs/routed.png)
 
-The design is **not signed off**: sign-off itself passes, but one of the project's own
-checks misses. Run 032, `make signoff` from a clean checkout of commit 516c667, gave
-`SIGNOFF PASS sweetgum_sched: 29 passed`, and it is release 1.3; later commits change records
-and documents only. The clk_mc clock tree (insertion delay and skew in the spine) misses its
-targets and stands in `signoff/pending` with its best figure and cause. The figures below are
-sign-off's on run 032's database unless a bench run, an own check or another run is named
-(runs/030_single_spine_gates.rst).
+The design is **not signed off**. The RTL and constraints at the head of this branch carry
+five functional mends and the SRAM check-arc margin (see "After release 1.3" below), and
+their layout, run 035, stopped in its rule round on the ECO length limit, so no layout of them
+has been signed off. The last signed-off layout is release 1.3, run 032 (`make signoff` from a
+clean checkout of commit 516c667: `SIGNOFF PASS sweetgum_sched: 29 passed`), whose RTL has the
+faults that the mends remove. Its clk_mc clock tree (insertion delay and skew in the spine)
+misses its targets and stands in `signoff/pending` with its best figure and cause. The layout
+figures below are sign-off's on run 032's database, the function figures the bench's on the
+RTL at the head, unless another run is named (runs/030_single_spine_gates.rst,
+runs/033_budget_refresh_mends.rst).
 
 ## Targets and results
 
@@ -132,6 +135,39 @@ items were antenna (4 nets), clock-pin slew (405 ps at 212 pins), scan_clk port 
 and slew (208 pins), with the own checks' misses (runs/020_release_1_0.rst); run 025 closes the
 antennas and the port skew and narrows the other two.
 
+## After release 1.3
+
+Commits after 99742dd change the RTL and constraints, so release 1.3's layout no longer matches
+them:
+
+* Budgets: at a period boundary a budget covers the requestor's waiting requests (the largest of
+  REFILL, the reservation and, while a request waits, COST_ACT + COST_HIT), so an apply that
+  lowers a REFILL or raises a cost no longer strands admitted requests in a window or behind a
+  write hold; an ACT needs COST_ACT + COST_HIT; and no ACT is sent in the 8 cycles before a
+  refresh falls due.
+* The refresh count runs while `dfi_init_complete` is low, `dfi_init_start` takes the reset at a
+  `clk_mc` edge, and every `reqN_ready` falls at once when `rst_mc_n` asserts.
+* The SRAM derates also scale the macro's setup and hold times (`-cell_check`).
+
+`signoff run --only design,bench,coverage,mutants` on 1a0f0d2 passes 14, 17, 3 and 2 items
+(column rate 0.937, latency 6 cycles, 27 of 30 mutants caught over all modules and 19 of 20 in
+control logic). Every new directed step fails on the RTL of release 1.3. The Murphi models pass
+with the new guard and a refresh grid, and catch all 14 seeded faults. `make model-cases`: 9 of
+13 cases pass, and the other four are listed in doc/verification.rst.
+
+Run 035, `make signoff` from a clean checkout of b3ab663 at 8 threads (16:28 to 20:13 UTC), met
+timing at the tree stage (+0.31 ns) and read -0.16 ns after antenna repair at global route;
+detailed routing and its antenna rounds ended clean. Its rule round then laid four nets in the
+spine at more than 1.5 times their length, also after the relay route (`hold_update`, 57 um,
+went to 1,464 um), and the flow stopped there, as run 031's did. Sign-off and the own checks were
+not run on it, and the integration notes still describe run 020's database
+(runs/033_budget_refresh_mends.rst).
+
+Sign-off's SDC item `derate` reads the SRAM's early `-cell_check` factor below 1 as helping. The
+macro's hold times are negative, so that factor lengthens the hold check. The item stands in
+`signoff/pending` as a `tool:` row, and `make check-sram-derate` (in CI, with its damaged case)
+checks the direction of every SRAM check derate in its place.
+
 ## Release 1.3
 
 Release 1.3 is the flow and RTL of commit 516c667 (branch idle3, merged). Later commits add
@@ -176,6 +212,10 @@ setup margin of 0.15 ns; and the Liberty views carry the derates on their input 
 
 Each with its best figure and cause (`signoff/pending`):
 
+* A layout of the RTL at the head: run 035 stopped at its rule round's length limit (above).
+* Sign-off's SDC derate item, a `tool:` row (above), with `make check-sram-derate` in its place.
+* Placed cells: about 38,000 required, 49,026 in run 032 and 50,211 placed in run 035.
+
 * Clock tree: the spine's gated registers reach 4.110 ns against 3.8 ns, with 0.711 ns of skew
   in the spine and 0.850 ns over all clk_mc sinks against 0.6 ns (run 032; run 029: 4.019,
   0.661 and 0.837 ns). Each spine gate now drives leaf buffers below it, which took idle power
@@ -185,8 +225,9 @@ Each with its best figure and cause (`signoff/pending`):
 
 ## Status
 
-Release 1.3 (run 032) is the best layout and passes sign-off. The project's clock tree check
-misses, after the attempts recorded in `runs/`, and stands in `signoff/pending`.
+Release 1.3 (run 032) is the best layout and passes sign-off, on the RTL before the mends above.
+The project's clock tree check misses, after the attempts recorded in `runs/`, and stands in
+`signoff/pending`.
 
 Closed since run 015, the last layout before these, each at its cause:
 
@@ -211,8 +252,9 @@ Closed since run 015, the last layout before these, each at its cause:
 * Function: three RTL faults found by new tests were fixed after freeze (PREab ahead of an MRW
   RESET with a bank open, one startup PREab rather than two, RANK 0 heads admitted ahead of
   critical heads), and the spine registers gained load enables for idle power, the reservation
-  registers of the admission arbiter too (run 030). Every bench run
-  and sign-off's gate simulation pass, and 11 of 13 model cases pass with two not judged
+  registers of the admission arbiter too (run 030). After release 1.3 five more faults found
+  at the ports were mended (above), each with a directed step that fails before its mend.
+  Every bench run passes, and 9 of 13 model cases pass with four listed
   (doc/verification.rst).
 * Idle power: each spine gate stays single with leaf buffers below it, where the always-running
   tree used to reach 346 copies of 79 gates, and the admission arbiter's reservations clear only
