@@ -86,6 +86,7 @@ models need `rumur` (Debian package).
 | `make check-views` | The delivered LEF, Liberty and netlist timed as a macro against flat timing at ss, with its damaged case |
 | `make check-scan-data` | Proof from the Liberty that every scan flop loads SCD while SCE is 1, behind the shift-mode hold exception, with its damaged case |
 | `make integration-notes RUN=NNN` | Writes the figures of `doc/integration.rst` from run NNN's reports and views in `build/` (`NOTES_BUILD=` for another folder); `make integration-notes-case` shows it stopping on a damaged SDC header |
+| `make check-sram-derate` | The direction of every SRAM check derate in both SDCs, from the macro's Liberty, with its damaged case (`check-sram-derate-case`); it stands in for sign-off's derate item |
 | `make own-checks` | Four-state reset and scan shift checks on the netlist, each with its damaged case |
 | `make idle-power` | Idle over full-load standard-cell power from `signoff`'s power check of two bench runs |
 | `make model` | The Murphi models (outside CI) |
