@@ -564,9 +564,10 @@ def render(run, found, limits):
     groups = sorted(tree['rows'], key=lambda name: (not name.startswith('bank'), name))
     spine = tree['rows']['spine']
     text = (f'The clock tree report of run {run} (``make check-clock-tree``) gives clk_mc at ss for each regional gate: '
-            f'one gate per bank, and for the spine the synthesis gates that its tap drives, {spine["gates"]:,} in all with '
-            'their copies. Enable slack is at each gate\'s GATE pin against its own CLK arrival, at ss and at ff each from a '
-            'session of that corner alone. All figures are in ns, and a setup or hold column is the worst of the group\'s gates.')
+            f'one gate per bank, and for the spine the {spine["gates"]:,} synthesis gates that its tap drives. Gate CLK is the '
+            'latest CLK arrival among the group\'s gates. Enable slack is at each gate\'s GATE pin against its own CLK '
+            'arrival, at ss and at ff each from a session of that corner alone, and a setup or hold column gives the worst of '
+            'the group\'s gates. All figures are in ns.')
     heading = ['group', 'gates', 'sinks', 'gate CLK', 'min', 'max', 'skew', 'ss setup', 'ss hold', 'ff setup', 'ff hold']
     cell = lambda value: '-' if value is None else f'{value:.3f}'
     rows = [[group, row['gates'], row['sinks'], cell(row['gate_clk']), cell(row['min']), cell(row['max']), cell(row['skew']),
