@@ -204,7 +204,7 @@ def lef(build):
     return {'width': width, 'height': height, 'straps': straps, 'layers': layers}
 
 
-def pin_order(build, abstract):
+def pin_order(build):
     source = build.name('pins')
     edges = {}
     for line in build.text('pins').splitlines():
@@ -214,8 +214,6 @@ def pin_order(build, abstract):
         if not match:
             fail(source, f'unreadable line: {line!r}')
         name = match[3].replace('\\', '')
-        if name not in abstract['layers']:
-            fail(source, f'pin {name} is not a signal pin of the LEF')
         edges.setdefault(match[1], []).append((number(source, match[2], f'position of {name}'), name))
     for edge in ('north', 'south', 'east', 'west'):
         if edge not in edges:
@@ -244,7 +242,7 @@ def scan_chains(build):
     return {'chains': chains, 'latches': latches}
 
 
-def scan_shift(build, chains):
+def scan_shift(build):
     source = build.name('scan_shift')
     text = build.text('scan_shift')
     results = {}
@@ -252,11 +250,6 @@ def scan_shift(build, chains):
         results[int(match[1])] = (int(match[2]), int(match[3]), int(match[4]))
     if not results:
         fail(source, 'no chain result')
-    for chain in chains['chains']:
-        if chain['index'] not in results:
-            fail(source, f'no result for chain {chain["index"]}')
-        if results[chain['index']][0] != chain['flops']:
-            fail(source, f'chain {chain["index"]} shifted {results[chain["index"]][0]} flops, and scan_chains.txt gives {chain["flops"]}')
     passed = re.search(r'^SCAN_SHIFT PASS', text, re.M) is not None
     failed = re.search(r'^SCAN_SHIFT FAIL', text, re.M) is not None
     if passed == failed:
@@ -460,11 +453,11 @@ def render(run, found, limits):
     blocks = {}
 
     # sign-off of the database
-    verdict = signed_off['verdict']
     missed = [f'{name} ({status})' for name, status in sorted(signed_off['statuses'].items()) if status in ('fail', 'error', 'open')]
-    text = (f'The figures in this note are of the final database of run {run}, and each comes from that run\'s reports. '
-            f'Sign-off of this database gave SIGNOFF {verdict}, with setup slack {signed(signed_off["setup"])} and hold slack '
-            f'{signed(signed_off["hold"])} over both modes and every corner.')
+    text = (f'The measured figures in this note are of the final database of run {run}, each written from that run\'s '
+            'reports. '
+            f'Sign-off of this database gave SIGNOFF {signed_off["verdict"]}, with setup slack {signed(signed_off["setup"])} and '
+            f'hold slack {signed(signed_off["hold"])} over both modes and every corner.')
     if missed:
         text += f' The checks {listed(missed)} did not pass, and ``signoff/pending`` gives each open item with its figure.'
     if tree['failures']:
@@ -476,46 +469,37 @@ def render(run, found, limits):
     agreement = max(max(abs(rows[kind]['min']), abs(rows[kind]['max'])) for kind in ('input_setup', 'input_hold', 'output_setup'))
     optimistic = max(rows['input_setup']['max'], rows['input_hold']['max'])
     hold = rows['output_hold']['max']
-    early, late = sdc['derates']['early'], sdc['derates']['late']
-    text = ('The clock-to-output arcs carry no derate, so the top\'s derate must be applied to the block\'s instance. '
-            f'The input setup and hold arcs already carry the block\'s own {round(100 * (1 - early))}% early and '
-            f'{round(100 * (late - 1))}% late derates, because the timer writes its models without derates and these arcs come '
-            'from a second model written on copies of the cell Liberty and SPEF scaled by those factors. '
-            f'With the delivered SDC, the input setup and hold arcs and the output setup agree with flat timing of the block '
-            f'within {ns(agreement)} at ss (run {run}, ``make check-views``), ')
+    text = (f'On run {run} (``make check-views``), the input setup and hold arcs and the output setup agree with flat timing '
+            f'within {ns(agreement)} at ss, ')
     text += (f'and no input arc is more than {ns(optimistic)} optimistic. ' if optimistic > 0 else 'and no input arc is optimistic. ')
     if hold > 0:
         margin = math.ceil(round(hold * 100, 6)) / 100
-        text += (f'Output hold is listed but not judged, and reads up to {ns(hold)} optimistic '
-                 f'(``{rows["output_hold"]["worst"]}``), since the Liberty holds only the late clock-to-output delay, so the '
-                 f'top should keep {margin:.2f} ns of hold margin at the block\'s outputs. ')
+        text += (f'Output hold reads up to {ns(hold)} optimistic (``{rows["output_hold"]["worst"]}``), so the top should keep '
+                 f'{margin:.2f} ns of hold margin at the block\'s outputs.')
     else:
-        text += ('Output hold is listed but not judged, and the Liberty is nowhere optimistic there, so the block\'s '
-                 'outputs need no hold margin beyond the top\'s own. ')
-    text += 'The tt and ff views are written the same way and are not compared.'
+        text += 'Output hold is nowhere optimistic, so the outputs need no hold margin beyond the top\'s own.'
     blocks['liberty'] = wrap(text)
 
     # outline and pins
     abstract, edges = found['lef'], found['pins']
+    for edge in edges.values():
+        for _, pin in edge:
+            if pin not in abstract['layers']:
+                fail(INPUTS['pins'], f'pin {pin} is not a signal pin of {INPUTS["lef"]}')
     long_side = 'east-west' if abstract['width'] >= abstract['height'] else 'north-south'
     spans = [f'{min(edges[edge])[0]:.0f} to {max(edges[edge])[0]:.0f} um on the {edge} edge' for edge in ('north', 'south', 'east', 'west')]
     by_layer = {}
     for edge in ('north', 'south', 'east', 'west'):
         layers = sorted({layer for _, name in edges[edge] for layer in abstract['layers'][name]})
         by_layer.setdefault(' and '.join(layers), []).append(edge)
-    layers = [f'those on the {listed(edge_names)} {"edge is" if len(edge_names) == 1 else "edges are"} on {layer}'
+    layers = [f'the {listed(edge_names)} {"edge" if len(edge_names) == 1 else "edges"} are on {layer}'
               for layer, edge_names in by_layer.items()]
-    text = (f'The block is {abstract["width"]:g} by {abstract["height"]:g} um, long side {long_side} (run {run}). '
-            f'Its pins are grouped by edge, and the neighbours should sit on the matching side. The pins span '
-            f'{listed(spans)}. Pins on each edge share one layer: {listed(layers)}.')
+    text = (f'The block of run {run} is {abstract["width"]:g} by {abstract["height"]:g} um, long side {long_side}. Its pins '
+            f'span {listed(spans)}. The pins on {", and those on ".join(layers)}.')
     blocks['outline'] = wrap(text)
 
     # supply straps and IR drop
     straps = abstract['straps']
-    if straps['VDD']['count'] != straps['VSS']['count'] or straps['VDD']['widths'] != straps['VSS']['widths']:
-        strap_text = '; '.join(f'{straps[net]["count"]} {net} straps' for net in ('VDD', 'VSS'))
-    else:
-        strap_text = f'{straps["VDD"]["count"]} ``VDD`` and {straps["VSS"]["count"]} ``VSS`` straps'
     widths = sorted(set(straps['VDD']['widths'] + straps['VSS']['widths']))
     pitches = sorted(set(straps['VDD']['pitches'] + straps['VSS']['pitches']))
     width_text = f'{widths[0]:g} um wide' if len(widths) == 1 else f'{widths[0]:g} to {widths[-1]:g} um wide'
@@ -526,11 +510,10 @@ def render(run, found, limits):
         place = re.fullmatch(r'bank\[(\d)\]\..*macro', drop['instance'])
         where = f'at the SRAM of bank {place[1]}' if place else f'at ``{drop["instance"]}``'
         drop_text.append(f'{drop["mv"]:.3g} mV on {net} ({drop["percent"]:.3f}%), {where} ({drop["x"]:.0f}, {drop["y"]:.0f} um)')
-    text = (f'Its supplies are {strap_text} on met5, {width_text}, running {straps["VDD"]["direction"]} at {pitch_text} for each '
-            f'net, and they are the block\'s supply pins. The chip\'s grid must join them on met5. Sign-off\'s static IR drop of '
-            f'run {run}, at tt with {limits["sram_mw"]:g} mW taken for each SRAM and ideal supplies at the straps, is '
-            f'{listed(drop_text)}. The block\'s budget is {limits["ir_pct"]:g}% per rail, and the chip\'s own drop adds to the '
-            'block\'s.')
+    text = (f'Run {run} has {straps["VDD"]["count"]} ``VDD`` and {straps["VSS"]["count"]} ``VSS`` straps on met5, '
+            f'{width_text}, running {straps["VDD"]["direction"]} at {pitch_text} for each net. Sign-off\'s static IR drop '
+            f'on that layout, at tt with {limits["sram_mw"]:g} mW taken for each SRAM and ideal supplies at the straps, is '
+            f'{listed(drop_text)}.')
     blocks['supply'] = wrap(text)
 
     # mean register arrival
@@ -541,33 +524,23 @@ def render(run, found, limits):
                  f'{mean:.3f} ns by more than 0.01 ns, so the two do not measure the same layout')
     rows = [[clock, ns(means[clock]), ns(signed_off['means'][clock, 'tt']), ns(signed_off['means'][clock, 'ff'])]
             for clock in FUNC_CLOCKS + ('scan_clk',)]
-    mean_mc = means['clk_mc']
+    text = (f'On run {run} the PHY\'s clock must match {ns(means["clk_mc"])} at ss, '
+            f'{ns(signed_off["means"]["clk_mc", "tt"])} at tt and {ns(signed_off["means"]["clk_mc", "ff"])} at ff. The table '
+            'gives the mean of each clock at ss from the headers of the delivered SDCs, and at tt and ff as sign-off measured '
+            'it with the block\'s constraints at that corner:')
     skew = signed_off['port_skew']['clk_mc']
-    text = (f'The PHY\'s clock must match clk_mc\'s mean arrival at the block\'s registers, {ns(mean_mc)} at ss on run '
-            f'{run}, as the header of the delivered ``func.sdc`` states it. The mean is taken over every register that clk_mc '
-            'reaches, not only those at the ports, and neither the SRAMs nor the clock gates count. The block\'s constraints '
-            'count each port budget from that mean, and the delivered SDC moves every delay to the clock pin by exactly this '
-            'figure (Port budgets). A PHY clock aligned to another figure, such as the arrival at the port registers alone, '
-            f'therefore takes the difference out of the {limits["dfi"]:g} ns DFI budget. The table gives the mean of each '
-            'clock at ss from the delivered SDCs, and at tt and ff as sign-off measured it with the block\'s constraints at '
-            'that corner:')
-    lines = wrap(text) + [''] + table(['clock', 'ss', 'tt', 'ff'], rows) + ['']
-    text = (f'At tt and ff the PHY\'s clock must match that corner\'s figure ({ns(signed_off["means"]["clk_mc", "tt"])} and '
-            f'{ns(signed_off["means"]["clk_mc", "ff"])} for clk_mc). The clk_mc registers at the ports lie within '
-            f'{ns(skew["off"])} of the mean at ss by sign-off\'s measure (``{skew["pin"]}`` at {ns(skew["arrival"])}).')
     scan = signed_off['port_skew']['scan_clk']
-    text += (f' In shift mode, the scan port register furthest from scan_clk\'s mean at ss is ``{scan["pin"]}``, '
-             f'{ns(abs(scan["arrival"] - scan["mean"]))} {"ahead of" if scan["arrival"] < scan["mean"] else "after"} it.')
-    blocks['arrival'] = lines + wrap(text)
+    after = (f'The clk_mc registers at the ports lie within {ns(skew["off"])} of the mean at ss by sign-off\'s measure '
+             f'(``{skew["pin"]}`` at {ns(skew["arrival"])}). In shift mode, the scan port register furthest from scan_clk\'s '
+             f'mean at ss is ``{scan["pin"]}``, {ns(abs(scan["arrival"] - scan["mean"]))} '
+             f'{"ahead of" if scan["arrival"] < scan["mean"] else "after"} it.')
+    blocks['arrival'] = wrap(text) + [''] + table(['clock', 'ss', 'tt', 'ff'], rows) + [''] + wrap(after)
 
     # regional gates
     groups = sorted(tree['rows'], key=lambda name: (not name.startswith('bank'), name))
     spine = tree['rows']['spine']
-    text = (f'The clock tree report of run {run} (``make check-clock-tree``) gives clk_mc at ss for each regional gate: '
-            f'one gate per bank, and for the spine the {spine["gates"]:,} synthesis gates that its tap drives. Gate CLK is the '
-            'latest CLK arrival among the group\'s gates. Enable slack is at each gate\'s GATE pin against its own CLK '
-            'arrival, at ss and at ff each from a session of that corner alone, and a setup or hold column gives the worst of '
-            'the group\'s gates. All figures are in ns.')
+    text = (f'Run {run}\'s report, with {spine["gates"]:,} spine gates, gives (in ns; gate CLK is the latest CLK arrival among '
+            'the group\'s gates, and a setup or hold column the worst of its gates):')
     heading = ['group', 'gates', 'sinks', 'gate CLK', 'min', 'max', 'skew', 'ss setup', 'ss hold', 'ff setup', 'ff hold']
     cell = lambda value: '-' if value is None else f'{value:.3f}'
     rows = [[group, row['gates'], row['sinks'], cell(row['gate_clk']), cell(row['min']), cell(row['max']), cell(row['skew']),
@@ -579,30 +552,25 @@ def render(run, found, limits):
         fail(INPUTS['clock_tree'], 'no enable slack line')
     summary = 'Every enable meets setup and hold at both corners.' if not missed_enables else \
         f'These enables miss: {listed(missed_enables)}.'
-    late = [f'{"bank " + group[4:] if group.startswith("bank") else "the " + group} by '
-            f'{tree["rows"][group]["max"] - tree["insertion_limit"]:.3f} ns'
+    name = lambda group: f'bank {group[4:]}' if group.startswith('bank') else f'the {group}'
+    late = [f'{name(group)} by {tree["rows"][group]["max"] - tree["insertion_limit"]:.3f} ns'
             for group in groups if tree['rows'][group]['max'] > tree['insertion_limit']]
-    wide = [f'{"bank " + group[4:] if group.startswith("bank") else "the " + group} ({tree["rows"][group]["skew"]:.3f} ns)'
-            for group in groups if tree['rows'][group]['skew'] > tree['skew_limit']]
+    wide = [f'{name(group)} ({tree["rows"][group]["skew"]:.3f} ns)' for group in groups if tree['rows'][group]['skew'] > tree['skew_limit']]
     if late:
         summary += f' Insertion misses the {tree["insertion_limit"]:g} ns target in {listed(late)}.'
     else:
         summary += f' Every group is within the {tree["insertion_limit"]:g} ns insertion target.'
     if wide:
         summary += f' Skew within a group misses {tree["skew_limit"]:g} ns in {listed(wide)}.'
-    summary += (f' The skew over all {tree["sinks"]:,} sinks is {ns(tree["skew"])} against {tree["skew_limit"]:g} ns.')
-    slew = [f'{status} {text}' for status, text in tree['judged'] if text.startswith('clock-path slew')]
+    summary += f' The skew over all {tree["sinks"]:,} sinks is {ns(tree["skew"])} against {tree["skew_limit"]:g} ns.'
+    slew = [(status, text) for status, text in tree['judged'] if text.startswith('clock-path slew')]
     if slew:
-        summary += f' Clock-path slew: {slew[0][5:]}{" (misses)" if slew[0].startswith("FAIL") else ""}.'
+        summary += f' Clock-path slew: {slew[0][1]}{" (misses)" if slew[0][0] == "FAIL" else ""}.'
     blocks['clock_tree'] = wrap(text) + [''] + table(heading, rows) + [''] + wrap(summary)
 
     # delivered port delays
-    text = (f'The delivered ``func.sdc`` and ``shift.sdc`` were written by the timer from the block\'s constraints on the '
-            'final layout. Since a macro has no registers to count from, each delay there counts from the clock pin and '
-            f'includes the mean arrival at ss that the file\'s header states, for example {limits["dfi"]:g} ns at the DFI '
-            f'becomes an output delay of {ns(sdc["dfi_delay"])} on ``{sdc["dfi_port"]}`` ({limits["dfi"]:g} less '
-            f'{ns(mean_mc)}, run {run}). At tt and ff the mean is smaller, so the delays must move with the table under '
-            'Clocks and resets.')
+    text = (f'For example, the DFI budget of {limits["dfi"]:g} ns becomes an output delay of {ns(sdc["dfi_delay"])} on '
+            f'``{sdc["dfi_port"]}`` in the ``func.sdc`` of run {run} ({limits["dfi"]:g} less {ns(means["clk_mc"])}).')
     blocks['port_delays'] = wrap(text)
 
     # scan chains
@@ -618,23 +586,28 @@ def render(run, found, limits):
             f'through {words(chains["latches"])} lockup latches:')
     rows = [[chain['index'], f'{chain["flops"]:,}', ', '.join(chain['domains'])] for chain in chains['chains']]
     shifted = found['scan_shift']
+    for chain in chains['chains']:
+        if chain['index'] not in shifted['results']:
+            fail(INPUTS['scan_shift'], f'no result for chain {chain["index"]}')
+        if shifted['results'][chain['index']][0] != chain['flops']:
+            fail(INPUTS['scan_shift'], f'chain {chain["index"]} shifted {shifted["results"][chain["index"]][0]} flops, and '
+                 f'{INPUTS["chains"]} gives {chain["flops"]}')
     result = (f'Run {run}\'s scan shift simulation on the delivered netlist passed every chain.' if shifted['passed'] else
               f'Run {run}\'s scan shift simulation on the delivered netlist failed, with wrong bits in chains '
               f'{listed(str(index) for index, (_, _, wrong) in sorted(shifted["results"].items()) if wrong)}.')
-    blocks['scan'] = wrap(text) + [''] + table(['chain', 'flops', 'clock roots'], rows) + [''] + \
-        wrap('``scan_chains.txt`` names each chain\'s first and last flop. ' + result)
+    blocks['scan'] = wrap(text) + [''] + table(['chain', 'flops', 'clock roots'], rows) + [''] + wrap(result)
 
     # testbench figures
     statuses = signed_off['statuses']
-    gate = ('passed every bench run' if statuses['gatesim'] == 'pass' else f'gave {statuses["gatesim"]}')
-    text = (f'The testbench gives these figures on the RTL of run {run}, as sign-off ran it, and sign-off\'s gate simulation '
-            f'of that run\'s final netlist {gate}.')
+    gate = 'passed every bench run' if statuses['gatesim'] == 'pass' else f'gave {statuses["gatesim"]}'
+    text = (f'On run {run} the testbench gave these figures on the RTL, and sign-off\'s gate simulation of the final netlist '
+            f'{gate}.')
     overdraft = ('none, every issue checked against the bench\'s own budget account' if statuses['bench'] == 'pass' else
                  f'not shown, since the bench check gave {statuses["bench"]}')
     rows = [['Column commands per cycle, all-row-hit reads over eight banks, budgets not binding',
              f'at least {limits["column_rate"]:g}', f'{signed_off["column_rate"]:.3f} (``workload``)'],
             ['RANK 0 row-hit read to an idle bank, FIFO output to DFI outputs', f'at most {limits["latency"]:g} cycles',
-             f'{signed_off["latency"]:g}, also {signed_off["latency_critical"]:g} behind seven critical heads (``latency``)'],
+             f'{signed_off["latency"]:g}, and {signed_off["latency_critical"]:g} behind seven critical heads (``latency``)'],
             ['Commands charged beyond a requestor\'s budget', 'none', overdraft]]
     lines = wrap(text) + ['', '.. list-table::', '   :header-rows: 1', '']
     for row in [['Figure', 'Limit', 'Bench result']] + rows:
@@ -643,11 +616,9 @@ def render(run, found, limits):
 
     # SRAM margin
     sram = sdc['sram']
-    text = ('The SRAM has a typical Liberty view only. Its delays and its setup and hold checks are derated by '
-            f'{sram["ss"][0]:g} late and {sram["ss"][1]:g} early at ss, {sram["tt"][0]:g} late and {sram["tt"][1]:g} early at '
-            f'tt, and {sram["ff"][0]:g} late and {sram["ff"][1]:g} early at ff, which are the kit\'s own cell ratios between '
-            'corners, and the delivered SDC carries the ss factors. Every timing figure on an SRAM path, and the IR drop '
-            f'with its {limits["sram_mw"]:g} mW per SRAM, is an estimate from that typical-only view.')
+    text = (f'The delivered SDC of run {run} derates the SRAM by {sram["ss"][0]:g} late and {sram["ss"][1]:g} early at ss, on '
+            f'its delays and its check arcs alike, and its header gives {sram["tt"][0]:g} late and {sram["tt"][1]:g} early at '
+            f'tt and {sram["ff"][0]:g} late and {sram["ff"][1]:g} early at ff.')
     blocks['sram'] = wrap(text)
     return blocks
 
@@ -717,11 +688,11 @@ def main():
     build = Build(args.build)
     found, errors = {}, []
     steps = [('limits', read_limits), ('func_sdc', lambda: func_sdc(build, found['limits'])), ('shift_sdc', lambda: shift_sdc(build)),
-             ('lef', lambda: lef(build)), ('pins', lambda: pin_order(build, found['lef'])), ('chains', lambda: scan_chains(build)),
-             ('scan_shift', lambda: scan_shift(build, found['chains'])), ('clock_tree', lambda: clock_tree(build)),
+             ('lef', lambda: lef(build)), ('pins', lambda: pin_order(build)), ('chains', lambda: scan_chains(build)),
+             ('scan_shift', lambda: scan_shift(build)), ('clock_tree', lambda: clock_tree(build)),
              ('check_views', lambda: check_views(build)), ('signoff', lambda: signoff(build))]
-    needs = {'func_sdc': ['limits'], 'pins': ['lef'], 'scan_shift': ['chains']}
-    for view in VIEWS:
+    needs = {'func_sdc': ['limits']}
+    for view in [view for view in VIEWS if view not in INPUTS.values()]:
         if not (args.build / view).is_file() or (args.build / view).stat().st_size == 0:
             errors.append(f'{view}: missing or empty ({args.build / view})')
     for name, step in steps:
