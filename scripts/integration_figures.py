@@ -465,6 +465,9 @@ def render(run, found, limits):
     blocks['status'] = wrap(text)
 
     # Liberty against flat timing
+    # The notes' prose gives the 5% derates that the Liberty's input arcs carry.
+    if (sdc['derates']['early'], sdc['derates']['late']) != (0.95, 1.05):
+        fail(INPUTS['func_sdc'], f'derates are {sdc["derates"]["early"]} early and {sdc["derates"]["late"]} late, where the notes give 5%')
     rows = views['rows']
     agreement = max(max(abs(rows[kind]['min']), abs(rows[kind]['max'])) for kind in ('input_setup', 'input_hold', 'output_setup'))
     optimistic = max(rows['input_setup']['max'], rows['input_hold']['max'])
