@@ -98,4 +98,5 @@ factor lies in a settings section that global routing hashes, and was stopped at
 
 Not run on the new RTL: sign-off's layout checks, its gate simulation, the own netlist checks
 (scan shift, four-state reset), ``check-views``, ``check-clock-tree`` and ``idle-power``. The
-integration notes were not regenerated, since no database of the new RTL reached its views.
+integration notes' figure blocks were not written, since no database of the new RTL reached its
+views.

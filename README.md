@@ -161,8 +161,9 @@ timing at the tree stage (+0.31 ns) and read -0.16 ns after antenna repair at gl
 detailed routing and its antenna rounds ended clean. Its rule round then laid four nets in the
 spine at more than 1.5 times their length, also after the relay route (`hold_update`, 57 um,
 went to 1,464 um), and the flow stopped there, as run 031's did. Sign-off and the own checks were
-not run on it, and the integration notes still describe run 020's database
-(runs/033_budget_refresh_mends.rst).
+not run on it (runs/033_budget_refresh_mends.rst). The integration notes now state the rules
+only: their measured figures sit in blocks that `make integration-notes` writes from a
+delivered run's reports, and no run of the present RTL has reached its views.
 
 Sign-off's SDC item `derate` reads the SRAM's early `-cell_check` factor below 1 as helping. The
 macro's hold times are negative, so that factor lengthens the hold check. The item stands in
