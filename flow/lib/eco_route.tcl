@@ -120,8 +120,9 @@ proc eco_detailed_route {prefix} {
     error "$prefix: detailed routing stopped on pins without access three times"
 }
 
-# Length of the rectilinear minimum spanning tree over a net's pins, in microns (Prim)
-proc pin_tree {net} {
+# Edges of the rectilinear minimum spanning tree over a net's pins (Prim), each a pair of
+# points {x y} in database units
+proc pin_tree_edges {net} {
     set points {}
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found x y
@@ -132,13 +133,14 @@ proc pin_tree {net} {
         if {$found} { lappend points [list $x $y] }
     }
     set count [llength $points]
-    if {$count < 2} {
-        return 0.0
-    }
     set distance [lrepeat $count 1e30]
+    set parent [lrepeat $count -1]
     set inside [lrepeat $count 0]
+    set edges {}
+    if {$count < 2} {
+        return $edges
+    }
     lset distance 0 0
-    set total 0
     for {set step 0} {$step < $count} {incr step} {
         set best -1
         for {set index 0} {$index < $count} {incr index} {
@@ -147,7 +149,9 @@ proc pin_tree {net} {
             }
         }
         lset inside $best 1
-        set total [expr {$total + [lindex $distance $best]}]
+        if {[lindex $parent $best] >= 0} {
+            lappend edges [list [lindex $points [lindex $parent $best]] [lindex $points $best]]
+        }
         lassign [lindex $points $best] bx by
         for {set index 0} {$index < $count} {incr index} {
             if {[lindex $inside $index]} continue
@@ -155,10 +159,21 @@ proc pin_tree {net} {
             set length [expr {abs($x - $bx) + abs($y - $by)}]
             if {$length < [lindex $distance $index]} {
                 lset distance $index $length
+                lset parent $index $best
             }
         }
     }
-    return [ord::dbu_to_microns [expr {round($total)}]]
+    return $edges
+}
+
+# Length of a net's pins' spanning tree, in microns
+proc pin_tree {net} {
+    set total 0
+    foreach edge [pin_tree_edges $net] {
+        lassign $edge a b
+        set total [expr {$total + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    }
+    return [ord::dbu_to_microns $total]
 }
 
 # Names of the nets in the dict {name length_before} whose route now exceeds the factor and
@@ -192,6 +207,42 @@ proc wire_length {net} {
     require {[regexp {detailed route wire length: ([0-9.]+)um} $output -> length]} \
         "no routed length for net [$net getName]: $output"
     return $length
+}
+
+# Route guides along a net's pins' spanning tree: for each edge, the box between its two pins,
+# widened by eco_guide_margin, on every layer from li1 to the top signal layer
+# The global router counts gcells in the spine's middle as full (capacity 0 in run 035's rule
+# round) where the detailed router still finds tracks, and sent nets there the long way round:
+# u_command_selector.hold_update, whose 68 um of pins were 57 um of wire before the round, came
+# back at 409 um from the incremental global route and at 1,464 um from a fresh global route of
+# the whole design (runs 031 and 035 stopped on such nets). On run 035's stopped database these
+# guides took the four nets left over the limit to 71, 405, 356 and 1,064 um (pins' trees 68,
+# 395, 322 and 990 um) in a detailed route of 6 minutes with no violation left. One box over
+# all of a net's pins did as well, but the router's worker over the widest box ran alone for
+# 22 minutes. The margin is one gcell.
+set eco_guide_margin 6.9
+proc eco_tree_guides {net} {
+    global eco_guide_margin signal_layers
+    set tech [ord::get_db_tech]
+    set margin [ord::microns_to_dbu $eco_guide_margin]
+    set edges [pin_tree_edges $net]
+    require {[llength $edges]} "[$net getName]: fewer than two placed pins for its guides"
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    set top [[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
+    set index 0
+    foreach edge $edges {
+        lassign $edge a b
+        lassign $a ax ay
+        lassign $b bx by
+        set box [odb::Rect guide_[$net getId]_[incr index] [expr {max(min($ax, $bx) - $margin, 0)}] \
+            [expr {max(min($ay, $by) - $margin, 0)}] [expr {max($ax, $bx) + $margin}] [expr {max($ay, $by) + $margin}]]
+        foreach layer [$tech getLayers] {
+            if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top} continue
+            odb::dbGuide_create $net $layer $layer $box 0
+        }
+    }
 }
 
 # Nets of every added, resized or moved cell lose their wires, and the router lays them again
@@ -240,18 +291,18 @@ proc eco_reroute {prefix} {
     # lengthened nets
     # A net is measured against the longer of its old route and its pins' spanning tree, since
     # a net whose loads the edits moved or split spans new ground. Nets over it lose their
-    # wires once and are laid again on a fresh global route of the whole design, whose rounds
-    # spread the spine's congestion where the incremental route only adds to it; a net still
-    # over it then fails the stage.
+    # wires once and are laid again by the detailed router along their pins' spanning tree
+    # (eco_tree_guides); a net still over it then fails the stage.
     set longer [eco_lengthened $prefix $length_before]
     if {[llength $longer]} {
         foreach name $longer {
-            set wire [[$block findNet $name] getWire]
+            set net [$block findNet $name]
+            set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
+            eco_tree_guides $net
         }
-        eco_global_routes $prefix.relay
         eco_detailed_route ${prefix}_relay
         set longer [eco_lengthened ${prefix}_relay $length_before]
     }
