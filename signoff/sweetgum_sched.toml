@@ -59,6 +59,12 @@ reason = "each reset asserts at once and is released through its own domain's re
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_mc_n"]
+to = ["u_reset_sync_mc_fab.first_stage", "u_reset_sync_mc_fab.second_stage"]
+reason = "rst_mc_n also closes the requestor ports on clk_fab: it asserts there at once and is released through a clk_fab reset_sync of its own (doc/plan.rst, FIFO flush handshake)"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_fab_n"]
 to = ["u_reset_sync_fab.first_stage", "u_reset_sync_fab.second_stage"]
 reason = "each reset asserts at once and is released through its own domain's reset_sync"
