@@ -6,46 +6,47 @@ with 5% OCV and the SRAM derate, so every figure on an SRAM path is an estimate 
 typical-only view. Hold is at ff. Overflow is the global router's total after its own
 iterations, and DRC is the detailed router's marker count.
 
-=====  ============================  ===============  ================  ==========  ==========  ========  =======  ===========
-run    stage reached                 clk_mc WNS (ns)  clk_mc TNS (ns)   hold (ns)   overflow    DRC       cells    utilization
-=====  ============================  ===============  ================  ==========  ==========  ========  =======  ===========
-001    placement, trunk              -2.78            -1176             not run     not run     not run   53,954   45.95%
-002    trunk timing only             (as 001)         (as 001)          not run     not run     not run   53,954   45.95%
-003    placement with setup repair   -0.113           -1.5              not run     not run     not run   44,284   45.96%
-004    clock tree, both corners      -0.09            -0.14             +0.10       not run     not run   46,412   46.04%
-005    global route and repair       -0.553           -1.4              +0.10       267         not run   46,499   46.10%
-006    global route and repair       -0.350           -0.7              +0.101      210         not run   47,609   46.10%
-007    detailed route refused        -1.48            -53               +0.10       210         not run   46,499   46.10%
-008    clock tree (three trees)      -0.05            -0.10             +0.10       not run     not run   unread   not read
-009    detailed route, stopped       -0.05            -0.32             +0.07       0           51,502    46,571   46.12%
-010    detailed route, stopped       -0.14            -0.36             +0.10       0           48,374    unread   not read
-011    detailed route refused        -1.10            -62               +0.08       13 (1)      not run   46,571   46.12%
-012    detailed route refused        -0.39            -41               +0.10       13 (1)      not run   unread   not read
-013    detailed route, stopped       -0.05            -0.32             +0.07       0           9,787     46,571   46.12%
-014    sign-off, no ECO              -1.65            -533              -1.02 (2)   0           0         46,665   46.17%
-014    sign-off after the ECO        -18.0 (3)        -11,740           -0.49 (2)   0           0         46,665   46.17%
-015    sign-off, no ECO              -1.63            -420              +0.057      0           0         46,665   46.17%
-015    make signoff, after the ECO   -16.7 (4)        -9,650            +0.045      0           0         46,665   46.17%
-016    views of run 015 only         (as 015)         (as 015)          (as 015)    not run     not run   46,665   46.17%
-017    global route, stopped         -0.80 (5)        -798              +0.10       517         not run   unread   not read
-018    global route, stopped (7)     -1.00 (6)        -1.85             +0.08       202         not run   unread   48%
-019    ECO stopped (8)               +0.08            0                 +0.07       0           0         unread   not read
-020    sign-off, after the ECO       +0.035           0                 -0.043 (9)  0           0         48,272   47.21%
-022    make signoff, release 1.0     +0.035           0                 -0.043 (9)  0           0         48,272   47.21%
-023    make signoff, release 1.1     +0.035           0                 +0.056      0           0         48,272   47.21%
-024    detailed route, stopped (10)  (as 023)         (as 023)          (as 023)    0           not read  48,272   47.21%
-025    make signoff, rule round      +0.022           0                 +0.057      0           0         48,272   47.21%
-026    detailed route, stopped (11)  (as 023)         (as 023)          (as 023)    0           not read  48,272   47.21%
-027    make signoff, ECO margin      +0.065           0                 +0.057      0           0         48,272   47.21%
-028    detail route, stopped (12)    -0.18            -0.37             +0.05       0           not read  unread   not read
-029    make signoff, release 1.2     +0.065           0                 +0.057      0           0         48,272   47.21%
-030    detailed route, stopped (13)  -0.08            -0.28             +0.08       0           not read  49,026   not read
-031    rule round, stopped (14)      +0.02            0                 +0.02       0           0         49,026   not read
-032    make signoff, release 1.3     +0.159           0                 +0.059      0           0         49,026   47.27%
-033    repair, stopped (16)          not read         not read          not read    not run     not run   unread   not read
-034    detail route, stopped (17)    -0.30            -2.09             -0.04       0           not read  50,090   not read
-035    rule round, stopped (18)      -0.16            -0.26             -0.04       0           0         50,211   47.48%
-=====  ============================  ===============  ================  ==========  ==========  ========  =======  ===========
+=====  ==============================  ===============  ================  ==========  ==========  ========  =======  ===========
+run    stage reached                   clk_mc WNS (ns)  clk_mc TNS (ns)   hold (ns)   overflow    DRC       cells    utilization
+=====  ==============================  ===============  ================  ==========  ==========  ========  =======  ===========
+001    placement, trunk                -2.78            -1176             not run     not run     not run   53,954   45.95%
+002    trunk timing only               (as 001)         (as 001)          not run     not run     not run   53,954   45.95%
+003    placement with setup repair     -0.113           -1.5              not run     not run     not run   44,284   45.96%
+004    clock tree, both corners        -0.09            -0.14             +0.10       not run     not run   46,412   46.04%
+005    global route and repair         -0.553           -1.4              +0.10       267         not run   46,499   46.10%
+006    global route and repair         -0.350           -0.7              +0.101      210         not run   47,609   46.10%
+007    detailed route refused          -1.48            -53               +0.10       210         not run   46,499   46.10%
+008    clock tree (three trees)        -0.05            -0.10             +0.10       not run     not run   unread   not read
+009    detailed route, stopped         -0.05            -0.32             +0.07       0           51,502    46,571   46.12%
+010    detailed route, stopped         -0.14            -0.36             +0.10       0           48,374    unread   not read
+011    detailed route refused          -1.10            -62               +0.08       13 (1)      not run   46,571   46.12%
+012    detailed route refused          -0.39            -41               +0.10       13 (1)      not run   unread   not read
+013    detailed route, stopped         -0.05            -0.32             +0.07       0           9,787     46,571   46.12%
+014    sign-off, no ECO                -1.65            -533              -1.02 (2)   0           0         46,665   46.17%
+014    sign-off after the ECO          -18.0 (3)        -11,740           -0.49 (2)   0           0         46,665   46.17%
+015    sign-off, no ECO                -1.63            -420              +0.057      0           0         46,665   46.17%
+015    make signoff, after the ECO     -16.7 (4)        -9,650            +0.045      0           0         46,665   46.17%
+016    views of run 015 only           (as 015)         (as 015)          (as 015)    not run     not run   46,665   46.17%
+017    global route, stopped           -0.80 (5)        -798              +0.10       517         not run   unread   not read
+018    global route, stopped (7)       -1.00 (6)        -1.85             +0.08       202         not run   unread   48%
+019    ECO stopped (8)                 +0.08            0                 +0.07       0           0         unread   not read
+020    sign-off, after the ECO         +0.035           0                 -0.043 (9)  0           0         48,272   47.21%
+022    make signoff, release 1.0       +0.035           0                 -0.043 (9)  0           0         48,272   47.21%
+023    make signoff, release 1.1       +0.035           0                 +0.056      0           0         48,272   47.21%
+024    detailed route, stopped (10)    (as 023)         (as 023)          (as 023)    0           not read  48,272   47.21%
+025    make signoff, rule round        +0.022           0                 +0.057      0           0         48,272   47.21%
+026    detailed route, stopped (11)    (as 023)         (as 023)          (as 023)    0           not read  48,272   47.21%
+027    make signoff, ECO margin        +0.065           0                 +0.057      0           0         48,272   47.21%
+028    detail route, stopped (12)      -0.18            -0.37             +0.05       0           not read  unread   not read
+029    make signoff, release 1.2       +0.065           0                 +0.057      0           0         48,272   47.21%
+030    detailed route, stopped (13)    -0.08            -0.28             +0.08       0           not read  49,026   not read
+031    rule round, stopped (14)        +0.02            0                 +0.02       0           0         49,026   not read
+032    make signoff, release 1.3       +0.159           0                 +0.059      0           0         49,026   47.27%
+033    repair, stopped (16)            not read         not read          not read    not run     not run   unread   not read
+034    detail route, stopped (17)      -0.30            -2.09             -0.04       0           not read  50,090   not read
+035    rule round, stopped (18)        -0.16            -0.26             -0.04       0           0         50,211   47.48%
+036    make signoff, release 1.4 (19)  +0.159           0                 +0.053      0           0         50,211   47.48%
+=====  ==============================  ===============  ================  ==========  ==========  ========  =======  ===========
 
 Cells are placed cells without taps or fill, counted at placement before the tree. From run
 007 on, WNS and TNS after global routing are the stage's global-route estimate after repair
@@ -81,4 +82,6 @@ alone (373ae04), stopped for the RTL mends. (17) The RTL mends without the refre
 (bcb40fa), stopped once the design review had found that case; global-route estimate after
 antenna repair, cells at detailed placement. (18) From a clean checkout of b3ab663; global-route
 estimate after antenna repair, cells and utilization from its placement report; detailed routing ended clean and the
-rule round stopped on its length limit (runs/033_budget_refresh_mends.rst).
+rule round stopped on its length limit (runs/033_budget_refresh_mends.rst). (19) Run 035's build
+folder continued at 3d7791f from extraction of its routed database, the stages before it
+unchanged by content; sign-off at 2619141 (runs/033_budget_refresh_mends.rst).
