@@ -1,4 +1,4 @@
-Budget, refresh and port mends in one new layout (runs 033 to 035, release 1.4)
+Budget, refresh and port mends in one new layout (runs 033 to 036, release 1.4)
 ================================================================================
 
 Release 1.3 had five functional faults, each shown at the ports of the RTL, and two hand-off
@@ -63,10 +63,56 @@ than before, and after the relay route on a fresh global route four still were::
     Error: rules.tcl, 29 flow stopped: rules: 4 rerouted nets lengthened by more than 1.5 times and 50.0 um
 
 This is the fault of run 031: the incremental reroute in the spine's dense middle. Run 032
-recovered through the relay and run 035 did not, so whether a layout passes the round is a
-matter of its placement. The database is saved as ``rules.failed.odb`` in the run's build
-folder. A trial that raised the length factor to 2.5 restarted from global routing, since the
-factor lies in a settings section that global routing hashes, and was stopped at once.
+recovered through the relay and run 035 did not. The database was saved as
+``rules.failed.odb`` in the run's build folder. A trial that raised the length factor to 2.5
+restarted from global routing, since the factor lies in a settings section that global routing
+hashes, and was stopped at once.
+
+The relay's guides on ``rules.failed.odb`` showed the cause: ``hold_update`` runs from an
+``o21ai_1`` at (1504.6, 705.8) um to two clock gates 50 um above it, and its guides went north
+to y = 1083 um and east to x = 1690 um around the spine's middle, where the relay's congestion
+report gave gcells of capacity 0. Two trials on that database, each removing the four nets'
+wires and guides and running the flow's detailed route:
+
+* one guide box over all of a net's pins, widened by two gcells, on li1 to met4: 422 -> 406,
+  57 -> 71, 1,007 -> 1,074 and 461 -> 389 um, no violation left, 29 minutes, 22 of them in one
+  worker over the widest box;
+* guides along the pins' spanning tree, each edge's box widened by one gcell: 405, 71, 1,064
+  and 356 um, no violation left, 6 minutes.
+
+Commit 3d7791f makes the second the relay (``eco_tree_guides`` in ``flow/lib/eco_route.tcl``).
+
+Run 036
+-------
+
+Run 036 is run 035's build folder continued at 3d7791f (then 2619141 for sign-off's crossing
+list), 8 threads, from 22:15 UTC. No input of synthesis through detailed routing differs
+between b3ab663 and 3d7791f, so those stages kept run 035's databases (the trial's hash of the
+settings in ``grt.inputs`` was put back to the committed file's); extraction, the rule round
+and every later stage ran again. ``make final gds reports image views`` ended at 23:28, then
+sign-off and the own checks ran side by side as in ``make signoff``.
+
+The rule round did what run 035's did up to its first reroute: 29 clock drivers resized, 14
+copied, 68 cells changed, 165 nets laid again, the same nine nets over the limit. The relay
+laid those nine along their trees with no violation left after its fifth iteration (273 at the
+first), and none stayed over the limit; on ``rules.odb``, after two antenna rounds (2 nets,
+then 0)::
+
+    relay: bank\[5\].u_bank_queue.candidate\[13\] 522 um (pins' spanning tree 407 um)
+    relay: bank\[5\].u_bank_queue.candidate\[19\] 246 um (pins' spanning tree 245 um)
+    relay: bank\[5\].u_bank_queue.candidate\[26\] 407 um (pins' spanning tree 395 um)
+    relay: _34741_ 135 um (pins' spanning tree 134 um)
+    relay: _34747_ 167 um (pins' spanning tree 168 um)
+    relay: u_command_selector.hold_update 71 um (pins' spanning tree 68 um)
+    relay: net3524 1067 um (pins' spanning tree 990 um)
+    relay: _14211_ 363 um (pins' spanning tree 322 um)
+    relay: _29699_ 52 um (pins' spanning tree 52 um)
+
+The timing ECO started from -0.54 ns (TNS -4.31) setup and +0.06 ns hold on the round's
+extracted parasitics, changed 15 cells, laid 51 nets again with no antenna over the ratio, and
+the shift round found no hold miss. The final report (extracted, one corner a session): setup
++0.160 ns at ss (``u_command_selector.issue[60]`` to bank 3's picker), hold +0.056 ns at ff and
++0.375 ns at ss.
 
 .. list-table::
    :header-rows: 1
@@ -75,28 +121,53 @@ factor lies in a settings section that global routing hashes, and was stopped at
      - Run 032 (release 1.3)
      - Run 034
      - Run 035
+     - Run 036 (release 1.4)
    * - Synthesis cells
      - 45,049 (run 030)
      - 45,647
      - 45,846
+     - run 035's
    * - Setup after the tree's repair
      - +0.40 ns
      - +0.40 ns
      - +0.31 ns
+     - run 035's
    * - Setup at global route, after antenna repair
      - +0.02 ns
      - -0.30 ns
      - -0.16 ns
+     - run 035's
    * - Antenna nets after detailed routing
      - 3, 1, 0
      - not reached
      - 121, 14, 0
+     - run 035's
    * - Rule round
      - passed after the relay
      - not reached
      - stopped, 4 nets
+     - passed after the relay along the trees
+   * - Sign-off setup at ss, hold
+     - +0.159, +0.059 ns
+     - not reached
+     - not reached
+     - +0.159, +0.053 ns
+   * - Spine insertion and skew, all-sink skew
+     - 4.110, 0.711, 0.850 ns
+     - not reached
+     - not reached
+     - 4.052, 0.757, 0.852 ns
+   * - Idle power ratio
+     - 16.9%
+     - not reached
+     - not reached
+     - 17.3%
 
-Not run on the new RTL: sign-off's layout checks, its gate simulation, the own netlist checks
-(scan shift, four-state reset), ``check-views``, ``check-clock-tree`` and ``idle-power``. The
-integration notes' figure blocks were not written, since no database of the new RTL reached its
-views.
+Sign-off of run 036 at 2619141: ``SIGNOFF OPEN sweetgum_sched (not signed off): 28 passed; open: sdc; not applicable: frozen, rebuilt, levels, faults, record``. The first sign-off,
+at 3d7791f, failed ``crossings`` alone (``rst_mc_n`` into ``u_reset_sync_mc_fab``, with no
+``[[crossing]]`` entry) and left ``sdc`` open on the derate ``tool:`` row; every other item
+passed. Of the own checks, scan shift through every chain, the four-state reset check,
+``check-views`` (every port within 0.025 ns), ``idle-power`` (6.816 over 39.292 mW) and every
+damaged case pass; ``check-clock-tree`` misses in the spine (4.052 ns, 0.757 ns) and over all
+7,091 sinks (0.852 ns), every bank within (at most 3.683 ns and 0.379 ns). ``signoff run
+--release`` on the same database: ``SIGNOFF FAIL sweetgum_sched (not signed off): 29 passed; failed: sdc; not applicable: frozen, rebuilt, levels, faults`` (00:11 to 01:16 UTC, beside the sign-off above), the derate ``tool:`` row failing under the release bars.

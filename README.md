@@ -10,45 +10,46 @@ for every column command. A register ring carries the configuration. The block i
 one flat level in sky130hd at 75 MHz (ss, 1.60 V, 100 C), with a planned `clk_mc`
 trunk and one regional clock gate per bank.
 
-![Routed block of run 032: two rows of four SRAMs, the spine between them, the requestor pins over the columns on the north edge](runs/routed.png)
+![Routed block of run 036: two rows of four SRAMs, the spine between them, the requestor pins over the columns on the north edge](runs/routed.png)
 
-The design is **not signed off**. The RTL and constraints at the head of this branch carry
-five functional mends and the SRAM check-arc margin (see "After release 1.3" below), and
-their layout, run 035, stopped in its rule round on the ECO length limit, so no layout of them
-has been signed off. The last signed-off layout is release 1.3, run 032 (`make signoff` from a
-clean checkout of commit 516c667: `SIGNOFF PASS sweetgum_sched: 29 passed`), whose RTL has the
-faults that the mends remove. Its clk_mc clock tree (insertion delay and skew in the spine)
-misses its targets and stands in `signoff/pending` with its best figure and cause. The layout
-figures below are sign-off's on run 032's database, the function figures the bench's on the
-RTL at the head, unless another run is named (runs/030_single_spine_gates.rst,
-runs/033_budget_refresh_mends.rst).
+The design is **not signed off**. Release 1.4 is run 036, the layout of the RTL and constraints
+with the five functional mends and the SRAM check-arc margin of commit 2619141: sign-off reads
+`SIGNOFF OPEN sweetgum_sched (not signed off): 28 passed; open: sdc; not applicable: frozen,
+rebuilt, levels, faults, record`. Its one open item is sign-off's SDC derate item, which reads the
+SRAM's early check factor below 1 as helping where the macro's negative hold times make it
+pessimistic; it stands in `signoff/pending` as a `tool:` row, with `make check-sram-derate` in
+its place. The clk_mc clock tree (insertion delay and skew in the spine) misses its targets,
+and the placed cell count misses the requirement's estimate; both stand in `signoff/pending`
+with their best figures and causes. The layout figures below are sign-off's on run 036's
+database, the function figures the bench's on the RTL at the head, unless another run is named
+(runs/033_budget_refresh_mends.rst).
 
 ## Targets and results
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| `clk_mc` setup at ss | 13.333 ns | +0.159 ns (passes); run 029: +0.065 ns | run 032, sign-off |
-| Hold, func mode | 0 | passes at ss, tt and ff | run 032, sign-off |
-| Hold, shift mode | 0 | +0.059 ns worst of both modes (passes); release 1.0: -0.043 ns at ff at 3 endpoints | run 032, sign-off |
+| `clk_mc` setup at ss | 13.333 ns | +0.159 ns (passes); run 032: +0.159 ns | run 036, sign-off |
+| Hold, func mode | 0 | passes at ss, tt and ff | run 036, sign-off |
+| Hold, shift mode | 0 | +0.053 ns worst of both modes (passes); run 032: +0.059 ns | run 036, sign-off |
 | Column commands per cycle, all-row-hit reads | at least 0.9 | 0.937 | bench run `workload` |
 | Latency of a row-hit read | at most 7 cycles | 6, also behind seven critical heads | bench runs `latency` |
-| Placed cells | about 38,000 | 49,026 at WINDOW_DEPTH 12, the smallest allowed (misses, because the early estimate left out the eligibility copies, the age matrices and the scan flops) | run 032, placement report |
-| Die area | 4,560,000 to 4,700,000 um2 | 4,643,700 um2 (3047.52 x 1523.76 um) | run 032, sign-off |
-| Utilization | 46% | 47.27% of the 3027.26 x 1501.44 um core | run 032, placement report |
-| `clk_mc` insertion delay at ss | at most 3.8 ns | 4.110 ns in the spine (misses; run 029: 4.019 ns); every bank within, bank 3 at 3.779 ns | run 032, `make check-clock-tree` |
-| `clk_mc` skew | at most 0.6 ns | at most 0.39 ns in each bank, 0.711 ns in the spine, 0.850 ns over all (misses; run 029: 0.661 and 0.837 ns) | run 032, `make check-clock-tree` |
-| Regional gate enables | positive slack at ss and ff | every gate passes (spine: 0.233 ns setup at ss) | run 032, `make check-clock-tree` |
-| Clock pin slew at tt | 150 ps | passes; trial 31: 155 ps at 2 pins | run 032, sign-off |
-| Port skew | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | passes on every clock | run 032, sign-off |
-| Idle standard-cell power | at most 18% of full load | 16.9%, 6.563 over 38.774 mW (passes); run 029: 23.1% | run 032, `make idle-power` |
-| Antenna ratio | 400 | no net over (passes) | run 032, sign-off |
-| Slew and capacitance | 1.5 ns, the kit's limits | passes; run 025: 2 pins at 1.965 ns | run 032, sign-off |
-| Static IR drop | 3% per rail | passes | run 032, sign-off |
-| Routing, DRC, LVS | clean | clean | run 032, sign-off |
-| Scan shift through every chain | no wrong bit | passes | run 032, `make own-checks` |
-| Four-state reset | no unknown control output | passes | run 032, `make own-checks` |
-| Hand-off Liberty against flat timing | within 0.05 ns | every port within 0.023 ns (passes); output hold, not judged, up to 0.074 ns optimistic; run 025: inputs 0.402 ns (setup) and 0.384 ns (hold) optimistic | run 032, `make check-views` |
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; run 025: SIGNOFF FAIL | run 032, `make signoff` |
+| Placed cells | about 38,000 | 50,211 at WINDOW_DEPTH 12, the smallest allowed (misses, because the early estimate left out the eligibility copies, the age matrices and the scan flops; run 032: 49,026) | run 036, placement report (run 035's placement) |
+| Die area | 4,560,000 to 4,700,000 um2 | 4,643,700 um2 (3047.52 x 1523.76 um) | run 036, sign-off |
+| Utilization | 46% | 47.48% of the 3027.26 x 1501.44 um core | run 036, placement report |
+| `clk_mc` insertion delay at ss | at most 3.8 ns | 4.052 ns in the spine (misses; run 032: 4.110 ns); every bank within, bank 4 at 3.683 ns | run 036, `make check-clock-tree` |
+| `clk_mc` skew | at most 0.6 ns | at most 0.38 ns in each bank, 0.757 ns in the spine, 0.852 ns over all 7,091 sinks (misses; run 032: 0.711 and 0.850 ns) | run 036, `make check-clock-tree` |
+| Regional gate enables | positive slack at ss and ff | every gate passes (spine: 0.255 ns setup at ss) | run 036, `make check-clock-tree` |
+| Clock pin slew at tt | 150 ps | passes | run 036, sign-off |
+| Port skew | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | passes on every clock | run 036, sign-off |
+| Idle standard-cell power | at most 18% of full load | 17.3%, 6.816 over 39.292 mW (passes); run 032: 16.9% | run 036, `make idle-power` |
+| Antenna ratio | 400 | no net over (passes) | run 036, sign-off |
+| Slew and capacitance | 1.5 ns, the kit's limits | passes | run 036, sign-off |
+| Static IR drop | 3% per rail | passes | run 036, sign-off |
+| Routing, DRC, LVS | clean | clean | run 036, sign-off |
+| Scan shift through every chain | no wrong bit | passes | run 036, `make own-checks` |
+| Four-state reset | no unknown control output | passes | run 036, `make own-checks` |
+| Hand-off Liberty against flat timing | within 0.05 ns | every port within 0.025 ns (passes); output hold, not judged, up to 0.045 ns optimistic | run 036, `make check-views` |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass and sdc is open on the derate `tool:` row; run 032: SIGNOFF PASS | run 036, sign-off at 2619141 |
 
 SRAM figures rest on the macro's typical-only Liberty view, derated by 2.3 at ss
 and 0.6 at ff, and are estimates.
@@ -136,10 +137,11 @@ items were antenna (4 nets), clock-pin slew (405 ps at 212 pins), scan_clk port 
 and slew (208 pins), with the own checks' misses (runs/020_release_1_0.rst); run 025 closes the
 antennas and the port skew and narrows the other two.
 
-## After release 1.3
+## Release 1.4
 
-Commits after 99742dd change the RTL and constraints, so release 1.3's layout no longer matches
-them:
+Release 1.4 is the RTL, constraints and flow of commit 2619141. Later commits add records,
+documents and a model case file written again from its model (`model_refusal_after_grant`).
+Against release 1.3:
 
 * Budgets: at a period boundary a budget covers the requestor's waiting requests (the largest of
   REFILL, the reservation and, while a request waits, COST_ACT + COST_HIT), so an apply that
@@ -147,23 +149,34 @@ them:
   write hold; an ACT needs COST_ACT + COST_HIT; and no ACT is sent in the 8 cycles before a
   refresh falls due.
 * The refresh count runs while `dfi_init_complete` is low, `dfi_init_start` takes the reset at a
-  `clk_mc` edge, and every `reqN_ready` falls at once when `rst_mc_n` asserts.
+  `clk_mc` edge, and every `reqN_ready` falls at once when `rst_mc_n` asserts, through a
+  `clk_fab` reset synchronizer of that reset (listed as a reset crossing for sign-off).
 * The SRAM derates also scale the macro's setup and hold times (`-cell_check`).
+* Flow: a net that an ECO reroute leaves over the length limit is laid again by the detailed
+  router along its pins' spanning tree, where a fresh global route had sent such nets around
+  the spine's middle (runs 031 and 035 stopped on them).
 
-`signoff run --only design,bench,coverage,mutants` on 1a0f0d2 passes 14, 17, 3 and 2 items
-(column rate 0.937, latency 6 cycles, 27 of 30 mutants caught over all modules and 19 of 20 in
-control logic). Every new directed step fails on the RTL of release 1.3. The Murphi models pass
-with the new guard and a refresh grid, and catch all 14 seeded faults. `make model-cases`: 9 of
-13 cases pass, and the other four are listed in doc/verification.rst.
+Results:
 
-Run 035, `make signoff` from a clean checkout of b3ab663 at 8 threads (16:28 to 20:13 UTC), met
-timing at the tree stage (+0.31 ns) and read -0.16 ns after antenna repair at global route;
-detailed routing and its antenna rounds ended clean. Its rule round then laid four nets in the
-spine at more than 1.5 times their length, also after the relay route (`hold_update`, 57 um,
-went to 1,464 um), and the flow stopped there, as run 031's did. Sign-off and the own checks were
-not run on it (runs/033_budget_refresh_mends.rst). The integration notes now state the rules
-only: their measured figures sit in blocks that `make integration-notes` writes from a
-delivered run's reports, and no run of the present RTL has reached its views.
+* Run 036: run 035's build folder (`make signoff` from a clean checkout of b3ab663, 8 threads,
+  synthesis to detailed routing, whose inputs are those of 2619141) continued with the same
+  steps as `make signoff` from extraction of the routed database on, 22:15 to 23:28 UTC for the
+  flow and views; then sign-off and the own checks side by side. Sign-off at 3d7791f failed
+  only `crossings`, on the new reset synchronizer that no `[[crossing]]` entry listed; with the
+  entry (2619141) sign-off on the same database, 00:12 to 01:07 UTC, reads `SIGNOFF OPEN
+  sweetgum_sched (not signed off): 28 passed; open: sdc; not applicable: frozen, rebuilt,
+  levels, faults, record`. Setup +0.159 ns at ss and hold +0.053 ns. Of the own checks, scan shift through every chain, the four-state
+  reset check, `check-views`, `idle-power` (17.3%) and every damaged case pass;
+  `check-clock-tree` misses. Its figures are in `runs/signoff.csv`.
+* `signoff run --release` on its database: `SIGNOFF FAIL sweetgum_sched (not signed off): 29 passed; failed: sdc; not applicable: frozen, rebuilt, levels, faults` (00:11 to 01:16 UTC, beside the sign-off above), the derate `tool:` row failing under the release bars.
+* In the same sign-off, design, bench, coverage and mutants pass 14, 17, 3 and 2 items (column
+  rate 0.937, latency 6 cycles; the mutants left are 15, 23, 30 and 107, each in
+  doc/verification.rst with the reason no run can see it). Every new directed step fails on the
+  RTL of release 1.3. The Murphi models pass with the new guard and a refresh grid, and catch
+  all 14 seeded faults. `make model-cases`: 9 of 13 cases pass, and the other four are listed
+  in doc/verification.rst.
+* The integration notes' figures are written by `make integration-notes RUN=036` from run 036's
+  reports and views.
 
 Sign-off's SDC item `derate` reads the SRAM's early `-cell_check` factor below 1 as helping. The
 macro's hold times are negative, so that factor lengthens the hold check. The item stands in
@@ -214,22 +227,21 @@ setup margin of 0.15 ns; and the Liberty views carry the derates on their input 
 
 Each with its best figure and cause (`signoff/pending`):
 
-* A layout of the RTL at the head: run 035 stopped at its rule round's length limit (above).
-* Sign-off's SDC derate item, a `tool:` row (above), with `make check-sram-derate` in its place.
-* Placed cells: about 38,000 required, 49,026 in run 032 and 50,211 placed in run 035.
-
-* Clock tree: the spine's gated registers reach 4.110 ns against 3.8 ns, with 0.711 ns of skew
-  in the spine and 0.850 ns over all clk_mc sinks against 0.6 ns (run 032; run 029: 4.019,
-  0.661 and 0.837 ns). Each spine gate now drives leaf buffers below it, which took idle power
-  within its limit and put the gated registers a leaf later; taking the gates' tap out (run 028)
-  cost setup at global route, and the trunk, 1.4 ns from the root mux to the taps, is where the
-  next attempt has room (runs/028_spine_gate_taps.rst, runs/030_single_spine_gates.rst).
+* Sign-off's SDC derate item, a `tool:` row (Release 1.4), with `make check-sram-derate` in its
+  place.
+* Placed cells: about 38,000 required, 50,211 placed in run 036 (run 032: 49,026).
+* Clock tree: the spine's gated registers reach 4.052 ns against 3.8 ns, with 0.757 ns of skew
+  in the spine and 0.852 ns over all clk_mc sinks against 0.6 ns (run 036; run 032: 4.110, 0.711
+  and 0.850 ns). Each spine gate drives leaf buffers below it, which took idle power within its
+  limit and put the gated registers a leaf later; taking the gates' tap out (run 028) cost setup
+  at global route, and the trunk, 1.4 ns from the root mux to the taps, is where the next
+  attempt has room (runs/028_spine_gate_taps.rst, runs/030_single_spine_gates.rst).
 
 ## Status
 
-Release 1.3 (run 032) is the best layout and passes sign-off, on the RTL before the mends above.
-The project's clock tree check misses, after the attempts recorded in `runs/`, and stands in
-`signoff/pending`.
+Release 1.4 (run 036) is the best layout, of the RTL with the mends, and passes every sign-off
+item but the SDC derate item that stands as a `tool:` row. The project's clock tree check
+misses, after the attempts recorded in `runs/`, and stands in `signoff/pending`.
 
 Closed since run 015, the last layout before these, each at its cause:
 
@@ -254,7 +266,7 @@ Closed since run 015, the last layout before these, each at its cause:
 * Function: three RTL faults found by new tests were fixed after freeze (PREab ahead of an MRW
   RESET with a bank open, one startup PREab rather than two, RANK 0 heads admitted ahead of
   critical heads), and the spine registers gained load enables for idle power, the reservation
-  registers of the admission arbiter too (run 030). After release 1.3 five more faults found
+  registers of the admission arbiter too (run 030). In release 1.4 five more faults found
   at the ports were mended (above), each with a directed step that fails before its mend.
   Every bench run passes, and 9 of 13 model cases pass with four listed
   (doc/verification.rst).
