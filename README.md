@@ -153,8 +153,7 @@ Against release 1.3:
   `clk_fab` reset synchronizer of that reset (listed as a reset crossing for sign-off).
 * The SRAM derates also scale the macro's setup and hold times (`-cell_check`).
 * Flow: a net that an ECO reroute leaves over the length limit is laid again by the detailed
-  router along its pins' spanning tree, where a fresh global route had sent such nets around
-  the spine's middle (runs 031 and 035 stopped on them).
+  router along its pins' spanning tree (runs/033_budget_refresh_mends.rst).
 
 Results:
 
@@ -177,11 +176,6 @@ Results:
   in doc/verification.rst.
 * The integration notes' figures are written by `make integration-notes RUN=036` from run 036's
   reports and views.
-
-Sign-off's SDC item `derate` reads the SRAM's early `-cell_check` factor below 1 as helping. The
-macro's hold times are negative, so that factor lengthens the hold check. The item stands in
-`signoff/pending` as a `tool:` row, and `make check-sram-derate` (in CI, with its damaged case)
-checks the direction of every SRAM check derate in its place.
 
 ## Release 1.3
 
@@ -227,8 +221,10 @@ setup margin of 0.15 ns; and the Liberty views carry the derates on their input 
 
 Each with its best figure and cause (`signoff/pending`):
 
-* Sign-off's SDC derate item, a `tool:` row (Release 1.4), with `make check-sram-derate` in its
-  place.
+* Sign-off's SDC derate item, a `tool:` row: it reads the SRAM's early `-cell_check` factor
+  below 1 as helping, but the macro's hold times are negative, so that factor lengthens the
+  hold check. `make check-sram-derate` (in CI, with its damaged case) checks the direction of
+  every SRAM check derate in its place.
 * Placed cells: about 38,000 required, 50,211 placed in run 036 (run 032: 49,026).
 * Clock tree: the spine's gated registers reach 4.052 ns against 3.8 ns, with 0.757 ns of skew
   in the spine and 0.852 ns over all clk_mc sinks against 0.6 ns (run 036; run 032: 4.110, 0.711
