@@ -18,7 +18,7 @@ Views
 
 The measured figures in this note are of the final database of run 036, each written from that
 run's reports. Sign-off of this database gave SIGNOFF OPEN, with setup slack +0.159 ns and hold
-slack +0.053 ns over both modes and every corner. The checks sdc (open) did not pass, and
+slack +0.053 ns over both modes and every corner. The check sdc (open) did not pass, and
 ``signoff/pending`` gives each open item with its figure. The clock tree report misses three of
 its limits (Clocks and resets).
 

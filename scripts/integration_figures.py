@@ -459,7 +459,8 @@ def render(run, found, limits):
             f'Sign-off of this database gave SIGNOFF {signed_off["verdict"]}, with setup slack {signed(signed_off["setup"])} and '
             f'hold slack {signed(signed_off["hold"])} over both modes and every corner.')
     if missed:
-        text += f' The checks {listed(missed)} did not pass, and ``signoff/pending`` gives each open item with its figure.'
+        noun = 'check' if len(missed) == 1 else 'checks'
+        text += f' The {noun} {listed(missed)} did not pass, and ``signoff/pending`` gives each open item with its figure.'
     if tree['failures']:
         text += f' The clock tree report misses {words(tree["failures"])} of its limits (Clocks and resets).'
     blocks['status'] = wrap(text)
