@@ -20,7 +20,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOM
 LAYOUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
-.PHONY: flow ci-flow synth floorplan place repair detail trunk cts cts-shift groute route rules eco eco-shift final gds reports image views \
+.PHONY: flow ci-flow synth floorplan place repair detail trunk cts cts-shift groute route rules balance eco eco-shift final gds reports image views \
 	check-flow check-floorplan check-floorplan-case check-clock-tree check-clock-tree-case check-views check-views-case early signoff \
 	integration-notes integration-notes-case FORCE
 .DELETE_ON_ERROR:
@@ -37,6 +37,7 @@ cts-shift: $(FLOW_DIR)/cts_shift.odb
 groute: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
 rules: $(FLOW_DIR)/rules.odb
+balance: $(FLOW_DIR)/balance.odb
 eco: $(FLOW_DIR)/eco.odb
 eco-shift: $(FLOW_DIR)/eco_shift.odb
 final: $(FLOW_DIR)/final.odb
@@ -138,9 +139,18 @@ $(FLOW_DIR)/rules.odb: $(FLOW_DIR)/rules.inputs
 $(FLOW_DIR)/rules_%.spef: $(FLOW_DIR)/rules.odb flow/lib/extract.tcl
 	$(call run,$(FLOW_ENV) EXTRACT_DATABASE=$(FLOW_DIR)/rules.odb EXTRACT_SPEF=$@ VIEW_CORNER=$* $(OPENROAD) flow/lib/extract.tcl,extract_rules_$*)
 
-# ECO: repair from the rule round's extracted parasitics at both corners, and a new route of
-# the changed nets
-$(eval $(call inputs,eco,flow/lib/eco.tcl flow/lib/eco_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/rules.odb,$(FLOW_DIR)/rules_ss_100C_1v60.spef $(FLOW_DIR)/rules_ff_n40C_1v95.spef,))
+# clk_mc balance: pad cells on the early branches from the rule round's extracted parasitics
+# at ss, and a new route of the changed nets
+$(eval $(call inputs,balance,flow/lib/balance.tcl flow/lib/clock_groups.tcl flow/lib/eco_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/rules.odb,$(FLOW_DIR)/rules_ss_100C_1v60.spef,))
+$(FLOW_DIR)/balance.odb: $(FLOW_DIR)/balance.inputs
+	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/balance.tcl,balance)
+
+$(FLOW_DIR)/balance_%.spef: $(FLOW_DIR)/balance.odb flow/lib/extract.tcl
+	$(call run,$(FLOW_ENV) EXTRACT_DATABASE=$(FLOW_DIR)/balance.odb EXTRACT_SPEF=$@ VIEW_CORNER=$* $(OPENROAD) flow/lib/extract.tcl,extract_balance_$*)
+
+# ECO: repair from the balance stage's extracted parasitics at both corners, and a new route
+# of the changed nets
+$(eval $(call inputs,eco,flow/lib/eco.tcl flow/lib/eco_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/balance.odb,$(FLOW_DIR)/balance_ss_100C_1v60.spef $(FLOW_DIR)/balance_ff_n40C_1v95.spef,))
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/eco.tcl,eco)
 

@@ -1,5 +1,5 @@
 # ECO on the routed database
-# Timing from the rule round's extracted parasitics at both corners, read before the
+# Timing from the clock balance stage's extracted parasitics at both corners, read before the
 # constraints so that the port budgets count from the extracted tree; repair of the setup,
 # hold, slew and capacitance misses left, and a new route of only the nets whose cells were
 # added, resized or moved, with antenna rounds after it.
@@ -7,7 +7,7 @@
 source flow/lib/common.tcl
 source flow/lib/eco_route.tcl
 set ::clock_tree_built 1
-open_stage rules both func [list slow $build/rules_ss_100C_1v60.spef fast $build/rules_ff_n40C_1v95.spef]
+open_stage balance both func [list slow $build/balance_ss_100C_1v60.spef fast $build/balance_ff_n40C_1v95.spef]
 set block [ord::get_db_block]
 
 proc report_state {title} {

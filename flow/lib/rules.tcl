@@ -1,10 +1,10 @@
 # Rule repairs on the routed database, a round of their own ahead of the timing ECO
 # Slew and capacitance, clock-pin slew and the scan port registers' clocks are repaired from
 # the routed design's extracted parasitics at both corners, read before the constraints; the
-# changed cells' nets are laid again, with antenna rounds after them. The timing ECO then
-# starts from this round's own extracted parasitics, since the clock edits move arrivals: run
-# 023's database with both in one round, timed on wire-load estimates for the edited nets,
-# came out at -0.36 ns setup and -0.16 ns hold at sign-off.
+# changed cells' nets are laid again, with antenna rounds after them. The clock balance and
+# the timing ECO then start from extracted parasitics of their own, since clock edits move
+# arrivals: run 023's database with rules and timing repair in one round, timed on wire-load
+# estimates for the edited nets, came out at -0.36 ns setup and -0.16 ns hold at sign-off.
 
 source flow/lib/common.tcl
 source flow/lib/clusters.tcl
