@@ -527,8 +527,9 @@ time for its column command.
 
 An apply that changes REFRESH_INTERVAL while refresh stays on lets the running
 count end and uses the new interval from the next refresh. A manual REFab does
-not move the refresh grid. The default interval of 292 cycles is the nominal
-3.9 us. Software shortens it for high temperature.
+not move the refresh grid. A manual REFab sent while a refresh is due counts as
+that refresh. The default interval of 292 cycles is the nominal 3.9 us.
+Software shortens it for high temperature.
 
 Manual commands and the first command after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
