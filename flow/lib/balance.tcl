@@ -1,12 +1,14 @@
 # clk_mc balance on the routed database
 # From the rule round's extracted parasitics at ss, every branch of the spine and the banks
 # whose earliest sink lies more than balance_spine_skew (spine) or balance_all_skew (banks)
-# ahead of the latest clk_mc sink gets clkbuf_2 pad cells ahead of its clock input, as high in
-# the tree as the branch's latest sink allows: a branch is padded whole where its latest sink
-# stays balance_guard inside the latest clk_mc sink and, in a bank, inside the insertion
-# limit, and otherwise its children are taken one by one. The changed cells' nets are laid
-# again, the routed database is extracted at ss in the session, and a second round pads what
-# is still early. The timing ECO then starts from this stage's extracted parasitics.
+# ahead of the latest clk_mc sink is slowed, as high in the tree as the branch's latest sink
+# allows: a branch is slowed whole where its latest sink stays balance_guard inside the latest
+# clk_mc sink and, in a bank, inside the insertion limit, and otherwise its children are taken
+# one by one. A pad cell at the branch's head takes a slower master where one reaches the
+# floor; other branches get clkbuf_2 pad cells ahead of their clock input. The changed cells'
+# nets are laid again, the routed database is extracted at ss in the session, and a second
+# round slows what is still early. The timing ECO then starts from this stage's extracted
+# parasitics.
 # BALANCE_PLAN=1 writes the first round's plan and the figures before it, and stops.
 
 source flow/lib/common.tcl
@@ -22,6 +24,7 @@ set_wire_model
 read_spef $spef
 read_constraints
 set block [ord::get_db_block]
+eco_snapshot
 
 proc is_gate {inst} {
     return [string match *dlclkp* [[$inst getMaster] getName]]
@@ -36,9 +39,10 @@ proc is_group_root {name} {
 # The clk_mc tree below the bank gates and the spine taps, from the sinks' arrivals at ss:
 # node(name) = {group min max sinks}, children(name) = names of the drivers below it
 proc read_tree {} {
-    global node children roots
+    global node children roots node_sinks
     array unset node
     array unset children
+    array unset node_sinks
     set roots {}
     foreach {pin group} [clock_sinks] {
         if {$group ne "spine" && ![string match bank* $group]} continue
@@ -54,7 +58,9 @@ proc read_tree {} {
             } else {
                 set node($name) [list $group $arrival $arrival 1]
                 set children($name) {}
+                set node_sinks($name) {}
             }
+            lappend node_sinks($name) $pin
             if {$below ne "" && $below ni $children($name)} {
                 lappend children($name) $below
             }
@@ -96,21 +102,71 @@ proc tree_figures {title} {
     return [list $all_high $figures]
 }
 
+# Earliest and latest arrival of a node's sinks as timed now
+proc sink_range {name} {
+    global node_sinks
+    set arrivals [lmap pin $node_sinks($name) {clock_arrival $pin}]
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# A pad cell already in the tree is first given a slower master of balance_resizes, timed in
+# the session on the extracted parasitics, which a resize leaves in place: of the masters that
+# bring its earliest sink to the floor with its latest within the ceiling, the one with the
+# earliest latest sink. A resize adds no cell to the always-running tree.
+proc try_resize {name floor ceiling} {
+    global block balance_resizes resized
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $balance_resizes $master]} {
+        return 0
+    }
+    set best ""
+    foreach candidate [dict get $balance_resizes $master] {
+        replace_cell [get_cells $name] [get_lib_cells */$candidate]
+        lassign [sink_range $name] low high
+        if {$low >= $floor && $high <= $ceiling && ($best eq "" || $high < $best_high)} {
+            set best $candidate
+            set best_high $high
+            set best_low $low
+        }
+    }
+    if {$best eq ""} {
+        replace_cell [get_cells $name] [get_lib_cells */$master]
+        return 0
+    }
+    replace_cell [get_cells $name] [get_lib_cells */$best]
+    lassign $::node($name) group low high count
+    puts [format "  %s (%s, %d sinks, %.3f to %.3f ns): %s to %s, %.3f to %.3f ns" $name $group $count $low $high \
+        [string map {sky130_fd_sc_hd__ ""} $master] [string map {sky130_fd_sc_hd__ ""} $best] $best_low $best_high]
+    incr resized
+    return 1
+}
+
 # Pads for a branch: {name cells} for the highest nodes whose sinks can all move up by the
-# cells' delay, the fewest cells that bring the earliest sink to the floor
-proc plan_branch {name floor ceiling} {
+# cells' delay, the fewest cells that bring the earliest sink to the floor, where a resize of
+# the node does not
+# A spine tap and the cells on its net are never padded: they stand at the spine's center,
+# beside the trunk's taps, where run 037's first trial put eleven pads; the global router then
+# took the double width off the trunk's last net to ease the congestion there, its new route
+# came out 1.6 times as long and was laid again along its pins, and the column taps' input
+# slew rose from 0.58 to 1.01 ns, taking every sink up to 0.33 ns later.
+proc plan_branch {name floor ceiling {at_tap 0}} {
     global node children balance_pad_delay balance_pad_spread pad_limit
     lassign $node($name) group low high count
     if {$low >= $floor} {
         return {}
     }
+    if {!$at_tap && [try_resize $name $floor $ceiling]} {
+        return {}
+    }
     set cells [expr {int(ceil(($floor - $low) / $balance_pad_delay))}]
-    if {$cells <= $pad_limit && $high + $cells * ($balance_pad_delay + $balance_pad_spread) <= $ceiling} {
+    if {!$at_tap && $cells <= $pad_limit && $high + $cells * ($balance_pad_delay + $balance_pad_spread) <= $ceiling} {
         return [list [list $name $cells]]
     }
+    set tap [regexp {^clk_mc_tap_spine} $name]
     set plan {}
     foreach child $children($name) {
-        lappend plan {*}[plan_branch $child $floor $ceiling]
+        lappend plan {*}[plan_branch $child $floor $ceiling $tap]
     }
     if {![llength $children($name)]} {
         puts [format "  %s: sinks %.3f to %.3f ns, no pad fits below %.3f ns" $name $low $high $ceiling]
@@ -130,7 +186,7 @@ proc plan_pads {latest} {
             set floor [expr {$latest - $balance_all_skew}]
             set ceiling [expr {min($latest, $insertion_limit) - $balance_guard}]
         }
-        lappend plan {*}[plan_branch $root $floor $ceiling]
+        lappend plan {*}[plan_branch $root $floor $ceiling [regexp {^clk_mc_tap_spine} $root]]
     }
     return $plan
 }
@@ -167,14 +223,18 @@ proc extract_ss {file} {
 
 read_tree
 lassign [tree_figures "clk_mc at ss before the balance"] latest
+set resized 0
+puts "round 1 resizes"
 set plan [plan_pads $latest]
-puts "round 1 plan: [llength $plan] branches"
+puts "round 1 plan: $resized cells resized, [llength $plan] branches to pad"
 foreach item $plan {
     lassign $item name cells
     lassign $node($name) group low high count
     puts [format "  %d cells ahead of %s (%s, %d sinks, %.3f to %.3f ns)" $cells $name $group $count $low $high]
 }
 if {[info exists ::env(BALANCE_PLAN)]} {
+    read_tree
+    tree_figures "clk_mc at ss after the resizes, before the pads"
     exit 0
 }
 
@@ -182,11 +242,13 @@ define_process_corner -ext_model_index 0 ss_100C_1v60
 set latest_before $latest
 for {set round 1} {$round <= $balance_rounds} {incr round} {
     if {$round > 1} {
+        eco_snapshot
+        set resized 0
+        puts "round $round resizes"
         set plan [plan_pads $latest_before]
-        puts "round $round plan: [llength $plan] branches"
+        puts "round $round plan: $resized cells resized, [llength $plan] branches to pad"
     }
-    if {![llength $plan]} break
-    eco_snapshot
+    if {![llength $plan] && !$resized} break
     set_padding
     if {$round == 1} {
         eco_global_routes balance.start
@@ -197,7 +259,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     eco_reroute balance_$round
     extract_ss $build/round$round.balance.spef
     read_tree
-    lassign [tree_figures "clk_mc at ss after balance round $round ($cells pad cells)"] latest
+    lassign [tree_figures "clk_mc at ss after balance round $round ($resized cells resized, $cells pad cells)"] latest
 }
 
 global_connect

@@ -192,13 +192,18 @@ set eco_antenna_buffer sky130_fd_sc_hd__buf_8
 
 # clock balance
 # Branches of clk_mc whose earliest sink lies more than these figures ahead of its latest sink
-# get clkbuf_2 pad cells on the routed database (flow/lib/balance.tcl). Beside one clock buffer
-# a clkbuf_2 pad took 0.18 ns at ss with a sharp input and 0.36 ns with 0.5 ns of input slew,
-# which its load then saw sharpened (run 036); its delay is taken at 0.19 ns for the floor, and
-# 0.06 ns more for the ceiling.
+# are slowed on the routed database (flow/lib/balance.tcl): a pad cell already in the branch
+# takes a slower master where one reaches, and otherwise clkbuf_2 pad cells go ahead of the
+# branch. Beside one clock buffer a clkbuf_2 pad took 0.18 ns at ss with a sharp input and
+# 0.36 ns with 0.5 ns of input slew, which its load then saw sharpened (run 036); its delay is
+# taken at 0.19 ns for the floor, and 0.06 ns more for the ceiling.
 set balance_spine_skew 0.60
 set balance_all_skew 0.75
 set balance_guard 0.03
+set balance_resizes {
+    sky130_fd_sc_hd__clkbuf_2 {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1}
+    sky130_fd_sc_hd__clkdlybuf4s25_2 {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1}
+}
 set balance_pad_cell sky130_fd_sc_hd__clkbuf_2
 set balance_pad_delay 0.19
 set balance_pad_spread 0.06
