@@ -141,7 +141,7 @@ $(FLOW_DIR)/rules_%.spef: $(FLOW_DIR)/rules.odb flow/lib/extract.tcl
 
 # clk_mc balance: pad cells on the early branches from the rule round's extracted parasitics
 # at ss, and a new route of the changed nets
-$(eval $(call inputs,balance,flow/lib/balance.tcl flow/lib/clock_groups.tcl flow/lib/eco_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/rules.odb,$(FLOW_DIR)/rules_ss_100C_1v60.spef,))
+$(eval $(call inputs,balance,flow/lib/balance.tcl flow/lib/clock_groups.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl $(FLOW_COMMON) $(FLOW_DIR)/rules.odb,$(FLOW_DIR)/rules_ss_100C_1v60.spef,))
 $(FLOW_DIR)/balance.odb: $(FLOW_DIR)/balance.inputs
 	$(call run,$(FLOW_ENV) $(OPENROAD) flow/lib/balance.tcl,balance)
 

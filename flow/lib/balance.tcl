@@ -6,7 +6,7 @@
 # clk_mc sink and, in a bank, inside the insertion limit, and otherwise its children are taken
 # one by one. A pad cell at the branch's head takes a slower master where one reaches the
 # floor; other branches get clkbuf_2 pad cells ahead of their clock input. The changed cells'
-# nets are laid again, the routed database is extracted at ss in the session, and a second
+# nets are laid again, the routed database is extracted at ss, and a second
 # round slows what is still early. The timing ECO then starts from this stage's extracted
 # parasitics.
 # BALANCE_PLAN=1 writes the first round's plan and the figures before it, and stops.
@@ -213,12 +213,19 @@ proc insert_pads {plan round} {
     return $index
 }
 
-# Parasitics of the routed database at ss, extracted in the session as flow/lib/extract.tcl
-# does, then read back
-proc extract_ss {file} {
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-    write_spef $file
-    read_spef $file
+# Parasitics of the routed database at ss, by flow/lib/extract.tcl in a process of its own on
+# a copy of the database, then read back. Extraction in the session changed the database's
+# wires, and the timing ECO's detailed router stopped on 99 of them as non-orthogonal
+# (DRT-1010) when it read the saved stage (run 037's second trial).
+proc extract_ss {round} {
+    global build
+    set copy $build/balance.round$round.odb
+    set spef $build/balance.round$round.spef
+    write_db $copy
+    exec env EXTRACT_DATABASE=$copy EXTRACT_SPEF=$spef VIEW_CORNER=ss_100C_1v60 \
+        openroad -exit -no_splash -threads $::env(THREADS) flow/lib/extract.tcl >& $build/balance.round$round.extract.log
+    file delete $copy
+    read_spef $spef
 }
 
 read_tree
@@ -238,7 +245,6 @@ if {[info exists ::env(BALANCE_PLAN)]} {
     exit 0
 }
 
-define_process_corner -ext_model_index 0 ss_100C_1v60
 set latest_before $latest
 for {set round 1} {$round <= $balance_rounds} {incr round} {
     if {$round > 1} {
@@ -257,7 +263,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set cells [insert_pads $plan $round]
     eco_legalize
     eco_reroute balance_$round
-    extract_ss $build/round$round.balance.spef
+    extract_ss $round
     read_tree
     lassign [tree_figures "clk_mc at ss after balance round $round ($resized cells resized, $cells pad cells)"] latest
 }
