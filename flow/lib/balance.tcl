@@ -109,6 +109,32 @@ proc sink_range {name} {
     return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# Worst setup slack at ss of the paths that a node's sinks launch, from every output of the
+# sinks' cells
+proc launch_slack {name} {
+    global node_sinks
+    set worst 1e9
+    foreach pin $node_sinks($name) {
+        set cell [get_cells -of_objects $pin]
+        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+            set slack [get_property $output slack_max]
+            if {$slack ne "INF" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+# A branch is slowed only where the paths that its sinks launch keep balance_launch_margin of
+# setup slack, or lose none: in run 037's third trial a resize took
+# u_command_selector.issue[62] 0.38 ns later, its path to a spine gate's enable went from
+# -0.45 to -0.62 ns before the timing ECO, and the ECO left 18 endpoints short.
+proc launch_allows {before after} {
+    global balance_launch_margin
+    return [expr {$after >= $balance_launch_margin || $after >= $before - 0.001}]
+}
+
 # A pad cell already in the tree is first given a slower master of balance_resizes, timed in
 # the session on the extracted parasitics, which a resize leaves in place: of the masters that
 # bring its earliest sink to the floor with its latest within the ceiling, the one with the
@@ -121,10 +147,12 @@ proc try_resize {name floor ceiling} {
         return 0
     }
     set best ""
+    set launch [launch_slack $name]
     foreach candidate [dict get $balance_resizes $master] {
         replace_cell [get_cells $name] [get_lib_cells */$candidate]
         lassign [sink_range $name] low high
-        if {$low >= $floor && $high <= $ceiling && ($best eq "" || $high < $best_high)} {
+        if {$low >= $floor && $high <= $ceiling && ($best eq "" || $high < $best_high)
+            && [launch_allows $launch [launch_slack $name]]} {
             set best $candidate
             set best_high $high
             set best_low $low
@@ -160,8 +188,13 @@ proc plan_branch {name floor ceiling {at_tap 0}} {
         return {}
     }
     set cells [expr {int(ceil(($floor - $low) / $balance_pad_delay))}]
-    if {!$at_tap && $cells <= $pad_limit && $high + $cells * ($balance_pad_delay + $balance_pad_spread) <= $ceiling} {
-        return [list [list $name $cells]]
+    set added [expr {$cells * ($balance_pad_delay + $balance_pad_spread)}]
+    if {!$at_tap && $cells <= $pad_limit && $high + $added <= $ceiling} {
+        set launch [launch_slack $name]
+        if {[launch_allows $launch [expr {$launch - $added}]]} {
+            return [list [list $name $cells]]
+        }
+        puts [format "  %s (%s, %d sinks, %.3f to %.3f ns): launch slack %.3f ns, not padded" $name $group $count $low $high $launch]
     }
     set tap [regexp {^clk_mc_tap_spine} $name]
     set plan {}

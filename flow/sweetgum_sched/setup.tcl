@@ -200,6 +200,9 @@ set eco_antenna_buffer sky130_fd_sc_hd__buf_8
 set balance_spine_skew 0.60
 set balance_all_skew 0.75
 set balance_guard 0.03
+# Setup slack at ss that a slowed branch's own launches keep before the timing ECO, which
+# repairs to a margin of 0.15 ns
+set balance_launch_margin 0.0
 set balance_resizes {
     sky130_fd_sc_hd__clkbuf_2 {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1}
     sky130_fd_sc_hd__clkdlybuf4s25_2 {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1}
