@@ -1,5 +1,5 @@
 .. Generated in part: the blocks between "integration_figures" markers are written by
-   scripts/integration_figures.py from the reports of run 036 (make integration-notes).
+   scripts/integration_figures.py from the reports of run 037 (make integration-notes).
 
 Integration notes
 =================
@@ -16,9 +16,9 @@ Views
 
 .. integration_figures: begin status
 
-The measured figures in this note are of the final database of run 036, each written from that
-run's reports. Sign-off of this database gave SIGNOFF OPEN, with setup slack +0.159 ns and hold
-slack +0.053 ns over both modes and every corner. The check sdc (open) did not pass, and
+The measured figures in this note are of the final database of run 037, each written from that
+run's reports. Sign-off of this database gave SIGNOFF OPEN, with setup slack +0.037 ns and hold
+slack +0.048 ns over both modes and every corner. The check sdc (open) did not pass, and
 ``signoff/pending`` gives each open item with its figure. The clock tree report misses three of
 its limits (Clocks and resets).
 
@@ -67,7 +67,7 @@ optimistic. The tt and ff views are written the same way and are not compared.
 
 .. integration_figures: begin liberty
 
-On run 036 (``make check-views``), the input setup and hold arcs and the output setup agree
+On run 037 (``make check-views``), the input setup and hold arcs and the output setup agree
 with flat timing within 0.025 ns at ss, and no input arc is optimistic. Output hold reads up to
 0.045 ns optimistic (``ring_out_data[15]``), so the top should keep 0.05 ns of hold margin at
 the block's outputs.
@@ -81,7 +81,7 @@ The block's pins are grouped by edge, and the neighbours should sit on the match
 
 .. integration_figures: begin outline
 
-The block of run 036 is 3047.52 by 1523.76 um, long side east-west. Its pins span 419 to
+The block of run 037 is 3047.52 by 1523.76 um, long side east-west. Its pins span 419 to
 2389 um on the north edge, 20 to 285 um on the south edge, 738 to 784 um on the east edge and
 654 to 872 um on the west edge. The pins on the north and south edges are on met2, and those on
 the east and west edges are on met3.
@@ -119,10 +119,10 @@ adds to the block's.
 
 .. integration_figures: begin supply
 
-Run 036 has 55 ``VDD`` and 55 ``VSS`` straps on met5, 1.6 um wide, running east-west at a
+Run 037 has 55 ``VDD`` and 55 ``VSS`` straps on met5, 1.6 um wide, running east-west at a
 27.2 um pitch for each net. Sign-off's static IR drop on that layout, at tt with 6 mW taken for
 each SRAM and ideal supplies at the straps, is 0.665 mV on VDD (0.037%), at the SRAM of bank 7
-(2274, 244 um) and 0.514 mV on VSS (0.029%), at ``ANTENNA_61`` (1424, 756 um).
+(2274, 244 um) and 0.532 mV on VSS (0.030%), at ``clk_spine_gates_leaf_05309`` (1419, 756 um).
 
 .. integration_figures: end supply
 
@@ -145,23 +145,23 @@ corner's figure.
 
 .. integration_figures: begin arrival
 
-On run 036 the PHY's clock must match 3.315 ns at ss, 1.826 ns at tt and 1.200 ns at ff. The
+On run 037 the PHY's clock must match 3.340 ns at ss, 1.839 ns at tt and 1.209 ns at ff. The
 table gives the mean of each clock at ss from the headers of the delivered SDCs, and at tt and
 ff as sign-off measured it with the block's constraints at that corner:
 
 ========  ========  ========  ========
 clock     ss        tt        ff
 ========  ========  ========  ========
-clk_mc    3.315 ns  1.826 ns  1.200 ns
-clk_fab   3.632 ns  1.968 ns  1.277 ns
-clk_ring  3.466 ns  1.897 ns  1.218 ns
-scan_clk  5.374 ns  2.998 ns  1.959 ns
+clk_mc    3.340 ns  1.839 ns  1.209 ns
+clk_fab   3.632 ns  1.969 ns  1.277 ns
+clk_ring  3.473 ns  1.901 ns  1.219 ns
+scan_clk  5.394 ns  3.009 ns  1.966 ns
 ========  ========  ========  ========
 
-The clk_mc registers at the ports lie within 0.177 ns of the mean at ss by sign-off's measure
-(``u_dfi_command.dfi_address[54]$_SDFF_PN0_/CLK`` at 3.141 ns). In shift mode, the scan port
+The clk_mc registers at the ports lie within 0.269 ns of the mean at ss by sign-off's measure
+(``u_dfi_command.dfi_address[46]$_SDFF_PN0_/CLK`` at 3.612 ns). In shift mode, the scan port
 register furthest from scan_clk's mean at ss is
-``requestor[6].u_request_fifo.u_sync_read_gray.second_stage[0]$_DFF_PN0_/CLK``, 0.578 ns ahead
+``requestor[6].u_request_fifo.u_sync_read_gray.second_stage[0]$_DFF_PN0_/CLK``, 0.598 ns ahead
 of it.
 
 .. integration_figures: end arrival
@@ -172,26 +172,26 @@ GATE pin against its own CLK arrival, at ss and at ff each in a session of that 
 
 .. integration_figures: begin clock_tree
 
-Run 036's report, with 84 spine gates, gives (in ns; gate CLK is the latest CLK arrival among
+Run 037's report, with 84 spine gates, gives (in ns; gate CLK is the latest CLK arrival among
 the group's gates, and a setup or hold column the worst of its gates):
 
 =====  =====  =====  ========  =====  =====  =====  ========  =======  ========  =======
 group  gates  sinks  gate CLK  min    max    skew   ss setup  ss hold  ff setup  ff hold
 =====  =====  =====  ========  =====  =====  =====  ========  =======  ========  =======
-bank0  1      638    1.879     3.379  3.607  0.228  8.109     2.344    11.327    0.752
-bank1  1      638    1.853     3.293  3.526  0.234  8.154     2.279    11.329    0.735
-bank2  1      638    1.867     3.293  3.537  0.244  8.544     2.235    11.513    0.717
-bank3  1      638    1.895     3.340  3.646  0.306  8.166     2.341    11.407    0.744
-bank4  1      639    1.879     3.304  3.683  0.379  7.826     2.260    11.205    0.734
-bank5  1      638    1.854     3.347  3.544  0.197  7.737     2.317    11.187    0.748
-bank6  1      638    1.870     3.200  3.562  0.362  8.456     2.350    11.493    0.753
-bank7  1      638    1.895     3.344  3.605  0.261  8.563     2.242    11.506    0.721
-spine  84     1986   3.229     3.295  4.052  0.757  0.255     1.540    8.764     0.439
+bank0  1      638    1.881     3.381  3.609  0.228  8.022     2.344    11.301    0.752
+bank1  1      638    1.855     3.206  3.446  0.240  8.068     2.268    11.306    0.729
+bank2  1      638    1.869     3.325  3.554  0.230  8.505     2.419    11.500    0.778
+bank3  1      638    1.898     3.344  3.650  0.306  8.165     2.343    11.407    0.744
+bank4  1      639    1.881     3.305  3.679  0.373  7.740     2.259    11.184    0.734
+bank5  1      638    1.856     3.349  3.546  0.197  7.650     2.317    11.161    0.748
+bank6  1      638    1.872     3.328  3.542  0.214  8.377     2.306    11.466    0.737
+bank7  1      638    1.897     3.347  3.607  0.260  8.483     2.241    11.494    0.721
+spine  84     1986   3.321     3.392  4.053  0.661  0.187     1.363    8.804     0.389
 =====  =====  =====  ========  =====  =====  =====  ========  =======  ========  =======
 
 Every enable meets setup and hold at both corners. Insertion misses the 3.8 ns target in the
-spine by 0.252 ns. Skew within a group misses 0.6 ns in the spine (0.757 ns). The skew over all
-7,091 sinks is 0.852 ns against 0.6 ns.
+spine by 0.253 ns. Skew within a group misses 0.6 ns in the spine (0.661 ns). The skew over all
+7,091 sinks is 0.847 ns against 0.6 ns.
 
 .. integration_figures: end clock_tree
 
@@ -236,8 +236,8 @@ resets.
 
 .. integration_figures: begin port_delays
 
-For example, the DFI budget of 5.3 ns becomes an output delay of 1.985 ns on ``dfi_cs_n_p0`` in
-the ``func.sdc`` of run 036 (5.3 less 3.315 ns).
+For example, the DFI budget of 5.3 ns becomes an output delay of 1.960 ns on ``dfi_cs_n_p0`` in
+the ``func.sdc`` of run 037 (5.3 less 3.340 ns).
 
 .. integration_figures: end port_delays
 
@@ -256,7 +256,7 @@ is open and every reset must be held inactive. Chain i runs from
 
 .. integration_figures: begin scan
 
-The eight chains of run 036 take the clk_fab, then clk_mc, then clk_ring flops in that order,
+The eight chains of run 037 take the clk_fab, then clk_mc, then clk_ring flops in that order,
 and meet across roots through two lockup latches:
 
 =====  =====  ===========
@@ -272,7 +272,7 @@ chain  flops  clock roots
 7      1,214  mc, ring
 =====  =====  ===========
 
-Run 036's scan shift simulation on the delivered netlist passed every chain.
+Run 037's scan shift simulation on the delivered netlist passed every chain.
 
 .. integration_figures: end scan
 
@@ -286,7 +286,7 @@ RTL and on the final netlist.
 
 .. integration_figures: begin performance
 
-On run 036 the testbench gave these figures on the RTL, and sign-off's gate simulation of the
+On run 037 the testbench gave these figures on the RTL, and sign-off's gate simulation of the
 final netlist passed every bench run.
 
 .. list-table::
@@ -317,7 +317,7 @@ typical-only view.
 
 .. integration_figures: begin sram
 
-The delivered SDC of run 036 derates the SRAM by 2.3 late and 0.9 early at ss, on its delays
+The delivered SDC of run 037 derates the SRAM by 2.3 late and 0.9 early at ss, on its delays
 and its check arcs alike, and its header gives 1.1 late and 0.9 early at tt and 1.1 late and
 0.6 early at ff.
 

@@ -367,7 +367,12 @@ the spine's gates arrive at the level of its ungated registers and each adds abo
 (``doc/integration.rst`` has the table per gate). Run 029 has 3.18 to 3.80 ns in the banks and
 3.36 to 4.02 ns in the spine. Hanging the spine gates' buffers on the trunk net instead of a tap
 of their own brought the gated registers to 3.77 ns by the estimate but cost 0.3 ns of setup
-at global routing (``runs/028_spine_gate_taps.rst``).
+at global routing (``runs/028_spine_gate_taps.rst``). A clock balance stage on the routed
+database (``flow/lib/balance.tcl``) then slows every branch whose earliest sink lies more than
+0.6 ns (spine) or 0.75 ns (banks) ahead of the latest clk_mc sink, from the rule round's
+extracted parasitics: a pad cell already at the branch's head takes a slower master, and other
+branches get a clkbuf_2 ahead of their clock input, never at the spine's taps, where the trunk
+ends among the tap buffers (``runs/037_clock_balance.rst``).
 
 Clock pins must see at most 150 ps of slew at tt, which a clkbuf_16 meets with about 16
 sinks and a clock gate with about 10. Run 014's leaves of up to 34 sinks, and k-means

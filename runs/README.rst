@@ -46,6 +46,7 @@ run    stage reached                   clk_mc WNS (ns)  clk_mc TNS (ns)   hold (
 034    detail route, stopped (17)      -0.30            -2.09             -0.04       0           not read  50,090   not read
 035    rule round, stopped (18)        -0.16            -0.26             -0.04       0           0         50,211   47.48%
 036    make signoff, release 1.4 (19)  +0.159           0                 +0.053      0           0         50,211   47.48%
+037    make signoff, release 1.5 (20)  +0.037           0                 +0.048      0           0         50,211   47.48%
 =====  ==============================  ===============  ================  ==========  ==========  ========  =======  ===========
 
 Cells are placed cells without taps or fill, counted at placement before the tree. From run
@@ -84,4 +85,6 @@ antenna repair, cells at detailed placement. (18) From a clean checkout of b3ab6
 estimate after antenna repair, cells and utilization from its placement report; detailed routing ended clean and the
 rule round stopped on its length limit (runs/033_budget_refresh_mends.rst). (19) Run 035's build
 folder continued at 3d7791f from extraction of its routed database, the stages before it
-unchanged by content; sign-off at 2619141 (runs/033_budget_refresh_mends.rst).
+unchanged by content; sign-off at 2619141 (runs/033_budget_refresh_mends.rst). (20) Run 036's
+build folder continued at 38ad48b from the new clock balance stage, the stages through the rule
+round kept; sign-off's figures (runs/037_clock_balance.rst).

@@ -10,46 +10,47 @@ for every column command. A register ring carries the configuration. The block i
 one flat level in sky130hd at 75 MHz (ss, 1.60 V, 100 C), with a planned `clk_mc`
 trunk and one regional clock gate per bank.
 
-![Routed block of run 036: two rows of four SRAMs, the spine between them, the requestor pins over the columns on the north edge](runs/routed.png)
+![Routed block of run 037: two rows of four SRAMs, the spine between them, the requestor pins over the columns on the north edge](runs/routed.png)
 
-The design is **not signed off**. Release 1.4 is run 036, the layout of the RTL and constraints
-with the five functional mends and the SRAM check-arc margin of commit 2619141: sign-off reads
+The design is **not signed off**. Release 1.5 is run 037, the layout of release 1.4's RTL and
+constraints with the flow's clock balance stage (commit 38ad48b): sign-off reads
 `SIGNOFF OPEN sweetgum_sched (not signed off): 28 passed; open: sdc; not applicable: frozen,
 rebuilt, levels, faults, record`. Its one open item is sign-off's SDC derate item, which reads the
 SRAM's early check factor below 1 as helping where the macro's negative hold times make it
 pessimistic; it stands in `signoff/pending` as a `tool:` row, with `make check-sram-derate` in
-its place. The clk_mc clock tree (insertion delay and skew in the spine) misses its targets,
-and the placed cell count misses the requirement's estimate; both stand in `signoff/pending`
-with their best figures and causes. The layout figures below are sign-off's on run 036's
-database, the function figures the bench's on the RTL at the head, unless another run is named
-(runs/033_budget_refresh_mends.rst).
+its place. The clk_mc clock tree misses its insertion and skew targets
+in the spine and over all sinks, with less skew than releases 1.3 and 1.4 listed, and the
+placed cell count misses the requirement's estimate; both stand in `signoff/pending` with
+their figures and causes. The layout figures below are sign-off's on run 037's database, the
+function figures the bench's on the RTL at the head, unless another run is named
+(runs/037_clock_balance.rst).
 
 ## Targets and results
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| `clk_mc` setup at ss | 13.333 ns | +0.159 ns (passes); run 032: +0.159 ns | run 036, sign-off |
-| Hold, func mode | 0 | passes at ss, tt and ff | run 036, sign-off |
-| Hold, shift mode | 0 | +0.053 ns worst of both modes (passes); run 032: +0.059 ns | run 036, sign-off |
+| `clk_mc` setup at ss | 13.333 ns | +0.037 ns (passes); run 036: +0.159 ns | run 037, sign-off |
+| Hold, func mode | 0 | passes at ss, tt and ff | run 037, sign-off |
+| Hold, shift mode | 0 | +0.048 ns worst of both modes (passes); run 036: +0.053 ns | run 037, sign-off |
 | Column commands per cycle, all-row-hit reads | at least 0.9 | 0.937 | bench run `workload` |
 | Latency of a row-hit read | at most 7 cycles | 6, also behind seven critical heads | bench runs `latency` |
-| Placed cells | about 38,000 | 50,211 at WINDOW_DEPTH 12, the smallest allowed (misses, because the early estimate left out the eligibility copies, the age matrices and the scan flops; run 032: 49,026) | run 036, placement report (run 035's placement) |
-| Die area | 4,560,000 to 4,700,000 um2 | 4,643,700 um2 (3047.52 x 1523.76 um) | run 036, sign-off |
-| Utilization | 46% | 47.48% of the 3027.26 x 1501.44 um core | run 036, placement report |
-| `clk_mc` insertion delay at ss | at most 3.8 ns | 4.052 ns in the spine (misses; run 032: 4.110 ns); every bank within, bank 4 at 3.683 ns | run 036, `make check-clock-tree` |
-| `clk_mc` skew | at most 0.6 ns | at most 0.38 ns in each bank, 0.757 ns in the spine, 0.852 ns over all 7,091 sinks (misses; run 032: 0.711 and 0.850 ns) | run 036, `make check-clock-tree` |
-| Regional gate enables | positive slack at ss and ff | every gate passes (spine: 0.255 ns setup at ss) | run 036, `make check-clock-tree` |
-| Clock pin slew at tt | 150 ps | passes | run 036, sign-off |
-| Port skew | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | passes on every clock | run 036, sign-off |
-| Idle standard-cell power | at most 18% of full load | 17.3%, 6.816 over 39.292 mW (passes); run 032: 16.9% | run 036, `make idle-power` |
-| Antenna ratio | 400 | no net over (passes) | run 036, sign-off |
-| Slew and capacitance | 1.5 ns, the kit's limits | passes | run 036, sign-off |
-| Static IR drop | 3% per rail | passes | run 036, sign-off |
-| Routing, DRC, LVS | clean | clean | run 036, sign-off |
-| Scan shift through every chain | no wrong bit | passes | run 036, `make own-checks` |
-| Four-state reset | no unknown control output | passes | run 036, `make own-checks` |
-| Hand-off Liberty against flat timing | within 0.05 ns | every port within 0.025 ns (passes); output hold, not judged, up to 0.045 ns optimistic | run 036, `make check-views` |
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass and sdc is open on the derate `tool:` row; run 032: SIGNOFF PASS | run 036, sign-off at 2619141 |
+| Placed cells | about 38,000 | 50,211 at WINDOW_DEPTH 12, the smallest allowed (misses, because the early estimate left out the eligibility copies, the age matrices and the scan flops; run 032: 49,026) | run 037, placement report (run 035's placement) |
+| Die area | 4,560,000 to 4,700,000 um2 | 4,643,700 um2 (3047.52 x 1523.76 um) | run 037, sign-off |
+| Utilization | 46% | 47.48% of the 3027.26 x 1501.44 um core | run 037, placement report (run 035's placement) |
+| `clk_mc` insertion delay at ss | at most 3.8 ns | 4.053 ns in the spine (misses; run 036: 4.052 ns, run 032: 4.110 ns); every bank within, bank 4 at 3.679 ns | run 037, `make check-clock-tree` |
+| `clk_mc` skew | at most 0.6 ns | at most 0.38 ns in each bank, 0.661 ns in the spine, 0.847 ns over all 7,091 sinks (misses; run 036: 0.757 and 0.852 ns, run 032: 0.711 and 0.850 ns) | run 037, `make check-clock-tree` |
+| Regional gate enables | positive slack at ss and ff | every gate passes (spine: 0.187 ns setup at ss) | run 037, `make check-clock-tree` |
+| Clock pin slew at tt | 150 ps | passes | run 037, sign-off |
+| Port skew | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | passes on every clock | run 037, sign-off |
+| Idle standard-cell power | at most 18% of full load | 17.8%, 7.047 over 39.558 mW (passes); run 036: 17.3% | run 037, `make idle-power` |
+| Antenna ratio | 400 | no net over (passes) | run 037, sign-off |
+| Slew and capacitance | 1.5 ns, the kit's limits | passes | run 037, sign-off |
+| Static IR drop | 3% per rail | passes | run 037, sign-off |
+| Routing, DRC, LVS | clean | clean | run 037, sign-off |
+| Scan shift through every chain | no wrong bit | passes | run 037, `make own-checks` |
+| Four-state reset | no unknown control output | passes | run 037, `make own-checks` |
+| Hand-off Liberty against flat timing | within 0.05 ns | every port within 0.025 ns (passes); output hold, not judged, up to 0.045 ns optimistic | run 037, `make check-views` |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass and sdc is open on the derate `tool:` row; run 032: SIGNOFF PASS | run 037, sign-off at 38ad48b |
 
 SRAM figures rest on the macro's typical-only Liberty view, derated by 2.3 at ss
 and 0.6 at ff, and are estimates.
@@ -137,6 +138,35 @@ items were antenna (4 nets), clock-pin slew (405 ps at 212 pins), scan_clk port 
 and slew (208 pins), with the own checks' misses (runs/020_release_1_0.rst); run 025 closes the
 antennas and the port skew and narrows the other two.
 
+## Release 1.5
+
+Release 1.5 is release 1.4's RTL and constraints laid out with the flow of commit 38ad48b,
+whose clock balance stage on the routed database, between the rule round and the timing ECO,
+slows the clk_mc branches that run early: a pad cell at a branch's head takes a slower master,
+or a clkbuf_2 goes ahead of the branch, wherever the branch's latest sink stays inside the
+latest clk_mc sink and its launched paths keep their setup slack (`flow/lib/balance.tcl`,
+runs/037_clock_balance.rst). Later commits add records and documents only.
+
+* Run 037: run 036's build folder continued at 38ad48b from the balance stage on, 06:26 to
+  07:50 UTC for the flow and views; the stages through the rule round kept run 036's databases,
+  since their inputs differ only by the settings file's new last section, which they do not
+  read. Then sign-off and the own checks side by side, as in `make signoff`:
+  `SIGNOFF OPEN sweetgum_sched (not signed off): 28 passed; open: sdc; not applicable: frozen, rebuilt, levels, faults, record` (07:50 to 08:29
+  UTC). Setup +0.037 ns at ss and hold +0.048 ns. Of the own checks, scan shift through every
+  chain, the four-state reset check, `check-views`, `idle-power` (17.8%) and every damaged case pass;
+  `check-clock-tree` misses. Its figures are in `runs/signoff.csv`.
+* The balance stage resized 35 pad cells and added 36 pads; the timing ECO changed 61 cells.
+  `make check-clock-tree` on run 037's database: spine 3.392 to 4.053 ns (0.661 ns of skew), all
+  7,091 sinks 0.847 ns, every bank within 3.8 ns and 0.6 ns, every regional gate's enable
+  meeting setup and hold at ss and ff.
+* `signoff run --release` was not run on its database; on run 036's it failed on the derate
+  `tool:` row alone.
+* In the same sign-off, design, bench, coverage and mutants pass as in release 1.4 (column rate
+  0.937, latency 6 cycles; the mutants left are 15, 23, 30 and 107). Idle power is 0.23 mW
+  higher than run 036's.
+* The integration notes' figures are written by `make integration-notes RUN=037` from run 037's
+  reports and views.
+
 ## Release 1.4
 
 Release 1.4 is the RTL, constraints and flow of commit 2619141. Later commits add records,
@@ -174,8 +204,6 @@ Results:
   RTL of release 1.3. The Murphi models pass with the new guard and a refresh grid, and catch
   all 14 seeded faults. `make model-cases`: 9 of 13 cases pass, and the other four are listed
   in doc/verification.rst.
-* The integration notes' figures are written by `make integration-notes RUN=036` from run 036's
-  reports and views.
 
 ## Release 1.3
 
@@ -225,19 +253,24 @@ Each with its best figure and cause (`signoff/pending`):
   below 1 as helping, but the macro's hold times are negative, so that factor lengthens the
   hold check. `make check-sram-derate` (in CI, with its damaged case) checks the direction of
   every SRAM check derate in its place.
-* Placed cells: about 38,000 required, 50,211 placed in run 036 (run 032: 49,026).
-* Clock tree: the spine's gated registers reach 4.052 ns against 3.8 ns, with 0.757 ns of skew
-  in the spine and 0.852 ns over all clk_mc sinks against 0.6 ns (run 036; run 032: 4.110, 0.711
-  and 0.850 ns). Each spine gate drives leaf buffers below it, which took idle power within its
-  limit and put the gated registers a leaf later; taking the gates' tap out (run 028) cost setup
-  at global route, and the trunk, 1.4 ns from the root mux to the taps, is where the next
-  attempt has room (runs/028_spine_gate_taps.rst, runs/030_single_spine_gates.rst).
+* Placed cells: about 38,000 required, 50,211 placed in run 037, whose placement is run 035's (run 032: 49,026).
+* Clock tree: the spine's gated registers reach 4.053 ns against 3.8 ns, with 0.661 ns of skew
+  in the spine and 0.847 ns over all clk_mc sinks against 0.6 ns (run 037; run 036: 4.052, 0.757
+  and 0.852 ns; run 032: 4.110, 0.711 and 0.850 ns). Each spine gate drives leaf buffers below
+  it, which took idle power within its limit and put the gated registers a leaf later; taking
+  the gates' tap out (run 028) cost setup at global route. The clock balance stage slows the
+  early branches but leaves those whose launched paths have no setup slack to give before the
+  timing ECO: the spine's earliest leaf (3.392 ns), the leaf of
+  `u_command_selector.issue[62]` and bank 1's gate (bank 1 from 3.206 ns). The trunk, 1.4 ns
+  from the root mux to the taps, is where the next attempt has room for insertion
+  (runs/028_spine_gate_taps.rst, runs/030_single_spine_gates.rst, runs/037_clock_balance.rst).
 
 ## Status
 
-Release 1.4 (run 036) is the best layout, of the RTL with the mends, and passes every sign-off
-item but the SDC derate item that stands as a `tool:` row. The project's clock tree check
-misses, after the attempts recorded in `runs/`, and stands in `signoff/pending`.
+Release 1.5 (run 037) is the best layout, of the RTL with the mends, and passes every sign-off
+item but the SDC derate item that stands as a `tool:` row. The
+project's clock tree check misses, with less skew than any earlier release listed, after the
+attempts recorded in `runs/`, and stands in `signoff/pending`.
 
 Closed since run 015, the last layout before these, each at its cause:
 
