@@ -370,9 +370,11 @@ of their own brought the gated registers to 3.77 ns by the estimate but cost 0.3
 at global routing (``runs/028_spine_gate_taps.rst``). A clock balance stage on the routed
 database (``flow/lib/balance.tcl``) then slows every branch whose earliest sink lies more than
 0.6 ns (spine) or 0.75 ns (banks) ahead of the latest clk_mc sink, from the rule round's
-extracted parasitics: a pad cell already at the branch's head takes a slower master, and other
-branches get a clkbuf_2 ahead of their clock input, never at the spine's taps, where the trunk
-ends among the tap buffers (``runs/037_clock_balance.rst``).
+extracted parasitics, where the paths that the branch launches keep their setup slack: a pad
+cell already at the branch's head takes a slower master, and other branches get a clkbuf_2
+ahead of their clock input, never at the spine's taps, where the trunk ends among the tap
+buffers. On run 037 the spine then spans 3.39 to 4.05 ns and all sinks 0.85 ns
+(``runs/037_clock_balance.rst``).
 
 Clock pins must see at most 150 ps of slew at tt, which a clkbuf_16 meets with about 16
 sinks and a clock gate with about 10. Run 014's leaves of up to 34 sinks, and k-means

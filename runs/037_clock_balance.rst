@@ -89,10 +89,12 @@ The balance stage (its own log, extracted at ss)::
       spine     1986 sinks  min 3.392  max 4.053  skew 0.661 ns
       all       min 3.205  max 4.053  skew 0.848 ns
 
-The launch guard left five early branches as they were: two leaves of the spine's ungated
-registers (3.392 ns with 0.034 ns of launch slack, and ``u_command_selector.issue[62]``'s at
-3.405 ns with -0.548 ns), spine gates ``_70643_`` and ``_70648_`` and a leaf of gate 13 (launch
-slack -0.02 to -0.55 ns), and bank 1's gate (0.127 ns). The first round padded four of bank
+The launch guard left these early branches as they were in the first round (launch slack at ss
+before the ECO): the pads ahead of two leaves of the spine's ungated registers, one at 3.393 ns
+(0.016 ns) and the one of ``u_command_selector.issue[62]`` at 3.406 ns (-0.539 ns), the pad
+``clk_mc_pad_05630`` (-0.189 ns), spine gate ``_70643_`` and its copy (-0.016 and -0.189 ns),
+spine gate ``_70648_`` (-0.531 ns) and a level-one buffer of spine gate 13 (-0.453 ns); in the
+second round the first two again and bank 1's gate (0.127 ns). The first round padded four of bank
 1's level-one buffers; the gate then drove four small pad inputs in place of four clkbuf_16
 inputs, and its other level-one buffers came 0.08 ns earlier. The second round padded those
 four, and the other buffers came earlier again (3.205 ns): a pad under a gate speeds its
